@@ -1,0 +1,298 @@
+Esterhazy-RSMP channel strip: verification
+==========================================
+
+The channel strip is verified by a self-checking top-level testbench, ``tb/rsmp_tb.sv``, which
+drives ``rsmp`` through its ports alone and compares every egress beat with a bit-exact reference
+model, ``model/rsmp_model.py``. Both were written from the specification (*Esterhazy-RSMP channel
+strip: specification*) and the interface description (*Esterhazy-RSMP channel strip: interface*),
+apart from the RTL. The model turns a list of input samples, a segment list and the Doppler
+settings into the expected egress beats; ``model/gen_cases.py`` runs it and writes the vectors of
+every bench run to ``tests/cases/<run>/``.
+
+Reference model
+---------------
+
+The model works in sample index. Egress beat t reads the pointer state before its update, computes
+the lane positions X_k, the window, MU_k, the frequency word F and the lane phases, runs the Farrow
+filter, the CORDIC and the rotation, and then advances P, PL, C, S, N, COUNT and PHI exactly as the
+specification writes them, with Python integers that never overflow. A segment load sets
+P = 4N - D, S = 1 - D' and A = -D''. Holds, clock stops and ingest gaps change only when a beat
+leaves, so they are not modelled.
+
+A sample is flagged invalid when its first tap M_k - 1 lies before input sample 0. The hardware
+decides this from W and FILL (specification, *Warm-up and overrun*); because the hold rules keep
+every window behind W and the overrun rule keeps it within 2^14 samples of W, the two agree. The
+model unwraps the 14-bit position along the pointer's path from the restart, each beat taking the
+value nearest to the previous one.
+
+A segment may carry new DOPPLER_OFFSET and DOPPLER_RATIO values, which take effect from its first
+beat. The bench makes this exact by writing the values while the pointer holds at the end of the
+previous segment and sending the segment only after CFG_BUSY reads 0.
+
+``model/test_rsmp_model.py`` holds the model's own tests (pytest, 29 tests, all passing):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Test
+     - Checks
+   * - test_farrow_mu_zero_returns_x0
+     - Y2 = 2·X0 at MU = 0 for random taps, COEF_W 10 to 14
+   * - test_farrow_linear_ramp_is_exact, test_farrow_parabola_midpoint,
+       test_farrow_against_real_arithmetic
+     - a ramp is interpolated exactly, a hand-worked parabola, random taps within one unit of the
+       real-valued filter
+   * - test_cordic_against_math (COEF_W 10 to 14)
+     - COS and SIN against math.cos and math.sin scaled by the CORDIC magnitude, within COEF_W - 2
+       units
+   * - test_cordic_can_reach_plus_full_scale, test_cordic_quadrant_axes
+     - the angles whose COS or SIN needs COEF_W + 1 bits; the quadrant turns
+   * - test_rotation_saturates, test_rotation_by_zero_keeps_sample
+     - rounding, saturation and the gain at zero phase
+   * - test_delay_closed_form (4 cases)
+     - with constant D' and D'' = 0, sample n reads n - D - D'·(n - 4·N0), within (k + 2)·2^-26 below
+       the exact value
+   * - test_delay_closed_form_with_acceleration
+     - the same with D'' not 0, against exact rational arithmetic
+   * - test_segment_load_reads_4n_minus_d
+     - P = 4N - D after N has wrapped at 2^12 and D at 2^14
+   * - test_pl_carry_has_no_drift
+     - over 200,000 beats (P + C)·2^30 + PL equals the exact position at every beat; a pointer without
+       PL drifts by more than 1,000 units of 2^-26
+   * - test_warmup_flag_small_and_large_delay, test_warmup_flag_fractional_delay,
+       test_warmup_again_after_delay_step_back
+     - exactly D + 1 invalid samples for D = 0, 1, 3, 100 and 4,060, all with zero data; a fractional
+       D; invalid samples again after a delay step back past input sample 0
+   * - test_frequency_word_and_phase, test_segment_config_takes_effect_at_its_first_beat
+     - F against DOPPLER_RATIO·(S - 1), THETA = PHI + k·F, and the next beat's phase continuing from
+       the last sample
+   * - test_egress_at_zero_phase_and_integer_delay_repeats_input
+     - egress repeats the input at an integer delay and zero phase
+   * - test_segment_beats_round_trip, test_missing_input_is_an_error
+     - port encoding, LEN = 0 as 2^32, a window past the given input
+   * - test_committed_vectors_are_current
+     - the files in tests/cases equal a fresh generation
+
+Test vectors
+------------
+
+Each run's folder holds six files for ``$readmemh``. Their first line says that the generator
+wrote them. Regenerate with ``python3 model/gen_cases.py``; ``--check`` compares a fresh
+generation with the committed files.
+
+=============  ==========================================================================
+File           Contents
+=============  ==========================================================================
+plan.hex       the number of epochs, then 16 words per epoch: where its input, segments
+               and expected beats start and how many there are, its register settings,
+               flags, ingest delay, the beat at which the bench cuts it short, its first
+               valid and first fully valid beat
+input.hex      input beats, 96 bits, sample k in bits [24k+23:24k]; after an epoch's own
+               input, the beats that a full FIFO must drop, if any
+segments.hex   three 64-bit trajectory beats per segment
+control.hex    four words per segment: wait for a drained queue, send late, new Doppler
+               values, written while core_clk is stopped or twice, or fill history and
+               FIFO to an exact count
+expected.hex   {tuser, tdata} of every egress beat, 100 bits
+window.hex     the input index of each beat's first window sample, I0 - 1
+=============  ==========================================================================
+
+An epoch is the stream from one restart of the channel to the next. Each epoch's input is cut to
+the whole FIFO words that its windows need, so the upstream never runs far ahead of the pointer
+at the end of a run.
+
+Testbench
+---------
+
+core_clk runs at +period_ns (12.5 ns by default), ing_clk at 10 ns and cfg_clk at 40 ns, each
+with a random start phase. ing_clk and cfg_clk are moved off their nominal periods by up to
+±0.25 % at random, so that their phase against the other clocks sweeps through every value within
+a run. The plusargs are +test=NAME and an optional +seed=N, which reseeds ``$urandom``.
+
+Drivers:
+
+* Ingest: the upstream sends one beat per core_clk period on average with random gaps of at most
+  five ing_clk cycles, never more than one beat per ing_clk cycle. It pauses within 12 ing_clk
+  cycles of either stop request rising and stays paused until both acknowledges have fallen, and
+  resumes without making up the paused time. It pauses before every reset and restart.
+* Trajectory: segment beats with random valid gaps; a beat waits for trj_ready with its data held.
+* Register port: the four-phase handshake, one access at a time.
+* Clock stops: four-phase requests at random phases and lengths, some falling before the
+  acknowledge rises.
+* Resets: each at the specification's minimum of 8 cfg_clk cycles (at least 320 ns) unless a run
+  needs it longer, at a random phase.
+
+The scoreboard compares the sequence of beats with egr_tvalid high against the epoch's expected
+list, bit for bit in tdata and tuser, so a lost, repeated or extra beat fails. Every invalid sample
+must carry zero data. Beats that arrive after a reset or restart was started must still continue
+the old epoch; after the new epoch's first segment is offered they must follow the new one.
+
+Monitors check in every cycle: the stop acknowledges never fall while their request is high and
+never rise unrequested; no egress beat and no trj_ready while core_clk is stopped or core_rst_n is
+low, and no trj_ready while an ingest reset restarts the channel; reg_ack low in cfg reset;
+reg_rdata 0 while reg_ack is low and after a write. Each ingest stop must be
+acknowledged no earlier than IDLE_CYCLES ing_clk cycles after the last beat and no later than
+IDLE_CYCLES + 8 cycles after the later of the request and the last beat. A watchdog ends a run
+after 1 ms of simulated time, and every wait has its own time-out.
+
+Runs
+----
+
+Each run is one plusargs entry of the bench: +test=NAME for the ten runs below, and
++test=stops +seed=2 and +test=resets +seed=2 as second draws of the two most random runs.
+
+The figures are from Verilator 5.046 on the RTL at core_clk 12.5 ns, seed 1 (cycles are core_clk
+cycles, CPU seconds are the simulator's own figure and vary with the machine's load by about a
+third). All twelve runs took 1.44 s of CPU time together; the second stops and resets runs,
+with +seed=2, took 0.17 s each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 16 8 6 10
+
+   * - Run
+     - What it does and checks
+     - Covers
+     - Cycles
+     - CPU s
+     - Result
+   * - workload
+     - One epoch of 8,000 beats in six segments at D about 2,000, ±40 ppm, LEO Doppler ratio,
+       full-scale bursts; no underrun, overrun, ING_DROP or segment underflow until the list ends.
+       Prints ``FIGURE egress_samples_per_cycle``, the valid samples per core cycle from the first
+       fully valid beat to the last.
+     - throughput
+     - 8,203
+     - 0.12
+     - pass, 4.0000
+   * - segments
+     - Delay steps of both signs, D' of ±1/1,000 and ±40 ppm, segments of 1 to 3 beats, a
+       3,000-beat segment with D'' not 0, negative Doppler ratio and offset, a re-centring where
+       the upstream skips 8 samples and the next segment's D grows by 8, then one where it repeats
+       8 samples and D shrinks by 8 (the generator checks that egress stays the same apart from
+       the windows that straddle the skip), a Doppler change written twice between segments.
+     - O1, O2, R1, R2
+     - 6,303
+     - 0.19
+     - pass
+   * - warmup
+     - D = 3 with a step back past input sample 0; D = 4,000; D = 1,000 with the ingest starting
+       600 cycles late. WARMUP_DONE low during warm-up and high after; no UNDERRUN for the hold
+       before warm-up.
+     - O3
+     - 4,423
+     - 0.08
+     - pass
+   * - maxdelay
+     - D = 4,060 for 3,200 beats with no OVERRUN or FIFO_OVF; D = 4,300, beyond the usable delay,
+       must set OVERRUN (beats whose windows lie below input sample 4,096 are compared); a restart
+       clears it and D = 4,060 runs again. Then the limit itself: the pointer holds with its
+       window at input sample 403 while the upstream sends exactly 4,544 samples, so pops must stop
+       at W = 4,480 (sx(W - (I0 - 1)) above LAG_MAX) with OVERRUN set, and the FIFO must then hold
+       its 8 words without FIFO_OVF; one word more must be lost with FIFO_OVF, and the held
+       segment's egress must still equal the model.
+     - O5
+     - 9,973
+     - 0.19
+     - pass
+   * - late
+     - Four segments sent only after the queue ran empty, the first of them the first after the
+       restart. SEG_UNDERFLOW set for each late one and cleared by W1C, not set for the first.
+     - L5
+     - 2,798
+     - 0.05
+     - pass
+   * - stops, stops +seed=2
+     - 13 core stops and 14 ingest stops at random phases and lengths while the other clocks run,
+       ingest stops after odd beat counts, requests falling before the acknowledge, an ingest stop
+       requested 2 cycles after the last acknowledge fell with the upstream reacting after 12
+       cycles in both directions; then a core reset during a core stop, an ingest reset during an
+       ingest stop and stop requests during resets. Egress equal to the model throughout.
+     - L1, L4, R6, acceptance test
+     - 14,954
+     - 0.17
+     - pass
+   * - resets, resets +seed=2
+     - Mid-traffic: core reset alone (segment and register access in the first cycle after it,
+       Doppler ratio kept and reloaded, segment sent as soon as trj_ready rises), ingest reset
+       alone (first beat in the first cycle after it), cfg reset alone during a copy (traffic
+       runs on with the old settings, registers back to reset values), all three together, core
+       and ingest together; then a core reset in each of 8 cfg_clk cycles of a Doppler copy.
+     - L2, L3, R5
+     - 7,948
+     - 0.12
+     - pass
+   * - regs
+     - Reset values, field widths, unlisted addresses, CTRL reads 0; Doppler changes between
+       segments written once, twice in a row, during a core stop and twice during a core stop
+       (CFG_BUSY must fall while stopped); writes during a core reset, then the next epoch.
+     - L3
+     - about 3,700
+     - 0.04
+     - fail, see below
+   * - restart
+     - CTRL.RESTART with the upstream paused after an odd beat count; sticky bits cleared;
+       CTRL.RESTART while core_clk is stopped (RESTART_BUSY stays high) and a second one while
+       busy (ignored: RESTART_BUSY stays low afterwards).
+     - R4
+     - 2,491
+     - 0.03
+     - pass
+   * - errors
+     - Starved ingest and a 6 µs ingest stop: UNDERRUN, and the pointer resumes only with
+       RESUME_LAG (1,000) samples in hand, judged from the samples sent; FIFO_OVF from an upstream
+       that ignores a core stop, cleared by W1C; ING_DROP from an upstream that streams into a
+       closed ingest gate, in 24 stops, each with three W1C that must leave it set.
+     - O4, R3
+     - 9,559
+     - 0.11
+     - fail, see below
+
+Open misses
+-----------
+
+Two runs fail on the RTL and stand in ``tb/pending``:
+
+* regs: after a core reset during which DOPPLER_OFFSET was written twice and DOPPLER_RATIO once,
+  the first 4 beats of the next epoch use the first OFFSET value and the RATIO from before the
+  reset, and the newest values only from beat 4 on. The phase error stays, so every valid beat
+  mismatches from the first one (epoch 1 beat 300, core cycle about 3,690). The specification
+  holds trj_ready low and the pointer still until the reload after a core reset has completed.
+  The run passes when the bench waits for CFG_BUSY to read 0 before it sends the segments.
+* errors: while beats keep arriving at the closed ingest gate, a W1C of ING_DROP leaves the bit
+  clear in some stops, although every such beat must set it again. It shows in about one stop in
+  eight; each of ten seeds tried showed it at least once in its 24 stops.
+
+Readings of the specification
+-----------------------------
+
+Where the specification is silent, the bench takes these readings:
+
+* After an ingest reset the upstream sends its first beat for the third ing_clk edge after the
+  release, the first edge after a two-flop synchronizer has released the logic. After a core
+  reset or a restart it starts after the first segment has been taken.
+* The upstream stays paused from a stop request until the acknowledge falls, also when the
+  request falls before the acknowledge rises. A request that falls early is held for at least two
+  cycles of its domain's clock, so that the synchronizer sees it.
+* Whether an ingest reset keeps the IDLE_CYCLES shadow is not checked; the bench writes it again
+  before it relies on it.
+* Beyond the usable delay only the beats whose windows lie below input sample 4,096 are compared,
+  since the FIFO then overflows and drops samples after that point.
+* The Doppler change of a running epoch is checked only at a segment boundary where the pointer
+  holds, because the specification lets a new value take effect from whichever beat the shadow
+  register reaches.
+* While the pointer holds at the end of a segment, the overrun rule uses the window of the
+  pointer's own state, the continuation of the ended segment, and the FIFO holds exactly 8 words
+  once its read side has stopped popping. The limit case in the maxdelay run relies on both, with
+  one beat of slack in the window.
+* COS and SIN are computed as the specification writes them; at COEF_W = 12 they reach ±2,050 and
+  need 13 bits.
+
+Not checked
+-----------
+
+The bench does not see the latency from read address to egress, the segment queue depth, the
+pipeline inside a clock stop or the value of egr_tdata while egr_tvalid is low. Scan and test
+mode are held at 0, and scan_out is not checked, since the chains are stitched in the layout. The
+vectors are written for COEF_W = 12, the default parameter.

@@ -1,0 +1,2 @@
+# new buffers and resized cells onto VDD and VSS, by the rules that flow/pdn.tcl stored
+global_connect

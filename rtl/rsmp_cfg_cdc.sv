@@ -1,0 +1,102 @@
+module rsmp_cfg_cdc
+  import rsmp_pkg::*;
+#(
+  parameter int WIDTH = 1,
+  parameter logic [WIDTH-1:0] RESET_VALUE = '0
+) (
+  // register file side
+  input  logic             cfg_clk,
+  input  logic             cfg_rst_n,
+  input  logic [WIDTH-1:0] cfg_data,
+  input  logic             cfg_mark,
+  output logic             cfg_busy,
+
+  // destination side, on the destination's free-running branch
+  input  logic             dst_clk,
+  input  logic             dst_rst_n,
+  output logic [WIDTH-1:0] dst_shadow,
+  output logic             dst_reload
+);
+
+  logic             pending_q;
+  logic             req_q;
+  logic [WIDTH-1:0] hold_q;
+  logic             ack_cfg;
+  logic             reload_cfg;
+  logic             send;
+  logic             req_dst;
+  logic             ack_q;
+  logic             reload_q;
+  logic [WIDTH-1:0] shadow_q;
+
+  // register file side: a write marks the copy pending, and the copy carries every field
+  assign send = !req_q && !ack_cfg && (pending_q || reload_cfg);
+
+  always_ff @(posedge cfg_clk or negedge cfg_rst_n) begin
+    if (!cfg_rst_n) begin
+      pending_q <= 1'b0;
+      req_q <= 1'b0;
+    end else begin
+      if (cfg_mark) begin
+        pending_q <= 1'b1;
+      end else if (send) begin
+        pending_q <= 1'b0;
+      end
+
+      if (send) begin
+        req_q <= 1'b1;
+      end else if (ack_cfg) begin
+        req_q <= 1'b0;
+      end
+    end
+  end
+
+  // held, not reset: a cfg reset must not change what a copy in flight carries
+  always_ff @(posedge cfg_clk) begin
+    if (send) begin
+      hold_q <= cfg_data;
+    end
+  end
+
+  rsmp_sync u_ack_sync (
+    .clk  (cfg_clk),
+    .rst_n(cfg_rst_n),
+    .d    (ack_q),
+    .q    (ack_cfg)
+  );
+
+  rsmp_sync u_reload_sync (
+    .clk  (cfg_clk),
+    .rst_n(cfg_rst_n),
+    .d    (reload_q),
+    .q    (reload_cfg)
+  );
+
+  assign cfg_busy = pending_q || req_q || ack_cfg || reload_cfg;
+
+  // destination: hold_q is stable from the request until the acknowledge falls
+  rsmp_sync u_req_sync (
+    .clk  (dst_clk),
+    .rst_n(dst_rst_n),
+    .d    (req_q),
+    .q    (req_dst)
+  );
+
+  always_ff @(posedge dst_clk or negedge dst_rst_n) begin
+    if (!dst_rst_n) begin
+      ack_q <= 1'b0;
+      reload_q <= 1'b1;
+      shadow_q <= RESET_VALUE;
+    end else begin
+      ack_q <= req_dst;
+      if (req_dst && !ack_q) begin
+        reload_q <= 1'b0;
+        shadow_q <= hold_q;
+      end
+    end
+  end
+
+  assign dst_shadow = shadow_q;
+  assign dst_reload = reload_q;
+
+endmodule
