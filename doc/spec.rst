@@ -189,7 +189,7 @@ For each of I and Q, with lane k's samples ``XM1, X0, X1, X2`` (at M_k - 1 to M_
   T2 = ((T1 + C1) · MU) >>> COEF_W
   Y2 = T2 + 2·X0
 
-Y2 is twice the interpolated value (one fraction bit). At MU = 0 it gives X0 exactly.
+Y2 is twice the interpolated value (one fraction bit). At MU = 0 it is exactly 2·X0.
 
 Rotation
 --------
@@ -199,7 +199,7 @@ The cosine and sine of THETA are computed by CORDIC to COEF_W bits (W below stan
 1. Quadrant: ``Q = ((THETA + 2^29) >> 30) mod 4``, ``Z = sx((THETA - Q·2^30) mod 2^32, 32)`` (within
    ±1/8 turn).
 2. Angle: ``Z0 = Z >>> (28 - W)``, in units of 2^-(W+4) turn.
-3. Start: ``X = XK``, ``Y = 0``, with ``XK = (KG · (2^(W-1) - 4)) >> 32`` and ``KG = 2608131496``
+3. Start: ``X = XK``, ``Y = 0``, with ``XK = (KG · (2^(W-1) - 6)) >> 32`` and ``KG = 2608131496``
    (the CORDIC gain 0.60725 in units of 2^-32).
 4. For i = 0 to W - 1: if Z ≥ 0 then ``X, Y, Z = X - (Y >>> i), Y + (X >>> i), Z - AT_i`` else
    ``X, Y, Z = X + (Y >>> i), Y - (X >>> i), Z + AT_i``, with
@@ -209,7 +209,10 @@ The cosine and sine of THETA are computed by CORDIC to COEF_W bits (W below stan
 
 ``ATAN32_i`` is atan(2^-i)/(2·pi) in units of 2^-32 turn, rounded: 536870912, 316933406, 167458907,
 85004756, 42667331, 21354465, 10679838, 5340245, 2670163, 1335087, 667544, 333772, 166886, 83443.
-COS and SIN fit in W-bit two's complement with a magnitude of about 2^(W-1) - 4.
+The margin of 6 in XK keeps COS and SIN inside W-bit two's complement for every angle and every W
+from 10 to 14 (an exhaustive sweep of Z0 finds at most 2^(W-1) - 1); their magnitude lies a few
+units below 2^(W-1). The rotation therefore scales by slightly less than one, so at MU = 0 and
+THETA = 0 the output is X0 less a few units of gain and crosstalk, while Y2 itself is exactly 2·X0.
 
 The lane then rotates the interpolated sample by THETA and scales it back:
 

@@ -3,7 +3,7 @@
 
 from dataclasses import dataclass, field
 
-COEF_W = 12
+COEF_W = 10
 LANES = 4
 INDEX_W = 14
 POS_W = 40
@@ -17,6 +17,7 @@ PHASE_W = 32
 SAMPLE_MAX = 2047
 SAMPLE_MIN = -2048
 
+CORDIC_MARGIN = 6
 CORDIC_GAIN = 2608131496
 ATAN32 = [536870912, 316933406, 167458907, 85004756, 42667331, 21354465, 10679838,
           5340245, 2670163, 1335087, 667544, 333772, 166886, 83443]
@@ -94,7 +95,7 @@ def cordic(theta, coef_w=COEF_W):
     quadrant = ((theta + 2**29) >> 30) % 4
     z = sx((theta - quadrant * 2**30) % 2**32, 32)
     z = z >> (28 - coef_w)
-    x = (CORDIC_GAIN * (2**(coef_w - 1) - 4)) >> 32
+    x = (CORDIC_GAIN * (2**(coef_w - 1) - CORDIC_MARGIN)) >> 32
     y = 0
     for i in range(coef_w):
         step = (ATAN32[i] + 2**(27 - coef_w)) >> (28 - coef_w)

@@ -38,12 +38,12 @@ def test_farrow_linear_ramp_is_exact():
     for slope in (-700, -3, 0, 5, 650):
         taps = [slope * j for j in (-1, 0, 1, 2)]
         for mu in range(0, 2**12, 37):
-            assert model.farrow(*taps, mu) == (2 * slope * mu) >> 12
+            assert model.farrow(*taps, mu, 12) == (2 * slope * mu) >> 12
 
 
 def test_farrow_parabola_midpoint():
     # alpha = 1/2 gives c2 = 500 and c1 = -500 for these taps, so y(1/2) = 125 - 250
-    assert model.farrow(0, 0, 0, 1000, 2**11) == -250
+    assert model.farrow(0, 0, 0, 1000, 2**11, 12) == -250
 
 
 def test_farrow_against_real_arithmetic():
@@ -56,14 +56,14 @@ def test_farrow_against_real_arithmetic():
         c1 = (3 * x1 - xm1 - x0 - x2) / 2
         ideal = (c2 * fraction + c1) * fraction + x0
         # two floors of at most one unit each in the doubled result
-        assert abs(model.farrow(xm1, x0, x1, x2, mu) / 2 - ideal) <= 1
+        assert abs(model.farrow(xm1, x0, x1, x2, mu, 12) / 2 - ideal) <= 1
 
 
 @pytest.mark.parametrize("coef_w", range(10, 15))
 def test_cordic_against_math(coef_w):
     # each of the coef_w iterations floors its shifted terms, up to one lsb of bias each
     tolerance = coef_w - 2
-    magnitude = ((model.CORDIC_GAIN * (2**(coef_w - 1) - 4)) >> 32) * 1.6467602581210654
+    magnitude = ((model.CORDIC_GAIN * (2**(coef_w - 1) - model.CORDIC_MARGIN)) >> 32) * 1.6467602581210654
     generator = random.Random(coef_w)
     angles = list(range(0, 2**32, 2**32 // 4096)) + [generator.randrange(2**32) for _ in range(4000)]
     for theta in angles:
@@ -71,23 +71,26 @@ def test_cordic_against_math(coef_w):
         angle = 2 * math.pi * theta / 2**32
         assert abs(cos - magnitude * math.cos(angle)) <= tolerance
         assert abs(sin - magnitude * math.sin(angle)) <= tolerance
-        assert abs(cos) <= 2**(coef_w - 1) + 2
-        assert abs(sin) <= 2**(coef_w - 1) + 2
 
 
-def test_cordic_can_reach_plus_full_scale():
-    # the exact arithmetic reaches 2^(W-1) + 2 at W = 12 and 2^(W-1) at W = 14, more than a
-    # W-bit two's complement holds, so COS and SIN need W + 1 bits
-    assert model.cordic(0xFF600000, 12) == (2050, -35)
-    assert model.cordic(0x3F600000, 12) == (35, 2050)
-    assert model.cordic(0x7F600000, 12) == (-2050, 35)
+@pytest.mark.parametrize("coef_w", range(10, 15))
+def test_cordic_fits_coefficient_width(coef_w):
+    # every reduced angle in every quadrant: COS and SIN are coef_w-bit two's complement
+    limit_high = 2**(coef_w - 1) - 1
+    limit_low = -2**(coef_w - 1)
+    shift = 28 - coef_w
+    for quadrant in range(4):
+        for z0 in range(-2**(coef_w + 1), 2**(coef_w + 1)):
+            theta = (quadrant * 2**30 + z0 * 2**shift) % 2**32
+            for value in model.cordic(theta, coef_w):
+                assert limit_low <= value <= limit_high
 
 
 def test_cordic_quadrant_axes():
-    cos, sin = model.cordic(0)
-    assert (cos, sin) == (2043, 3)
-    assert model.cordic(2**30)[0] == -model.cordic(0)[1]
-    assert model.cordic(2**31) == (-model.cordic(0)[0], -model.cordic(0)[1])
+    cos, sin = model.cordic(0, 12)
+    assert (cos, sin) == (2042, 3)
+    assert model.cordic(2**30, 12)[0] == -model.cordic(0, 12)[1]
+    assert model.cordic(2**31, 12) == (-model.cordic(0, 12)[0], -model.cordic(0, 12)[1])
 
 
 def test_rotation_saturates():
@@ -99,10 +102,10 @@ def test_rotation_saturates():
 
 
 def test_rotation_by_zero_keeps_sample():
-    cos, sin = model.cordic(0)
+    cos, sin = model.cordic(0, 12)
     for value in (-2048, -1000, -1, 0, 1, 999, 2047):
-        out_i, out_q = model.rotate(2 * value, -2 * value, cos, sin)
-        # cordic(0) is (2043, 3): a gain of 0.9976 and a small cross term
+        out_i, out_q = model.rotate(2 * value, -2 * value, cos, sin, 12)
+        # cordic(0, 12) is (2042, 3): a gain of 0.9971 and a small cross term
         assert abs(out_i - value) <= 1 + abs(value) * 0.0045
         assert abs(out_q + value) <= 1 + abs(value) * 0.0045
 
@@ -240,11 +243,12 @@ def test_segment_config_takes_effect_at_its_first_beat():
 
 def test_egress_at_zero_phase_and_integer_delay_repeats_input():
     samples = ramp(800, seed=5)
-    beats = model.egress(samples, [Segment(length=150, ddr=0, dr=0, dly=delay_field(7))])
+    beats = model.egress(samples, [Segment(length=150, ddr=0, dr=0, dly=delay_field(7))], coef_w=12)
     for t in range(3, 150):
         for k in range(4):
             out_i, out_q = model.unpack_sample(beats[t].tdata >> (24 * k))
             in_i, in_q = model.unpack_sample(samples[4 * t + k - 7])
+            # cordic(0, 12) is (2042, 3): a gain loss of 0.003 and a cross term of 0.0015
             assert abs(out_i - in_i) <= 1 + abs(in_i) * 0.003 + abs(in_q) * 0.0015
             assert abs(out_q - in_q) <= 1 + abs(in_q) * 0.003 + abs(in_i) * 0.0015
 

@@ -1,7 +1,7 @@
 module rsmp
   import rsmp_pkg::*;
 #(
-  parameter int COEF_W = 12,
+  parameter int COEF_W = 10,
   localparam int SCAN_CHAINS = 8
 ) (
   input  logic                     reg_req,
@@ -311,10 +311,8 @@ module rsmp
   ) u_status_core (
     .src_clk  (core_fclk),
     .src_rst_n(core_channel_rst_n),
-    .src_clear(clear),
     .src_event(core_event),
     .dst_clk  (cfg_clk),
-    .dst_rst_n(cfg_rst_cfg_n),
     .dst_event(core_event_cfg)
   );
 
@@ -323,10 +321,8 @@ module rsmp
   ) u_status_ing (
     .src_clk  (ing_fclk),
     .src_rst_n(ing_channel_rst_n),
-    .src_clear(ing_clear),
     .src_event(ing_event),
     .dst_clk  (cfg_clk),
-    .dst_rst_n(cfg_rst_cfg_n),
     .dst_event(ing_event_cfg)
   );
 

@@ -13,10 +13,11 @@ module rsmp_cordic
   // z0 is theta[29:28-COEF_W] read as signed: +-1/8 turn in units of 2^-(COEF_W+4) turn
   localparam int ANGLE_W = COEF_W + 2;
 
-  // |(x, y)| stays below KG * 1.6468 * (2^(COEF_W-1) - 4), which is under 2^(COEF_W-1) - 4, plus at
-  // most 1.65 per iteration of floor error, so below 2^(COEF_W-1) + 2 * COEF_W. COEF_W bits are not
-  // enough: x reaches 2^(COEF_W-1) + 2 at COEF_W = 12 and 14, hence one more bit here and at the outputs.
+  // |(x, y)| stays below KG * 1.6468 * (2^(COEF_W-1) - 6) plus at most 1.65 per iteration of floor
+  // error. An exhaustive sweep of z0 puts the final vector inside COEF_W bits for COEF_W 10 to 14; the
+  // iterations and the outputs keep one more bit so that no intermediate value can wrap.
   localparam int VECTOR_W = COEF_W + 1;
+  localparam int GAIN_MARGIN = 6;
 
   // five register stages, matching the interpolator; the first takes iterations 0 to 3 from a table
   localparam int STAGES = 5;
@@ -49,7 +50,7 @@ module rsmp_cordic
     return (longint'(atan32(i)) + (longint'(1) << (27 - COEF_W))) >> (28 - COEF_W);
   endfunction
 
-  localparam longint XK = (longint'(KG) * ((longint'(1) << (COEF_W - 1)) - 4)) >> 32;
+  localparam longint XK = (longint'(KG) * ((longint'(1) << (COEF_W - 1)) - GAIN_MARGIN)) >> 32;
 
   // z bounds: z entering iteration i lies in [-low, high]. From [-low, high], a step by AT
   // gives [-AT, high - AT] for z >= 0 and [AT - low, AT - 1] for z < 0.
