@@ -46,8 +46,10 @@ address. The write count ``W`` is the number of input samples written since the 
 2^14 (it steps by 8). The fill count ``FILL`` is the same number saturated at 16,383.
 
 A word counts as written from the core clock edge after the edge at which its write is issued to
-the banks, so a read at the same edge as the write of the same word never occurs. The RTL asserts
-this.
+the banks. A bank is read only for a sample that is already written (the same test as the warm-up
+flag below); a sample before input sample 0 is not read, since it is flagged invalid anyway. So a
+read at the same edge as the write of the same word never occurs, also during warm-up at a large
+delay, where such a sample can map to the word being written. The RTL asserts this.
 
 Trajectory segments
 -------------------
@@ -126,15 +128,17 @@ PHI together. It holds when:
 
 * **underrun**: the window's last sample is not yet written, that is ``sx((W - 1) - (I0 + 6), 14) < 0``;
 * **starved**: after an underrun, it goes on holding until ``sx(W - (I0 - 1), 14) >= RESUME_LAG``
-  (register RESUME_LAG, default 64 samples). This rebuilds a margin after the history ran empty, so
+  (register RESUME_LAG, default 64 samples; RESUME_LAG is compared as a non-negative number with
+  the signed lag, so a value of 8,192 or more holds until the next restart). This rebuilds a margin after the history ran empty, so
   that ordinary ingest gaps don't cause a bubble each;
 * **segment underflow**: the current segment has ended and the queue is empty. The next segment then
   loads as if it had come on time (N counts beats, not cycles). The same wait, before the first
   segment after a restart, is not an underflow;
 * the core is restarting, or is waiting for the configuration reload after a core reset.
 
-Sticky status UNDERRUN is set when an underrun hold starts after WARMUP_DONE has risen, and
-SEG_UNDERFLOW when a segment underflow starts. A hold shows at egress as a cycle with
+Sticky status UNDERRUN is set when an underrun hold starts after a beat with a valid sample has
+been issued, and SEG_UNDERFLOW when a segment underflow starts (also when the last segment of a
+list ends and no further segment follows). A hold shows at egress as a cycle with
 ``egr_tvalid`` low.
 
 Warm-up and overrun
@@ -243,9 +247,10 @@ to shadow registers in the core, and IDLE_CYCLES to a shadow register in the ing
 each by a four-phase request/acknowledge handshake. A write to any of these fields marks the
 copy pending; the next handshake carries every field of that domain together. The receivers and
 shadows run on the free-running branch of their clock, so an update completes while the domain is
-stopped. The egress is affected by a new DOPPLER value from the beat that the shadow register
-reaches, which is why software writes Doppler settings before it sends the segments that use them
-and waits for CFG_BUSY to fall.
+stopped. The two DOPPLER fields are read at different pipeline stages, so a change while beats are issued
+can give one beat a mix of old and new values. Software therefore writes Doppler settings while the
+pointer holds (after a restart or a reset, before it sends the segments that use them) and waits
+for CFG_BUSY to fall.
 
 After a core reset, the core asks the register file to send every core field again, and holds
 ``trj_ready`` low and the pointer still until that reload has completed. An ing reset resets the ingest shadow

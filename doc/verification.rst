@@ -29,7 +29,7 @@ A segment may carry new DOPPLER_OFFSET and DOPPLER_RATIO values, which take effe
 beat. The bench makes this exact by writing the values while the pointer holds at the end of the
 previous segment and sending the segment only after CFG_BUSY reads 0.
 
-``model/test_rsmp_model.py`` holds the model's own tests (pytest, 29 tests, all passing):
+``model/test_rsmp_model.py`` holds the model's own tests (pytest, 33 tests, all passing):
 
 .. list-table::
    :header-rows: 1
@@ -46,8 +46,9 @@ previous segment and sending the segment only after CFG_BUSY reads 0.
    * - test_cordic_against_math (COEF_W 10 to 14)
      - COS and SIN against math.cos and math.sin scaled by the CORDIC magnitude, within COEF_W - 2
        units
-   * - test_cordic_can_reach_plus_full_scale, test_cordic_quadrant_axes
-     - the angles whose COS or SIN needs COEF_W + 1 bits; the quadrant turns
+   * - test_cordic_fits_coefficient_width (COEF_W 10 to 14), test_cordic_quadrant_axes
+     - every reduced angle in every quadrant gives COS and SIN inside COEF_W bits; the quadrant
+       turns
    * - test_rotation_saturates, test_rotation_by_zero_keeps_sample
      - rounding, saturation and the gain at zero phase
    * - test_delay_closed_form (4 cases)
@@ -286,8 +287,6 @@ Where the specification is silent, the bench takes these readings:
   pointer's own state, the continuation of the ended segment, and the FIFO holds exactly 8 words
   once its read side has stopped popping. The limit case in the maxdelay run relies on both, with
   one beat of slack in the window.
-* COS and SIN are computed as the specification writes them; at COEF_W = 12 they reach ±2,050 and
-  need 13 bits.
 
 Not checked
 -----------
@@ -295,4 +294,5 @@ Not checked
 The bench does not see the latency from read address to egress, the segment queue depth, the
 pipeline inside a clock stop or the value of egr_tdata while egr_tvalid is low. Scan and test
 mode are held at 0, and scan_out is not checked, since the chains are stitched in the layout. The
-vectors are written for COEF_W = 12, the default parameter.
+vectors are written for COEF_W = 10, the default parameter; the model's own tests cover COEF_W 10
+to 14.

@@ -62,6 +62,7 @@ module rsmp_traj
 
   // segment queue
   logic [SEGMENT_QUEUE-1:0][LENGTH_W-1:0] queue_count;
+  logic [SEGMENT_QUEUE-1:0]               queue_single;
   logic [SEGMENT_QUEUE-1:0][ACCEL_W-1:0]  queue_accel;
   logic [SEGMENT_QUEUE-1:0][STEP_W-1:0]   queue_step;
   logic [SEGMENT_QUEUE-1:0][POS_W-1:0]    queue_start;
@@ -73,6 +74,7 @@ module rsmp_traj
   logic [STEP_W-1:0]                      beat_step_in;
   logic [POS_W-1:0]                       beat_start_in;
   logic [LENGTH_W-1:0]                    head_count;
+  logic                                   head_single;
   logic [ACCEL_W-1:0]                     head_accel;
   logic [STEP_W-1:0]                      head_step;
   logic [POS_W-1:0]                       head_start;
@@ -115,6 +117,7 @@ module rsmp_traj
   logic [STEP_W-1:0]       step_next;
   logic [ACCEL_W-1:0]      accel_next;
   logic [LENGTH_W-1:0]     beats_left_next;
+  logic                    last_beat_next;
 
   // read request
   logic [INDEX_W-3:0]                read_base;
@@ -214,14 +217,15 @@ module rsmp_traj
   end
 
   // segment fields in loadable form
-  assign beat_count_in = beat_data_q[63:32] - LENGTH_W'(1);
-  assign beat_accel_in = ACCEL_W'(0) - ACCEL_W'(signed'(beat_data_q[31:0]));
+  assign beat_count_in = beat_data_q[TRJ_W-1:LENGTH_W] - LENGTH_W'(1);
+  assign beat_accel_in = ACCEL_W'(0) - ACCEL_W'(signed'(beat_data_q[LENGTH_W-1:0]));
   assign beat_step_in = (STEP_W'(1) << STEP_FRAC_W) - STEP_W'(signed'(beat_data_q[DR_W-1:0]));
   assign beat_start_in = POS_W'(0) - beat_data_q[DLY_W-1:0];
 
   always_ff @(posedge clk) begin
     if (beat_valid_q && beat_index_q == 2'd0) begin
       queue_count[queue_tail] <= beat_count_in;
+      queue_single[queue_tail] <= beat_count_in == '0;
       queue_accel[queue_tail] <= beat_accel_in;
     end
     if (beat_valid_q && beat_index_q == 2'd1) begin
@@ -263,9 +267,9 @@ module rsmp_traj
 
   assign run = ~clear & ~cfg_hold;
   assign issue = run & active & ~hold;
-  assign last_beat = beats_left == '0;
   assign head_valid = queue_valid[queue_head];
   assign head_count = queue_count[queue_head];
+  assign head_single = queue_single[queue_head];
   assign head_accel = queue_accel[queue_head];
   assign head_step = queue_step[queue_head];
   assign head_start = queue_start[queue_head];
@@ -301,6 +305,11 @@ module rsmp_traj
                          | ({LENGTH_W{select_advance}} & (beats_left - LENGTH_W'(1)))
                          | ({LENGTH_W{select_hold}} & beats_left);
 
+  // last beat of the segment, kept as a flag so that no count compare sits in the loop
+  assign last_beat_next = (select_load & head_single)
+                        | (select_advance & (beats_left == LENGTH_W'(1)))
+                        | (select_hold & last_beat);
+
   always_ff @(posedge clk) begin
     position <= position_next;
     position_low <= position_low_next;
@@ -308,6 +317,7 @@ module rsmp_traj
     step <= step_next;
     accel <= accel_next;
     beats_left <= beats_left_next;
+    last_beat <= last_beat_next;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
