@@ -2,7 +2,7 @@ SHELL := bash
 CONFIG := signoff/rsmp.toml
 PYTEST := python3 -m pytest -q -p no:cacheprovider
 
-.PHONY: all ci model cases function bench mutants coverage early signoff record clean-build
+.PHONY: all ci model cases function bench coverage early check-floorplan xcheck signoff record
 
 all: ci
 
@@ -29,8 +29,17 @@ coverage:
 early: place
 	signoff run $(CONFIG) --early $(flow_results)/3_place.odb --out build/signoff-early
 
-# landing checks: model, bench and mutants, and the flow through global placement
-ci: model function early
+# the placed design and the flow's settings against the plan's floorplan targets
+check-floorplan: place
+	ODB=$(flow_results)/3_place.odb SYNTH_STAT=$(flow_reports)/synth_stat.txt CONFIG=flow/config.mk \
+	  openroad -no_splash -exit scripts/check_floorplan.tcl
+
+# four-state simulation: no control output unknown after reset
+xcheck:
+	bash scripts/xcheck.sh
+
+# landing checks: model, bench and mutants, four-state check, and the flow through placement
+ci: model function xcheck early check-floorplan
 
 signoff:
 	signoff run $(CONFIG)

@@ -92,8 +92,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "flow/rsmp_func.sdc",
-      "flow/rsmp_shift.sdc"
+      "flow/rsmp_func.sdc"
     ]
   },
   "goal": {

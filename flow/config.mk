@@ -24,10 +24,13 @@ export SLOW_LIB_FILES = $(cell_libs)/sky130_fd_sc_hd__ss_100C_1v60.lib $(kit)/$(
 export FAST_LIB_FILES = $(cell_libs)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(kit)/$(sram).lib
 
 # Synthesis keeps the unit hierarchy for timing, reports and register names. ABC's area script maps
-# for delay. The platform's adder map stays: without it ABC rebuilds each full adder from NAND gates,
-# and the trial netlist went from 67,000 to 143,000 cells, past the size bar.
+# for delay, and without the platform's adder map ABC builds the adders. With the map, ripple chains
+# of fa and ha cells left the trajectory unit and the lanes 3 to 5 ns short at the synthesized
+# netlist, 7.7 ns after placement; without it both have 3 ns to spare, for 105,000 cells against
+# 67,000. SYNTH_ARGS=-noabc on top of that gave 143,000 cells, past the synthesis size bar.
 export SYNTH_HIERARCHICAL = 1
 export ABC_AREA = 1
+export ADDER_MAP_FILE =
 export ABC_CLOCK_PERIOD_IN_PS = 12500
 
 # floorplan: 4:1 strip at 46% of cells and SRAMs over the core

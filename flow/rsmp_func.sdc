@@ -1,5 +1,7 @@
 # functional mode
 array set period {core_clk 12.5 ing_clk 10.0 cfg_clk 40.0}
+# port budgets in ns: register port, trajectory port, ingest and egress streams
+array set budget {reg 20.0 trj 6.0 ing 5.0 egr 5.0}
 source flow/rsmp_clocks.tcl
 
 # functional mode: scan shift off

@@ -14,27 +14,27 @@ foreach clock {core_clk ing_clk cfg_clk} {
 # register port, cfg_clk
 set reg_in [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
 set reg_out [get_ports {reg_ack reg_rdata[*]}]
-set_input_delay {*}$reference(cfg_clk) -max 20.0 $reg_in
+set_input_delay {*}$reference(cfg_clk) -max $budget(reg) $reg_in
 set_input_delay {*}$reference(cfg_clk) -min 0.0 $reg_in
-set_output_delay {*}$reference(cfg_clk) -max 20.0 $reg_out
+set_output_delay {*}$reference(cfg_clk) -max $budget(reg) $reg_out
 set_output_delay {*}$reference(cfg_clk) -min 0.0 $reg_out
 
 # trajectory port, core_clk
 set trj_in [get_ports {trj_data[*] trj_valid}]
 set trj_out [get_ports trj_ready]
-set_input_delay {*}$reference(core_clk) -max 6.0 $trj_in
+set_input_delay {*}$reference(core_clk) -max $budget(trj) $trj_in
 set_input_delay {*}$reference(core_clk) -min 0.0 $trj_in
-set_output_delay {*}$reference(core_clk) -max 6.0 $trj_out
+set_output_delay {*}$reference(core_clk) -max $budget(trj) $trj_out
 set_output_delay {*}$reference(core_clk) -min 0.0 $trj_out
 
 # ingest stream, ing_clk
 set ing_in [get_ports {ing_tdata[*] ing_tvalid}]
-set_input_delay {*}$reference(ing_clk) -max 5.0 $ing_in
+set_input_delay {*}$reference(ing_clk) -max $budget(ing) $ing_in
 set_input_delay {*}$reference(ing_clk) -min 0.0 $ing_in
 
 # egress stream, core_clk
 set egr_out [get_ports {egr_tdata[*] egr_tuser[*] egr_tvalid}]
-set_output_delay {*}$reference(core_clk) -max 5.0 $egr_out
+set_output_delay {*}$reference(core_clk) -max $budget(egr) $egr_out
 set_output_delay {*}$reference(core_clk) -min 0.0 $egr_out
 
 # scan chains by domain: 0 to 5 core_clk, 6 ing_clk, 7 cfg_clk; half the chain clock's period
