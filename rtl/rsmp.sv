@@ -93,7 +93,6 @@ module rsmp
   logic                   restart_ing_req;
   logic                   restart_ing_ack;
   logic                   clear;
-  logic                   ing_clear;
   logic                   quiesce;
   logic                   ev_underrun_core;
   logic                   ev_overrun_core;
@@ -350,7 +349,6 @@ module rsmp
     .ing_tvalid (ing_tvalid),
     .restart_req(restart_ing_req),
     .restart_ack(restart_ing_ack),
-    .restart_clear(ing_clear),
     .rd_clk     (core_gclk),
     .rd_rst_n   (core_channel_rst_n),
     .rd_clear   (clear),

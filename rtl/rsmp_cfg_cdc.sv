@@ -21,12 +21,15 @@ module rsmp_cfg_cdc
   logic             pending_q;
   logic             req_q;
   logic [WIDTH-1:0] hold_q;
+  logic             hold_reload_q;
   logic             ack_cfg;
   logic             reload_cfg;
   logic             send;
   logic             req_dst;
   logic             ack_q;
+  logic             armed_q;
   logic             reload_q;
+  logic             reload_request;
   logic [WIDTH-1:0] shadow_q;
 
   // register file side: a write marks the copy pending, and the copy carries every field
@@ -51,10 +54,12 @@ module rsmp_cfg_cdc
     end
   end
 
-  // held, not reset: a cfg reset must not change what a copy in flight carries
+  // held, not reset: a cfg reset must not change what a copy in flight carries. a copy that is
+  // sent after the reload request has been seen is marked as the reload.
   always_ff @(posedge cfg_clk) begin
     if (send) begin
       hold_q <= cfg_data;
+      hold_reload_q <= reload_cfg;
     end
   end
 
@@ -68,34 +73,44 @@ module rsmp_cfg_cdc
   rsmp_sync u_reload_sync (
     .clk  (cfg_clk),
     .rst_n(cfg_rst_n),
-    .d    (reload_q),
+    .d    (reload_request),
     .q    (reload_cfg)
   );
 
   assign cfg_busy = pending_q || req_q || ack_cfg || reload_cfg;
 
-  // destination: hold_q is stable from the request until the acknowledge falls
+  // destination: hold_q is stable from the request until the acknowledge falls. the request is
+  // sampled through a reset too, so that a copy already in flight at the release is recognised.
   rsmp_sync u_req_sync (
     .clk  (dst_clk),
-    .rst_n(dst_rst_n),
+    .rst_n(1'b1),
     .d    (req_q),
     .q    (req_dst)
   );
 
+  // reload after a reset: armed_q rises once the request has been seen low, so no copy sent
+  // before the reset can end the hold; only a copy marked as the reload ends it
   always_ff @(posedge dst_clk or negedge dst_rst_n) begin
     if (!dst_rst_n) begin
       ack_q <= 1'b0;
+      armed_q <= 1'b0;
       reload_q <= 1'b1;
       shadow_q <= RESET_VALUE;
     end else begin
       ack_q <= req_dst;
+      if (!req_dst) begin
+        armed_q <= 1'b1;
+      end
       if (req_dst && !ack_q) begin
-        reload_q <= 1'b0;
         shadow_q <= hold_q;
+        if (armed_q && hold_reload_q) begin
+          reload_q <= 1'b0;
+        end
       end
     end
   end
 
+  assign reload_request = reload_q && armed_q;
   assign dst_shadow = shadow_q;
   assign dst_reload = reload_q;
 

@@ -67,7 +67,9 @@ module rsmp_egress
 
   // a valid sample travels with the data route; its read must have been issued on the bank route
   always @(posedge clk) begin
-    assert ((valid_in & ~{LANES{beat_in}}) == '0);
+    if (rst_n) begin
+      assert ((valid_in & ~{LANES{beat_in}}) == '0);
+    end
   end
 
 endmodule

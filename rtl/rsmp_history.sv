@@ -202,7 +202,9 @@ module rsmp_history
 
   // a bank reads only for an issued beat
   always @(posedge clk) begin
-    assert ((bank_read_active & ~{BANKS{read_issue}}) == '0);
+    if (rst_n) begin
+      assert ((bank_read_active & ~{BANKS{read_issue}}) == '0);
+    end
   end
 
 endmodule

@@ -13,7 +13,6 @@ module rsmp_ingest
   // restart command from the core side, four-phase
   input  logic              restart_req,
   output logic              restart_ack,
-  output logic              restart_clear,
 
   // core side of the fifo
   input  logic              rd_clk,
@@ -59,7 +58,6 @@ module rsmp_ingest
   end
 
   assign restart_ack = ack_q;
-  assign restart_clear = clear_q;
 
   // input register
   always_ff @(posedge clk or negedge rst_n) begin

@@ -96,7 +96,9 @@ module rsmp_sram
 
   // the macro gives no defined data when a word is read and written at one edge
   always @(posedge clk) begin
-    assert (!(write_select_q && read_select_q && write_address_q == read_address));
+    if (rst_n) begin
+      assert (!(write_select_q && read_select_q && write_address_q == read_address));
+    end
   end
 
 endmodule

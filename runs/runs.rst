@@ -1,0 +1,42 @@
+Runs
+====
+
+One row per flow run that decided something. Slack is the worst setup slack at ss_100C_1v60 in ns;
+TNS in ns; hold at ff_n40C_1v95 in ns; overflow is the global route's total; area is the
+synthesized cell area without SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL and flow
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cells (synthesis)
+     - Area (um2)
+   * - trial-map
+     - COEF_W 12, platform adder map
+     - detailed placement
+     - -7.67
+     - -2,867
+     - not run
+     - not run
+     - not run
+     - 67,362
+     - 628,373
+   * - place-base
+     - RTL between fa4885c and 15cecb3, e77858d flow, COEF_W 10
+     - detailed placement, trial global route
+     - -0.15
+     - -0.15
+     - not run
+     - 0
+     - not run
+     - 90,643
+     - 602,889
+
+Records: ``place-base.rst``.
