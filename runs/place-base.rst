@@ -35,8 +35,13 @@ period (-0.625 ns) that placement may miss. A trial global route has no overflow
      - not run
      - 0
 
-Not done in this run: clock tree, routing, hold repair, and the early sign-off's SRAM input slew
-(finding B1), which needs the tree. The failing path runs from ``u_traj/position[27]`` to
+SRAM inputs (finding B1). ``scripts/sram_pin_slew.tcl`` on the placed database at ss_100C_1v60
+with placement parasitics: 456 SRAM signal inputs, 352 over the macro's 0.040 ns limit, worst
+0.481 ns at ``u_history/u_bank2/u_sram/csb1``. The flow repairs to the SDC's 0.5 ns limit only, and
+the port-1 registers are not yet placed beside their pin groups, so B1 is not met.
+
+Not done in this run: scan flop replacement (the slack above is without the scan mux), clock tree,
+routing and hold repair. The failing path runs from ``u_traj/position[27]`` to
 ``u_traj/read_enable[2]``: 9.4 ns of logic and 2.5 ns of wire buffers, because the enable register
 sits beside bank 2. Computing the per-bank enable inside the bank wrapper would remove it. The
 lanes and the ingest FIFO spread into the centre channel; placement regions for the zones made

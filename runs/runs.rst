@@ -39,4 +39,15 @@ synthesized cell area without SRAMs.
      - 90,643
      - 602,889
 
-Records: ``place-base.rst``.
+   * - cts-stock
+     - place-base database, the flow's default tree (exploration)
+     - clock tree
+     - -4.10 (egr_tvalid output)
+     - not read
+     - not run
+     - not run
+     - not run
+     - 90,643
+     - 602,889
+
+Records: ``place-base.rst``, ``cts-stock.rst``.

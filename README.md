@@ -32,6 +32,7 @@ RTL and flow they ran are those of commit e77858d unless the table says otherwis
 | read address to egress at most 14 core cycles, fixed | 12 from the SRAM's sampling edge (13 from the address register) | RTL assertion, every bench run | met |
 | starting utilization 46% | 46.12% | place-base, `make check-floorplan` | met |
 | static IR drop 3% per rail | not measured | | open |
+| SRAM input transition 0.040 ns (finding B1) | 352 of 456 pins over, worst 0.481 ns | place-base, `scripts/sram_pin_slew.tcl` | open |
 | about 40,000 placed cells | 90,643 synthesized, 104,820 placed (without taps) at COEF_W 10 | place-base | off the plan's size; COEF_W is at its lowest accepted value |
 
 ## Use
@@ -89,6 +90,9 @@ Open:
 - Clock trees (the plan's trunk and twin gates), reset trees, routing, GDS, hand-off views.
 - Scan flop replacement and chain stitching (core 6, ing 1, cfg 1); the chain flush test.
 - Full `signoff run` in both modes; gate-level simulation, coverage, equivalence, crossings.
-- The core_clk path `u_traj/position` to `u_traj/read_enable` (-0.15 ns after placement).
+- The core_clk path `u_traj/position` to `u_traj/read_enable` (-0.15 ns after placement); the
+  placement was timed without scan flops.
+- SRAM input transitions (finding B1): the port-1 registers are not yet placed beside their pin
+  groups and repair works to 0.5 ns.
 - The lanes and the ingest FIFO are not held to their zones; placement regions failed.
 - Cell count off the plan's 40,000 (see the table).
