@@ -5,27 +5,29 @@ The plan was reviewed against the requirements before any design work, by workin
 through it. A second set of cases came from a later reading of the plan. Each finding below gives
 the case that failed, its severity, the fix now in the specification, and the test or run that
 covers it. Bench runs are named as in the verification plan (*Esterhazy-RSMP channel strip:
-verification*). The state column says what has been run; "open" means that the covering test or
-run does not exist yet or has not passed.
+verification*). The state column says what has been run on the design as it stands; "open" means that the
+covering test or run does not exist yet or has not passed.
 
 First review
 ------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 34 8 30 22
+   :widths: 5 28 7 24 18 18
 
    * - Id
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - State
    * - O1
      - Lanes that add 4F per cycle keep the offset k·F from the start; once F moves, lane 3 drifts
        by k·(F_t - F_0), 6.75 degrees over a full sweep.
      - serious
      - Each sample takes THETA = PHI + k·F of its own beat (specification, *Doppler*).
      - bench run segments (D'' not 0, DOPPLER_RATIO not 0), all four lanes bit for bit
+     - passed: bench run segments
    * - O2
      - A segment's delay was loaded as the pointer, reading 2,672 samples away for D = 1,000, and
        s = 1 + D' inverted the rate.
@@ -33,6 +35,7 @@ First review
      - P = 4N - D at a load, S = 1 - D', A = -D'' (specification, *Read pointer*).
      - model test of the delay against its closed form; bench run segments with delay steps and
        both rate signs
+     - passed: model test and bench run segments
    * - O3
      - A 12-bit pointer cannot tell warm-up or underrun from a long delay: D = 100 after a restart
        reads unwritten samples as valid.
@@ -40,12 +43,14 @@ First review
      - P and W carry 14 integer bits; warm-up, underrun and overrun use signed differences and
        FILL (specification, *Hold*, *Warm-up and overrun*).
      - bench run warmup (small and large D, ingest starting late)
+     - passed: bench run warmup
    * - O4
      - An underrun found one stage after the pointer froze only P, losing four samples.
      - serious
      - Hold is one of the pointer's four choices, decided from registered P and W, and freezes the
        whole state.
      - bench runs warmup and errors (underrun), egress equal to the model after holds
+     - passed: bench runs warmup and errors
    * - O5
      - At a lag of 4,085 samples the FIFO overwrote a word still to be read, and a bank could read
        the word written in the same cycle.
@@ -53,6 +58,7 @@ First review
      - Pop rule with LAG_MAX = 4,072 on the pointer's window; a word counts as written from the
        next edge; usable delay 4,060 samples.
      - bench run maxdelay; RTL assertion that no bank reads the word it writes
+     - passed: bench run maxdelay and the assertion
    * - L1
      - An ingest stop closed the gate before the upstream paused; an odd beat count misaligned
        every later pair.
@@ -60,63 +66,73 @@ First review
      - The gate closes after IDLE_CYCLES idle cycles counted on the free-running branch; chip
        contract on the upstream.
      - bench run stops (ingest stops at odd beat counts)
+     - passed: bench runs stops
    * - L2
      - A reset of one side left the other side's FIFO pointer, so stale words were popped or
        samples written twice.
      - serious
      - Either reset clears both FIFO sides, the packer and W, and restarts the channel.
      - bench run resets (each reset alone, mid-traffic)
+     - passed: bench runs resets
    * - L3
      - A toggle crossing lost two configuration writes made during a core stop.
      - serious
      - Request/acknowledge copy to shadows on the free-running branch; reload after a core reset;
        a cfg reset alone keeps the shadows.
      - bench run regs (writes during a core stop and a core reset, then egress)
+     - passed: bench run regs (after a fix of the reload hold)
    * - L4
      - A domain reset during a stop dropped the acknowledge with the request high.
      - serious
      - The controller follows the synchronized request through a reset; a started stop completes.
      - bench run stops (reset during a stop; request falling before the acknowledge)
+     - passed: bench runs stops
    * - L5
      - A late segment, loaded on arrival, repeated samples; waiting for its expiry deadlocked.
      - serious
      - An empty queue at a boundary holds; the segment then loads as if on time.
      - bench run late
+     - passed: bench run late
    * - B1
      - SRAM port-1 pins lie on three edges and allow 40 ps input transition; 176 pins would fail.
      - serious
      - Address and control registers beside each pin group, strong drivers, small halos; pins
        still over the limit listed with their measured slew.
      - placement run: slew at every SRAM input at ss
+     - open: 352 of 456 SRAM inputs over 0.040 ns after placement (run place-base)
    * - B2
      - Flops that must run while a domain is stopped ran 3.5 ns ahead of the gated tree.
      - serious
      - A free-running twin gate beside each root gate, balanced with it.
      - clock tree run: skew over both branches; recovery and removal at ss and ff
+     - open: the stock tree left the free branch 7.6 ns late (run cts-stock); the plan's tree is not built yet
    * - B3
      - core_clk insertion over 5.5 mm from a west root: 3.9 ns in a hand-built best case.
      - serious
      - Clock budget: root 0.35 ns, met4 trunk along the centre channel, two levels below it.
      - clock tree run: insertion report at ss, tt and ff
+     - open: no project clock tree yet
    * - B4
      - Taps would add 45,000 cells; the 4:1 outline fits the SRAM stack only above 0.39 mm2 of
        cells.
      - serious
      - Cells counted without fill, decap or tap; the centre channel gives way down to 150 um.
      - first synthesis: cell count, area and outline
+     - run place-base: 90,643 cells after synthesis at COEF_W 10, outline 4,997 x 1,249 um, centre channel 287 um; off the planned size
 
 Second review
 -------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 34 8 30 22
+   :widths: 5 28 7 24 18 18
 
    * - Id
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - State
    * - R1
      - After the DRAM line re-centres the window with extra beats, a segment written with the new
        residual delay reloads P = 4N - 4,000 where continuity needs 4N: 4,000 samples repeat.
@@ -124,12 +140,14 @@ Second review
      - D is the offset between egress and input numbering accumulated over the pass, modulo 2^14;
        the upstream adds or omits beats and D moves with them.
      - bench run segments (re-centring with inserted beats)
+     - passed: bench run segments
    * - R2
      - P dropped the fraction of S below 2^-26 at every beat: up to 0.12 sample over a 0.1 s segment
        against a 0.13 sample acceleration term.
      - serious
      - A 30-bit low fraction PL with a registered carry C into P.
      - model test against exact rational arithmetic; bench run segments (long segment)
+     - passed: model test and bench run segments
    * - R3
      - After a long ingest stop, catch-up had no bound and overflowed history and FIFO; without
        catch-up every later ingest gap caused a bubble.
@@ -137,12 +155,14 @@ Second review
      - The upstream never makes up paused time; after an underrun the pointer holds until
        RESUME_LAG samples are available.
      - bench run errors (starved ingest, RESUME_LAG)
+     - passed: bench run errors
    * - R4
      - CTRL.RESTART did not clear the ingest side: a stale odd beat shifted the new run by four
        samples.
      - serious
      - The restart clears packer, FIFO and W by a handshake with the ingest side; RESTART_BUSY.
      - bench run restart (after an odd number of beats)
+     - passed: bench run restart
    * - R5
      - After a core reset the first segment could start before the Doppler settings were reloaded,
        leaving a permanent phase error.
@@ -150,6 +170,7 @@ Second review
      - trj_ready stays low and the pointer holds until the reload has completed.
      - bench run resets (core reset with DOPPLER_RATIO set, segment sent as soon as trj_ready
        rises)
+     - passed: bench runs resets and regs
    * - R6
      - An ingest stop requested soon after a resume closed the gate before beats already released
        arrived.
@@ -157,3 +178,4 @@ Second review
      - The contract bounds the upstream's reaction to 12 cycles; IDLE_CYCLES (default 16) is
        counted from the synchronized request.
      - bench run stops (stop requested two cycles after the previous acknowledge fell)
+     - passed: bench runs stops
