@@ -143,10 +143,11 @@ Runs
 Each run is one plusargs entry of the bench: +test=NAME for the ten runs below, and
 +test=stops +seed=2 and +test=resets +seed=2 as second draws of the two most random runs.
 
-The figures are from Verilator 5.046 on the RTL at core_clk 12.5 ns, seed 1 (cycles are core_clk
-cycles, CPU seconds are the simulator's own figure and vary with the machine's load by about a
-third). All twelve runs took 1.44 s of CPU time together; the second stops and resets runs,
-with +seed=2, took 0.17 s each.
+The figures are from the sign-off bench check (``signoff run`` with ``--only design,bench,mutants``),
+Verilator 5.046 on the RTL at core_clk 12.5 ns, seed 1 (cycles are core_clk cycles, CPU seconds
+are the simulator's own figure and vary with the machine's load by about a third). All twelve runs
+took 1.62 s of CPU time together; the second stops and resets runs, with +seed=2, took 0.28 s and
+0.11 s.
 
 .. list-table::
    :header-rows: 1
@@ -165,7 +166,7 @@ with +seed=2, took 0.17 s each.
        fully valid beat to the last.
      - throughput
      - 8,203
-     - 0.12
+     - 0.15
      - pass, 4.0000
    * - segments
      - Delay steps of both signs, D' of ±1/1,000 and ±40 ppm, segments of 1 to 3 beats, a
@@ -175,7 +176,7 @@ with +seed=2, took 0.17 s each.
        the windows that straddle the skip), a Doppler change written twice between segments.
      - O1, O2, R1, R2
      - 6,303
-     - 0.19
+     - 0.11
      - pass
    * - warmup
      - D = 3 with a step back past input sample 0; D = 4,000; D = 1,000 with the ingest starting
@@ -183,7 +184,7 @@ with +seed=2, took 0.17 s each.
        before warm-up.
      - O3
      - 4,423
-     - 0.08
+     - 0.06
      - pass
    * - maxdelay
      - D = 4,060 for 3,200 beats with no OVERRUN or FIFO_OVF; D = 4,300, beyond the usable delay,
@@ -191,10 +192,11 @@ with +seed=2, took 0.17 s each.
        clears it and D = 4,060 runs again. Then the limit itself: the pointer holds with its
        window at input sample 403 while the upstream sends exactly 4,544 samples, so pops must stop
        at W = 4,480 (sx(W - (I0 - 1)) above LAG_MAX) with OVERRUN set, and the FIFO must then hold
-       its 8 words without FIFO_OVF; one word more must be lost with FIFO_OVF, and the held
-       segment's egress must still equal the model.
+       its 8 words without FIFO_OVF; one word more must be lost with FIFO_OVF. The held segment
+       then runs 1,030 beats, up to input sample 4,526, and its egress must equal the model: the
+       8 words that the full FIFO kept reach the history unchanged, and the lost word is not in it.
      - O5
-     - 9,973
+     - 10,603
      - 0.19
      - pass
    * - late
@@ -212,26 +214,29 @@ with +seed=2, took 0.17 s each.
        ingest stop and stop requests during resets. Egress equal to the model throughout.
      - L1, L4, R6, acceptance test
      - 14,954
-     - 0.17
+     - 0.26
      - pass
    * - resets, resets +seed=2
      - Mid-traffic: core reset alone (segment and register access in the first cycle after it,
        Doppler ratio kept and reloaded, segment sent as soon as trj_ready rises), ingest reset
        alone (first beat in the first cycle after it), cfg reset alone during a copy (traffic
        runs on with the old settings, registers back to reset values), all three together, core
-       and ingest together; then a core reset in each of 8 cfg_clk cycles of a Doppler copy.
+       and ingest together; then a cfg reset alone and a core reset alone, each with
+       SEG_UNDERFLOW set by the end of the previous segment list, after which every sticky bit
+       must read 0; the core resets are those of the last part, a core reset in each of 8 cfg_clk
+       cycles of a Doppler copy.
      - L2, L3, R5
-     - 7,948
-     - 0.12
+     - 8,206
+     - 0.17
      - pass
    * - regs
      - Reset values, field widths, unlisted addresses, CTRL reads 0; Doppler changes between
        segments written once, twice in a row, during a core stop and twice during a core stop
        (CFG_BUSY must fall while stopped); writes during a core reset, then the next epoch.
      - L3
-     - about 3,700
-     - 0.04
-     - fail, see below
+     - 4,279
+     - 0.07
+     - pass
    * - restart
      - CTRL.RESTART with the upstream paused after an odd beat count; sticky bits cleared;
        CTRL.RESTART while core_clk is stopped (RESTART_BUSY stays high) and a second one while
@@ -244,26 +249,38 @@ with +seed=2, took 0.17 s each.
      - Starved ingest and a 6 µs ingest stop: UNDERRUN, and the pointer resumes only with
        RESUME_LAG (1,000) samples in hand, judged from the samples sent; FIFO_OVF from an upstream
        that ignores a core stop, cleared by W1C; ING_DROP from an upstream that streams into a
-       closed ingest gate, in 24 stops, each with three W1C that must leave it set.
+       closed ingest gate, in 24 stops, each with three W1C that must leave it set. Then, in the
+       last epoch with egress compared, 2 ingest stops in which 20 beats that are not in the
+       epoch's input arrive while the gate is closed (between the acknowledge rising and the
+       request falling): ING_DROP must be set, and egress must equal the model without them.
      - O4, R3
      - 9,559
-     - 0.11
-     - fail, see below
+     - 0.15
+     - pass
 
 Open misses
 -----------
 
-Two runs fail on the RTL and stand in ``tb/pending``:
+None in the sign-off bench check above: all twelve runs pass. The regs and errors runs, listed
+here before as misses (the first beats after a core reload used older Doppler values; a W1C of
+ING_DROP could clear the bit while drops went on), pass on the RTL as it stands.
 
-* regs: after a core reset during which DOPPLER_OFFSET was written twice and DOPPLER_RATIO once,
-  the first 4 beats of the next epoch use the first OFFSET value and the RATIO from before the
-  reset, and the newest values only from beat 4 on. The phase error stays, so every valid beat
-  mismatches from the first one (epoch 1 beat 300, core cycle about 3,690). The specification
-  holds trj_ready low and the pointer still until the reload after a core reset has completed.
-  The run passes when the bench waits for CFG_BUSY to read 0 before it sends the segments.
-* errors: while beats keep arriving at the closed ingest gate, a W1C of ING_DROP leaves the bit
-  clear in some stops, although every such beat must set it again. It shows in about one stop in
-  eight; each of ten seeds tried showed it at least once in its 24 stops.
+Mutants
+-------
+
+The control draw of the sign-off mutants check (same run) catches 13 of 20, below its bar of 14;
+the all-modules draw catches 29 of 30. The control survivors, and why no run reaches them:
+
+* two status event counters that step wrongly (rsmp_event_cdc): each count still changes at every
+  event, so every event shows; one would wrap after 8 events within one cfg_clk cycle, the other
+  after 16 as the correct one does, and the clocks allow neither;
+* SRAM wrapper flops (rsmp_sram): a read select stuck high, a read-done flag stuck high and a write
+  select set during a clear only repeat reads or writes of data that no output uses;
+* beat_valid set during a clear (rsmp_traj): the stale beat is always beat 0 of queue entry 0,
+  which the first real beat 0 overwrites before it is used;
+* the reload mark of the core configuration copy stuck high (rsmp_cfg_cdc): only a copy sent in
+  the one or two cfg_clk cycles before the reload request arrives would end the hold early, and
+  the specification does not say which values the first beats then use.
 
 Readings of the specification
 -----------------------------
@@ -278,6 +295,9 @@ Where the specification is silent, the bench takes these readings:
   cycles of its domain's clock, so that the synchronizer sees it.
 * Whether an ingest reset keeps the IDLE_CYCLES shadow is not checked; the bench writes it again
   before it relies on it.
+* A beat lost at a closed ingest gate takes no sample number: egress follows the model of the
+  input without it. The bench sends such beats only between the acknowledge rising and the
+  request falling, where the gate is closed.
 * Beyond the usable delay only the beats whose windows lie below input sample 4,096 are compared,
   since the FIFO then overflows and drops samples after that point.
 * The Doppler change of a running epoch is checked only at a segment boundary where the pointer

@@ -211,15 +211,19 @@ def overrun_boundary():
 
     Pops are allowed while W - 403 <= LAG_MAX, so the last one writes at W = 4,472 and W stops at
     4,480 with OVERRUN set; the FIFO then takes 8 words more. The next word is lost with FIFO_OVF.
+    The second segment then reads on through the 8 words that the FIFO kept, up to sample 4,526.
     """
     hold_window = 403
     stopped_at = (LAG_MAX + hold_window) // 8 * 8 + 8
     filled = stopped_at + 8 * FIFO_WORDS
-    segments = trajectory(4 * 600 - hold_window - 1, [(600, 0, 0, 0), (400, 0, 0, 0)])
+    # the last window stops two words short of the input end, as input_length asks
+    through_fifo_beats = (filled - 8 - 2 * 8 - hold_window) // 4 + 1
+    segments = trajectory(4 * 600 - hold_window - 1, [(600, 0, 0, 0), (through_fifo_beats, 0, 0, 0)])
     epoch = Epoch(samples=signal(filled, 44), segments=segments, trim=False, ingest_delay=2,
                   controls=[0, (CONTROL_FILL, filled // 4, 2)], lost=signal(8, 45))
     finish(epoch, 44)
     assert epoch.beats[600].window == hold_window
+    assert epoch.beats[-1].window > stopped_at
     return epoch
 
 

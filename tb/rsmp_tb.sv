@@ -73,6 +73,8 @@ module rsmp_tb;
   localparam int STARVED_GAP = 16;
   localparam int RESET_SWEEP = 8;
   localparam int DROP_SESSIONS = 24;
+  localparam int COMPARED_DROP_SESSIONS = 2;
+  localparam int JUNK_BEATS = 20;
   localparam int IDLE_SLACK_CYCLES = 8;
   localparam int RESET_SEEN_CYCLES = 4;
 
@@ -300,6 +302,7 @@ module rsmp_tb;
   bit ing_starve = 1'b0;
   bit ing_paused = 1'b0;
   bit ing_send_now = 1'b0;
+  bit ing_junk = 1'b0;
   int ing_countdown = -1;
   int ing_reaction = -1;
   int ing_parity = -1;
@@ -355,7 +358,11 @@ module rsmp_tb;
         send = ($urandom_range(0, 3) != 0) || ing_credit >= 4.0 * core_period_ns;
       end
     end
-    if (send) begin
+    if (ing_junk) begin
+      // beats outside the epoch's input, sent only while the ingest gate is closed
+      ing_tvalid <= 1'b1;
+      ing_tdata <= {$urandom, $urandom, $urandom};
+    end else if (send) begin
       ing_tvalid <= 1'b1;
       ing_tdata <= input_beats[ing_first + ing_sent];
       ing_sent++;
@@ -567,6 +574,12 @@ module rsmp_tb;
     if (status[bit_index] !== want) begin
       fail($sformatf("STATUS bit %0d (%s): expected %0d, read STATUS %h", bit_index, what, want, status));
     end
+  endtask
+
+  task automatic expect_sticky_clear(input string what);
+    logic [31:0] status;
+    reg_read(REG_STATUS, status);
+    if ((status & STICKY_MASK) != 0) fail($sformatf("sticky bits set %s: STATUS %h", what, status));
   endtask
 
   task automatic wait_status_clear(input int bit_index, input string what);
@@ -1173,6 +1186,11 @@ module rsmp_tb;
     finish_epoch(4);
     check_clean_status(4, "after the resets");
 
+    // a cfg reset clears a sticky bit: the ended list has set SEG_UNDERFLOW
+    expect_status(SEG_UNDERFLOW, 1'b1, "the segment list ended");
+    pulse_resets(1'b0, 1'b0, 1'b1, reset_min_ns);
+    expect_sticky_clear("after a cfg reset with SEG_UNDERFLOW set");
+
     // a core reset in each cfg_clk cycle of a Doppler copy to the core
     for (int step = 0; step < RESET_SWEEP; step++) begin
       automatic int epoch = 5 + step;
@@ -1182,8 +1200,11 @@ module rsmp_tb;
       reg_write(REG_RATIO, epoch_word(epoch, CONFIG_RATIO));
       repeat (step) @(posedge cfg_clk);
       pulse_resets(1'b1, 1'b0, 1'b0, reset_min_ns);
+      // a core reset clears the sticky bits; the previous list's end set SEG_UNDERFLOW
+      if (step > 0) expect_sticky_clear("after a core reset with SEG_UNDERFLOW set");
       start_epoch(epoch, 1'b0);
       finish_epoch(epoch);
+      expect_status(SEG_UNDERFLOW, 1'b1, "the segment list ended");
     end
   endtask
 
@@ -1359,6 +1380,24 @@ module rsmp_tb;
     reg_read(REG_STATUS, status);
     if ((status & STICKY_MASK) != 0) fail($sformatf("sticky bits after a restart: %h", status));
     start_epoch(2, 1'b0);
+
+    // beats at a closed ingest gate are lost: egress goes on as the model without them
+    wait_beats(300, "closed-gate drop point");
+    for (int session = 0; session < COMPARED_DROP_SESSIONS; session++) begin
+      clkstop_ing_req = 1'b1;
+      wait_ing_ack(1'b1, "stop before compared drops");
+      @(posedge ing_clk);
+      ing_junk = 1'b1;
+      repeat (JUNK_BEATS) @(posedge ing_clk);
+      ing_junk = 1'b0;
+      repeat (2) @(posedge ing_clk);
+      clkstop_ing_req = 1'b0;
+      wait_ing_ack(1'b0, "resume after compared drops");
+      expect_status(ING_DROP, 1'b1, "beats at a closed gate, egress compared");
+      reg_write(REG_STATUS, 32'h1 << ING_DROP);
+      expect_status(ING_DROP, 1'b0, "W1C after the compared drops");
+      wait_beats(sb_index + 100, "after compared drops");
+    end
     finish_epoch(2);
     check_clean_status(2, "after the error cases");
   endtask
