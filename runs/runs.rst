@@ -50,4 +50,15 @@ synthesized cell area without SRAMs.
      - 90,643
      - 602,889
 
-Records: ``place-base.rst``, ``cts-stock.rst``.
+   * - place-ci
+     - eb1cd3b (RTL and flow as at 37ffd11), ``make ci`` in a clean clone
+     - detailed placement
+     - -0.06
+     - -0.06
+     - not run
+     - not run
+     - not run
+     - 90,651
+     - 599,186
+
+Records: ``place-base.rst``, ``cts-stock.rst``, ``place-ci.rst``.

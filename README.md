@@ -17,23 +17,26 @@ to the east.
 ## Status
 
 Not signed off. The design is placed on its floorplan; clock tree, routing, scan stitching and a
-full `signoff run` are still to come. Figures below come from the runs named in the table; the
-RTL and flow they ran are those of commit e77858d unless the table says otherwise.
+full `signoff run` are still to come. Figures below come from the runs named in the table
+(records in `runs/`). Run place-ci is `make ci` in a clean clone of commit eb1cd3b, whose RTL and
+flow are those of this commit; the bench figures are from this commit.
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
 | throughput 4 samples per core cycle | 4.0000 | bench workload run, `make bench` | met |
-| core_clk 12.5 ns at ss_100C_1v60 | -0.15 ns worst setup slack after placement, one endpoint | place-base | within the 5% placement allowance; not signed off |
-| ing_clk 10 ns, cfg_clk 40 ns | +1.75 ns, +15.20 ns after placement | place-base | met at placement |
+| bench, 12 runs from the specification | 12 of 12 pass | `make bench` | met |
+| mutants: 26 of 30, 14 of 20 in control | 29 of 30, 13 of 20 | `signoff --only mutants` | open (pending row) |
+| core_clk 12.5 ns at ss_100C_1v60 | -0.06 ns worst setup slack after placement, one endpoint | place-ci | within the 5% placement allowance; not signed off |
+| ing_clk 10 ns, cfg_clk 40 ns | +1.70 ns, +15.67 ns after placement | place-ci | met at placement |
 | setup / hold uncertainty 0.4 / 0.05 ns, derates 5% (10% SRAM) | in both SDCs | `signoff --early`, sdc check | met |
 | port budgets: ingest 5.0, egress 5.0, trajectory 6.0, register 20 ns | in both SDCs | `signoff --early` | met; timed only after routing |
 | core_clk insertion 3.5 ns, skew 0.6 ns; ing_clk, cfg_clk 3.0 / 0.5 ns | not measured | | open (no clock tree yet) |
-| recovery and removal, both modes, ss and ff | +5.91 ns recovery at ss, ideal clocks | place-base | open (no clock tree yet) |
+| recovery and removal, both modes, ss and ff | +5.44 ns recovery at ss, ideal clocks | place-ci | open (no clock tree yet) |
 | read address to egress at most 14 core cycles, fixed | 12 from the SRAM's sampling edge (13 from the address register) | RTL assertion, every bench run | met |
-| starting utilization 46% | 46.12% | place-base, `make check-floorplan` | met |
+| starting utilization 46% | 46.12% | place-ci, `make check-floorplan` | met |
 | static IR drop 3% per rail | not measured | | open |
-| SRAM input transition 0.040 ns (finding B1) | 352 of 456 pins over, worst 0.481 ns | place-base, `scripts/sram_pin_slew.tcl` | open |
-| about 40,000 placed cells | 90,643 synthesized, 104,820 placed (without taps) at COEF_W 10 | place-base | off the plan's size; COEF_W is at its lowest accepted value |
+| SRAM input transition 0.040 ns (finding B1) | 352 of 456 pins over, worst 0.473 ns | place-ci, `scripts/sram_pin_slew.tcl` | open |
+| about 40,000 placed cells | 90,651 synthesized, 104,646 placed (without taps) at COEF_W 10 | place-ci | off the plan's size; COEF_W is at its lowest accepted value |
 
 ## Use
 
@@ -47,7 +50,7 @@ The test command, which `.ci/run` calls:
 
 It runs the model's unit tests, the bench and mutants through `signoff run --only
 lock,design,bench,mutants`, the four-state check in Icarus, the flow through placement,
-`signoff run --early` on the placed database, and the floorplan check. It takes about 50 minutes.
+`signoff run --early` on the placed database, and the floorplan check. It took 42 minutes in run place-ci.
 
 | Target | What it does |
 |---|---|
@@ -90,8 +93,9 @@ Open:
 - Clock trees (the plan's trunk and twin gates), reset trees, routing, GDS, hand-off views.
 - Scan flop replacement and chain stitching (core 6, ing 1, cfg 1); the chain flush test.
 - Full `signoff run` in both modes; gate-level simulation, coverage, equivalence, crossings.
-- The core_clk path `u_traj/position` to `u_traj/read_enable` (-0.15 ns after placement); the
-  placement was timed without scan flops.
+- Two core_clk paths within 0.15 ns of the period after placement (the pointer's read enable, the
+  Doppler pipeline); the placement was timed without scan flops.
+- Mutants: the control draw catches 13 of 20 (bar 14); coverage is not yet run.
 - SRAM input transitions (finding B1): the port-1 registers are not yet placed beside their pin
   groups and repair works to 0.5 ns.
 - The lanes and the ingest FIFO are not held to their zones; placement regions failed.
