@@ -61,4 +61,5 @@ synthesized cell area without SRAMs.
      - 90,651
      - 599,186
 
-Records: ``place-base.rst``, ``cts-stock.rst``, ``place-ci.rst``.
+Records: ``place-base.rst``, ``cts-stock.rst``, ``place-ci.rst``, ``crossings-trial.rst`` (checks
+on the place-ci netlist, no flow stage).
