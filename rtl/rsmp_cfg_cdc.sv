@@ -29,7 +29,7 @@ module rsmp_cfg_cdc
   logic             ack_q;
   logic             armed_q;
   logic             reload_q;
-  logic             reload_request;
+  logic             reload_request_q;
   logic [WIDTH-1:0] shadow_q;
 
   // register file side: a write marks the copy pending, and the copy carries every field
@@ -73,7 +73,7 @@ module rsmp_cfg_cdc
   rsmp_sync u_reload_sync (
     .clk  (cfg_clk),
     .rst_n(cfg_rst_n),
-    .d    (reload_request),
+    .d    (reload_request_q),
     .q    (reload_cfg)
   );
 
@@ -95,9 +95,11 @@ module rsmp_cfg_cdc
       ack_q <= 1'b0;
       armed_q <= 1'b0;
       reload_q <= 1'b1;
+      reload_request_q <= 1'b0;
       shadow_q <= RESET_VALUE;
     end else begin
       ack_q <= req_dst;
+      reload_request_q <= reload_q && armed_q;
       if (!req_dst) begin
         armed_q <= 1'b1;
       end
@@ -110,7 +112,7 @@ module rsmp_cfg_cdc
     end
   end
 
-  assign reload_request = reload_q && armed_q;
+  // the request to cfg_clk leaves from a register of its own: a synchronizer takes one flop's output
   assign dst_shadow = shadow_q;
   assign dst_reload = reload_q;
 

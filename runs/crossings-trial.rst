@@ -18,12 +18,13 @@ What it found, beyond the plain listing:
 * ``u_cfg_cdc_core.u_reload_sync.stage1_q`` (and its ing twin) receives two foreign signals,
   ``armed_q`` and ``dst_reload``: the reload request that crosses back to cfg_clk is formed by
   logic ahead of the synchronizer. A synchronizer's first stage must take one register's output,
-  so the request needs a register of its own on the destination branch. This is a design change
-  for the next RTL round.
+  so the request needs a register of its own on the destination branch. The request now leaves
+  from its own register (``reload_request_q``); the bench's twelve runs, the four-state check and
+  the mutants (13 of 20 in the control draw, as before) pass on that RTL.
 * ``u_cfg_cdc_*.hold_reload_q`` (cfg_clk) drives ``dst_reload`` directly: the reload mark travels
   with the held bundle and must be listed with it as qualified data.
 * Structure: the scan ports are a constant output (``scan_out``) and unread inputs (``scan_en``,
   ``scan_in``) until the chains are stitched; they go under ``[[allow]]`` only for as long as that
   holds.
 
-Not done: the entries themselves, which belong with the reload request's register fix.
+Not done: the entries themselves.

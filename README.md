@@ -18,8 +18,9 @@ to the east.
 
 Not signed off. The design is placed on its floorplan; clock tree, routing, scan stitching and a
 full `signoff run` are still to come. Figures below come from the runs named in the table
-(records in `runs/`). Run place-ci is `make ci` in a clean clone of commit eb1cd3b, whose RTL and
-flow are those of this commit; the bench figures are from this commit.
+(records in `runs/`). Run place-ci is `make ci` in a clean clone of commit eb1cd3b, whose flow is
+that of this commit and whose RTL differs from it only by the register on the configuration copy's
+reload request; the bench and mutant figures are from this commit.
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
@@ -96,8 +97,7 @@ Open:
 - Two core_clk paths within 0.15 ns of the period after placement (the pointer's read enable, the
   Doppler pipeline); the placement was timed without scan flops.
 - Mutants: the control draw catches 13 of 20 (bar 14); coverage is not yet run.
-- Crossings: no `[[crossing]]` entries yet; the reload request of the configuration copy is formed
-  by logic ahead of its synchronizer and needs a register of its own (run crossings-trial).
+- Crossings: no `[[crossing]]` entries yet (run crossings-trial wrote the drafts).
 - SRAM input transitions (finding B1): the port-1 registers are not yet placed beside their pin
   groups and repair works to 0.5 ns.
 - The lanes and the ingest FIFO are not held to their zones; placement regions failed.
