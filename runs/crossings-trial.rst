@@ -27,4 +27,12 @@ What it found, beyond the plain listing:
   ``scan_in``) until the chains are stitched; they go under ``[[allow]]`` only for as long as that
   holds.
 
-Not done: the entries themselves.
+Second pass. The RTL with the registered reload request was synthesized again (ORFS variant
+xtrial, synthesis only), and the crossings check was run on that netlist with the entries now in
+``signoff/rsmp.toml``::
+
+  PASS  crossings    14 of 14 items passed, 39 s
+        note: listed with a reason, and not verified: other/core_rst_n
+        note: structure only: Gray coding, pulse widths and the data's stability are left to the bench
+
+The check has still to run on a routed layout's final netlist.

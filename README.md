@@ -97,7 +97,8 @@ Open:
 - Two core_clk paths within 0.15 ns of the period after placement (the pointer's read enable, the
   Doppler pipeline); the placement was timed without scan flops.
 - Mutants: the control draw catches 13 of 20 (bar 14); coverage is not yet run.
-- Crossings: no `[[crossing]]` entries yet (run crossings-trial wrote the drafts).
+- Crossings: listed in `signoff/rsmp.toml` and passing on the synthesized netlist of this RTL (run
+  crossings-trial); not yet run on a routed layout.
 - SRAM input transitions (finding B1): the port-1 registers are not yet placed beside their pin
   groups and repair works to 0.5 ns.
 - The lanes and the ingest FIFO are not held to their zones; placement regions failed.
