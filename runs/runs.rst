@@ -61,5 +61,16 @@ synthesized cell area without SRAMs.
      - 90,651
      - 599,186
 
-Records: ``place-base.rst``, ``cts-stock.rst``, ``place-ci.rst``, ``crossings-trial.rst`` (checks
+   * - place-ci2
+     - 23da77b, ``make ci`` in a clean clone
+     - detailed placement
+     - -0.43
+     - -0.91
+     - not run
+     - not run
+     - not run
+     - 90,643
+     - not read
+
+Records: ``place-ci2.rst``, ``place-base.rst``, ``cts-stock.rst``, ``place-ci.rst``, ``crossings-trial.rst`` (checks
 on the place-ci netlist, no flow stage).

@@ -18,26 +18,26 @@ to the east.
 
 Not signed off. The design is placed on its floorplan; clock tree, routing, scan stitching and a
 full `signoff run` are still to come. Figures below come from the runs named in the table
-(records in `runs/`). Run place-ci is `make ci` in a clean clone of commit eb1cd3b, whose flow is
-that of this commit and whose RTL differs from it only by the register on the configuration copy's
-reload request; the bench and mutant figures are from this commit.
+(records in `runs/`). Run place-ci2 is `make ci` in a clean clone of commit 23da77b, whose RTL
+and flow are those of this commit; run place-ci is the same on commit eb1cd3b, one register
+earlier in the RTL. The bench and mutant figures are from this commit.
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
 | throughput 4 samples per core cycle | 4.0000 | bench workload run, `make bench` | met |
 | bench, 12 runs from the specification | 12 of 12 pass | `make bench` | met |
 | mutants: 26 of 30, 14 of 20 in control | 29 of 30, 13 of 20 | `signoff --only mutants` | open (pending row) |
-| core_clk 12.5 ns at ss_100C_1v60 | -0.06 ns worst setup slack after placement, one endpoint | place-ci | within the 5% placement allowance; not signed off |
-| ing_clk 10 ns, cfg_clk 40 ns | +1.70 ns, +15.67 ns after placement | place-ci | met at placement |
+| core_clk 12.5 ns at ss_100C_1v60 | -0.43 ns worst setup slack after placement, TNS -0.91 ns (-0.06 ns in place-ci) | place-ci2 | within the 5% placement allowance; not signed off |
+| ing_clk 10 ns, cfg_clk 40 ns | +1.84 ns, +15.18 ns after placement | place-ci2 | met at placement |
 | setup / hold uncertainty 0.4 / 0.05 ns, derates 5% (10% SRAM) | in both SDCs | `signoff --early`, sdc check | met |
 | port budgets: ingest 5.0, egress 5.0, trajectory 6.0, register 20 ns | in both SDCs | `signoff --early` | met; timed only after routing |
 | core_clk insertion 3.5 ns, skew 0.6 ns; ing_clk, cfg_clk 3.0 / 0.5 ns | not measured | | open (no clock tree yet) |
-| recovery and removal, both modes, ss and ff | +5.44 ns recovery at ss, ideal clocks | place-ci | open (no clock tree yet) |
+| recovery and removal, both modes, ss and ff | +5.41 ns recovery at ss, ideal clocks | place-ci2 | open (no clock tree yet) |
 | read address to egress at most 14 core cycles, fixed | 12 from the SRAM's sampling edge (13 from the address register) | RTL assertion, every bench run | met |
-| starting utilization 46% | 46.12% | place-ci, `make check-floorplan` | met |
+| starting utilization 46% | 46.12% | place-ci and place-ci2, `make check-floorplan` | met |
 | static IR drop 3% per rail | not measured | | open |
 | SRAM input transition 0.040 ns (finding B1) | 352 of 456 pins over, worst 0.473 ns | place-ci, `scripts/sram_pin_slew.tcl` | open |
-| about 40,000 placed cells | 90,651 synthesized, 104,646 placed (without taps) at COEF_W 10 | place-ci | off the plan's size; COEF_W is at its lowest accepted value |
+| about 40,000 placed cells | 90,643 synthesized (place-ci2); 104,646 placed without taps (place-ci) at COEF_W 10 | place-ci2, place-ci | off the plan's size; COEF_W is at its lowest accepted value |
 
 ## Use
 
@@ -51,7 +51,7 @@ The test command, which `.ci/run` calls:
 
 It runs the model's unit tests, the bench and mutants through `signoff run --only
 lock,design,bench,mutants`, the four-state check in Icarus, the flow through placement,
-`signoff run --early` on the placed database, and the floorplan check. It took 42 minutes in run place-ci.
+`signoff run --early` on the placed database, and the floorplan check. It took 42 minutes in runs place-ci and place-ci2.
 
 | Target | What it does |
 |---|---|
@@ -94,8 +94,8 @@ Open:
 - Clock trees (the plan's trunk and twin gates), reset trees, routing, GDS, hand-off views.
 - Scan flop replacement and chain stitching (core 6, ing 1, cfg 1); the chain flush test.
 - Full `signoff run` in both modes; gate-level simulation, coverage, equivalence, crossings.
-- Two core_clk paths within 0.15 ns of the period after placement (the pointer's read enable, the
-  Doppler pipeline); the placement was timed without scan flops.
+- core_clk misses by 0.06 to 0.43 ns after placement (the Doppler pipeline's 3F adder, the pointer's
+  read enable), without scan flops yet.
 - Mutants: the control draw catches 13 of 20 (bar 14); coverage is not yet run.
 - Crossings: listed in `signoff/rsmp.toml` and passing on the synthesized netlist of this RTL (run
   crossings-trial); not yet run on a routed layout.
