@@ -282,6 +282,148 @@ the all-modules draw catches 29 of 30. The control survivors, and why no run rea
   the one or two cfg_clk cycles before the reload request arrives would end the hold early, and
   the specification does not say which values the first beats then use.
 
+Coverage and mutants
+--------------------
+
+Coverage is judged by the sign-off coverage check, ``signoff run signoff/rsmp.toml --only
+lock,design,coverage``, over all twelve runs of the bench. It counts each module once, however many
+instances it has, and reports totals with a list of the points not reached. The bar is 90 % of
+lines and 90 % of branches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 16 40
+
+   * - Bench
+     - Lines
+     - Branches
+     - Not reached
+   * - before the additions below
+     - 608 of 608, 100 %
+     - 206 of 208, 99.04 %
+     - rsmp_regs line 86, a request still high after the acknowledge; rsmp_rst_sync line 25, the
+       test_mode arm of the reset select
+   * - with the additions below
+     - 607 of 607, 100 %
+     - 208 of 208, 100 %
+     - none
+
+The tool counted one line point fewer in the second run, with the RTL unchanged; every counted line
+is reached in both. Both branches were reached by new checks, not by stimulus alone. Every check added to the bench was
+seen to fail once, on a scratch copy of the RTL with one fault put in by hand (the RTL itself is
+unchanged). The faults and the messages that they gave were:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Run
+     - Check
+     - Fault that made it fail
+   * - every run
+     - The host keeps reg_req high for 0 to 2 cfg_clk cycles after reg_ack. reg_ack must stay high
+       and reg_rdata must not move until the request falls.
+     - The acknowledge falls one cycle after it rose, with the request still high.
+   * - every run
+     - Every STATUS read has bits 5 to 7 and 11 to 31 at 0.
+     - STATUS bit 5 copies WARMUP_DONE.
+   * - regs
+     - In the access right after a write to DOPPLER_OFFSET, DOPPLER_RATIO, RESUME_LAG or IDLE_CYCLES,
+       CFG_BUSY reads 1 and the field reads back the written value. A copy needs its acknowledge to
+       rise and fall through cfg_clk synchronizers, so it cannot finish within one access.
+     - CFG_BUSY tied to 0; DOPPLER_OFFSET reads 0 while a copy is busy.
+   * - regs
+     - Every one of the 250 byte addresses that are not listed takes a write of all ones and reads
+       0. After each write STATUS must show no copy, no restart and SEG_UNDERFLOW still set;
+       afterwards the four fields keep their values and WARMUP_DONE stays high.
+     - The W1C decoded on address bits [7:2] (address 0x05 cleared SEG_UNDERFLOW); CTRL.RESTART
+       decoded on address bits [7:2] (address 0x01 restarted the channel).
+   * - regs
+     - A W1C of every STATUS bit except the sticky ones leaves WARMUP_DONE and SEG_UNDERFLOW set.
+     - The W1C took write data bits [8:4] in place of [4:0].
+   * - regs
+     - With a read already requested, reg_ack rises as many cfg_clk edges after the cfg reset
+       release as an access takes (1), plus the 2 edges of the synchronizer in func mode and none
+       with test_mode high. IDLE_CYCLES then reads 16.
+     - test_mode ignored by the reset synchronizer (3 edges in test mode); a one-flop synchronizer
+       (2 edges in func mode).
+   * - stops
+     - IDLE_CYCLES is written as 40 during an ingest reset and then not written again. The ingest
+       stops of that epoch, and those of the next one after a core and ingest reset, must each wait
+       at least 40 idle ing_clk cycles (the monitor of the ingest stop acknowledge). The default of
+       16 and the previous value of 13 would both fail.
+     - The ingest side never asks for its reload after a reset (acknowledged 200 ns after the last
+       beat).
+   * - restart
+     - CTRL.RESTART while ing_clk is stopped: RESTART_BUSY reads 1 three times over 30 cfg_clk
+       cycles, and falls once the clock runs.
+     - The ingest side of the restart handshake clocked by the free-running branch, so that it
+       completes while ing_clk is stopped.
+
+The stops run also keeps core stops out of the back-to-back ingest stops, which need the upstream to
+send in the 2 cycles between them; a core stop there paused the upstream and failed the bench's own
+check with seed 2 once the random draws moved.
+
+The figures come from ``--out build/verif-coverage`` (before: the bench as committed; after: the
+bench with these additions). The sign-off bench check with the additions (``--only
+lock,design,bench,mutants --out build/verif-function``) passes 12 of 12 runs in 1.44 s of simulator
+CPU time. All ten tests also pass with seeds 3 to 8, run outside sign-off.
+
+Control survivors
+~~~~~~~~~~~~~~~~~
+
+The same run draws the same mutants as before, since the RTL has not changed. The all-modules draw
+catches 29 of 30 (bar 26); the control draw catches 13 of 20, below its bar of 14, and stays on the
+pending list. Each control survivor was put into a scratch copy of the RTL and run on all twelve
+runs with the assertions taken out, as the mutants check runs them, while every port was recorded in
+every cycle (egr_tdata, egr_tuser and egr_tvalid, trj_ready and both stop acknowledges on their
+clocks, reg_ack and reg_rdata on cfg_clk) and compared with the unchanged RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - Survivor
+     - Why no test at the ports catches it
+     - Ports against the RTL
+   * - 92: bank 2 read select stuck high (rsmp_sram)
+     - The bank reads its last address in every cycle. The read data register is loaded from the
+       real read at the same edge as before and is taken by the gather stage at the next edge. The
+       extra reads only reach pipeline slots without a valid beat, and egress sets their data to 0.
+       The RTL's own assertion (a bank reads only for an issued beat) catches it at once, but the
+       mutants check takes assertions out.
+     - equal in 12 of 12 runs
+   * - 108: bank 7 read-done flag stuck high (rsmp_sram)
+     - As for 92: the register is reloaded after the gather stage has taken it.
+     - equal in 12 of 12
+   * - 104: bank 5 write select set during a clear (rsmp_sram)
+     - It writes the last word and address again, or a word of the old epoch that the new epoch
+       overwrites before any window reads it.
+     - equal in 12 of 12
+   * - 97: segment beat flag set during a clear (rsmp_traj)
+     - The stale beat is beat 0 of queue entry 0; the entry becomes valid only after the first real
+       segment has written its beat 0 there.
+     - equal in 12 of 12
+   * - 95 and 101: status event counts that step wrongly (rsmp_event_cdc, ING_DROP and OVERRUN)
+     - Every event still changes the Gray count, so every event shows. The counts return to an
+       earlier value only after 8 and 12 events between two cfg_clk samples, and at the specified
+       clocks at most 5 ing_clk or 4 core_clk edges fall in one cfg_clk cycle.
+     - equal in 12 of 12 (each)
+   * - 99: reload mark of the core configuration copy stuck high (rsmp_cfg_cdc)
+     - A copy started by a write, sent after the core reset has ended but before the register file
+       sees the reload request, ends the hold after the reset. It carries the same values as the
+       reload that would follow, so only the time at which trj_ready rises changes. The
+       specification does not bound that time, and a faster reload request would make the same copy
+       the reload, so no check of the values can tell them apart.
+     - differ in 3 of 12 runs (regs, and stops and resets with seed 2): trj_ready rises earlier
+       after a core reset, by about 40 core_clk cycles in the regs run; the egress beats are the
+       same and every run passes
+
+The survivor of the all-modules draw, 7 (the second flop of the ingest reset synchronizer on
+cfg_clk without reset), holds the sticky bits at 0 one cfg_clk edge later after an ingest reset.
+The ingest event counts reach cfg_clk through a two-flop synchronizer, so no event arrives in that
+edge.
+
 Readings of the specification
 -----------------------------
 

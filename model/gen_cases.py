@@ -247,8 +247,12 @@ def run_stops():
     main = Epoch(samples=None, config=config, ingest_delay=2,
                  segments=trajectory(3900, [(2500, 30e-6, 0, 0), (2500, -1e-5, 0, 0), (2500, 1 / 700, 0, 0),
                                             (2500, 0, 1e-9, 0)]))
+    # the last two keep the Doppler settings; IDLE_CYCLES is written during an ingest reset, then
+    # reloaded after the next one, and must differ from the default and from the previous value
     short = [Epoch(samples=None, config={**config, "IDLE_CYCLES": 13}, ingest_delay=2,
-                   segments=trajectory(2500, [(700, 1e-5, 0, 0), (500, 0, 0, 0)])) for _ in range(3)]
+                   segments=trajectory(2500, [(700, 1e-5, 0, 0), (500, 0, 0, 0)]))]
+    short += [Epoch(samples=None, config={**config, "IDLE_CYCLES": 40}, ingest_delay=2, flags=EPOCH_KEEP_CONFIG,
+                    segments=trajectory(2500, [(700, 1e-5, 0, 0), (500, 0, 0, 0)])) for _ in range(2)]
     return [finish(main, 61)] + [finish(epoch, 62 + i) for i, epoch in enumerate(short)]
 
 

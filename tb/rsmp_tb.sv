@@ -59,6 +59,8 @@ module rsmp_tb;
   localparam int RESTART_BUSY = 9;
   localparam int CFG_BUSY = 10;
   localparam logic [31:0] STICKY_MASK = 32'h1F;
+  localparam logic [31:0] LIVE_MASK = 32'h700;
+  localparam logic [31:0] STATUS_MASK = STICKY_MASK | LIVE_MASK;
   localparam logic [7:0] UNLISTED [6] = '{8'h09, 8'h18, 8'h1C, 8'h40, 8'h80, 8'hFC};
 
   // limits of the bench's own waits
@@ -77,6 +79,9 @@ module rsmp_tb;
   localparam int JUNK_BEATS = 20;
   localparam int IDLE_SLACK_CYCLES = 8;
   localparam int RESET_SEEN_CYCLES = 4;
+  localparam int REG_HOLD_MAX = 2;
+  localparam int SYNC_STAGES = 2;
+  localparam int REGISTER_SPACE = 256;
 
   real core_period_ns = 12.5;
   real ing_period_ns = 10.0;
@@ -521,6 +526,7 @@ module rsmp_tb;
 
   // register port
   bit reg_lock = 1'b0;
+  int reg_hold_max = REG_HOLD_MAX;
 
   task automatic reg_access(input bit write, input logic [7:0] address, input logic [31:0] data,
                             output logic [31:0] result);
@@ -540,6 +546,13 @@ module rsmp_tb;
     if (reg_ack !== 1'b1) fail($sformatf("time-out: no reg_ack for address %h", address));
     result = reg_rdata;
     if (write && reg_rdata != 32'h0) fail($sformatf("reg_rdata %h not 0 after a write", reg_rdata));
+    if (!write && address == REG_STATUS && (result & ~STATUS_MASK) != 0) fail($sformatf("STATUS %h has unlisted bits set", result));
+    // the host may keep the request up: the acknowledge and the read data stay until it falls
+    repeat ($urandom_range(0, reg_hold_max)) begin
+      @(negedge cfg_clk);
+      if (reg_ack !== 1'b1) fail($sformatf("reg_ack fell while reg_req was high, address %h", address));
+      if (reg_rdata !== result) fail($sformatf("reg_rdata moved from %h to %h while reg_ack was high", result, reg_rdata));
+    end
     reg_req = 1'b0;
     waited = 0;
     do begin
@@ -687,7 +700,7 @@ module rsmp_tb;
   // resets
   task automatic pulse_resets(input bit core, input bit ing, input bit cfg, input real length_ns);
     #(random_ns(0.0, cfg_period_ns));
-    // whether an ingest reset keeps the IDLE_CYCLES shadow is not specified
+    // the ingest shadow is at its default until the reload after the reset has completed
     if (ing) idle_setting = 0;
     if (core) core_rst_n = 1'b0;
     if (ing) ing_rst_n = 1'b0;
@@ -987,9 +1000,13 @@ module rsmp_tb;
     check_clean_status(0, "after late segments");
   endtask
 
+  // a core stop pauses the upstream too, so none may fall between back-to-back ingest stops
+  bit core_stops_held = 1'b0;
+
   task automatic random_core_stops(input int count, input int early, input int epoch);
     for (int i = 0; i < count && sb_epoch == epoch; i++) begin
       wait_core_cycles($urandom_range(40, 500));
+      wait (!core_stops_held);
       stop_core(random_ns(0.0, 800.0), i < early);
     end
   endtask
@@ -1009,12 +1026,15 @@ module rsmp_tb;
   task automatic back_to_back_ing_stops();
     logic [31:0] status;
     int sent;
+    core_stops_held = 1'b1;
+    wait (!core_stop_open && !clkstop_core_req && !clkstop_core_ack);
     ing_reaction = UPSTREAM_REACTION - 1;
     stop_ing(random_ns(0.0, 300.0), 1'b0);
     sent = ing_sent;
     repeat (2) @(posedge ing_clk);
     stop_ing(random_ns(0.0, 300.0), 1'b0);
     ing_reaction = -1;
+    core_stops_held = 1'b0;
     if (ing_sent == sent) fail("bench: no beat was released between the back-to-back stops");
     reg_read(REG_STATUS, status);
     if (status[ING_DROP]) fail("ING_DROP after back-to-back ingest stops");
@@ -1054,17 +1074,30 @@ module rsmp_tb;
     join
     finish_epoch(1);
 
-    // ingest reset during an ingest stop
+    // ingest reset during an ingest stop; IDLE_CYCLES written in the reset reaches the ingest side
+    // after it, and the next ingest stops wait for the new count
     pause_ingest();
     clkstop_ing_req = 1'b1;
     wait_ing_ack(1'b1, "stop before an ingest reset");
     stop_drivers();
-    pulse_resets(1'b0, 1'b1, 1'b0, reset_min_ns);
+    fork
+      pulse_resets(1'b0, 1'b1, 1'b0, reset_min_ns);
+      begin
+        @(negedge ing_rst_n);
+        reg_hold_max = 0;
+        reg_write(REG_IDLE, epoch_word(2, CONFIG_IDLE));
+        reg_hold_max = REG_HOLD_MAX;
+        if (ing_rst_n) fail("bench: the IDLE_CYCLES write outlasted the ingest reset");
+      end
+    join
     repeat (40) @(posedge ing_clk);
     if (!clkstop_ing_ack) fail("clkstop_ing_ack fell after an ingest reset with the request high");
     clkstop_ing_req = 1'b0;
     wait_ing_ack(1'b0, "after the ingest reset");
+    wait_status_clear(CFG_BUSY, "CFG_BUSY after an ingest reset");
+    idle_setting = epoch_word(2, CONFIG_IDLE);
     start_epoch(2, 1'b0);
+    random_ing_stops(3, 0, 2);
     finish_epoch(2);
 
     // stop requests that rise during a domain reset complete after it ends
@@ -1090,6 +1123,9 @@ module rsmp_tb;
     clkstop_core_req = 1'b0;
     wait_ing_ack(1'b0, "after a stop in reset");
     wait_core_ack(1'b0, "after a stop in reset");
+    // no new write: the ingest side asks for IDLE_CYCLES again after its reset
+    wait_status_clear(CFG_BUSY, "CFG_BUSY after the reload");
+    idle_setting = epoch_word(3, CONFIG_IDLE);
     start_epoch(3, 1'b0);
     fork
       random_core_stops(2, 0, 3);
@@ -1239,6 +1275,10 @@ module rsmp_tb;
     end
     expect_register(REG_IDLE, 32'h11, "IDLE_CYCLES after unlisted writes");
     expect_register(REG_OFFSET, 32'h89AB_CDEF, "DOPPLER_OFFSET after unlisted writes");
+    busy_after_write(REG_OFFSET, 32'h1357_9BDF, "DOPPLER_OFFSET");
+    busy_after_write(REG_RATIO, 32'hFDB9_7531, "DOPPLER_RATIO");
+    busy_after_write(REG_RESUME, 32'h0000_2345, "RESUME_LAG");
+    busy_after_write(REG_IDLE, 32'h0000_00A5, "IDLE_CYCLES");
     reg_write(REG_STATUS, 32'hFFFF_FFFF);
     reg_write(REG_CTRL, 32'hFFFF_FFFE);
     reg_read(REG_STATUS, status);
@@ -1246,11 +1286,130 @@ module rsmp_tb;
     wait_status_clear(CFG_BUSY, "CFG_BUSY after register checks");
   endtask
 
+  function automatic bit listed_address(logic [7:0] address);
+    return address inside {REG_CTRL, REG_STATUS, REG_IDLE, REG_OFFSET, REG_RATIO, REG_RESUME};
+  endfunction
+
+  // a copy needs the acknowledge to rise and fall through cfg_clk synchronizers, so the access
+  // right after a write finds it pending or in flight
+  task automatic busy_after_write(input logic [7:0] address, input logic [31:0] value, input string what);
+    logic [31:0] status;
+    logic [31:0] got;
+    reg_hold_max = 0;
+    reg_write(address, value);
+    reg_read(REG_STATUS, status);
+    reg_read(address, got);
+    reg_hold_max = REG_HOLD_MAX;
+    if (!status[CFG_BUSY]) fail($sformatf("CFG_BUSY low in the access after a write to %s, STATUS %h", what, status));
+    if (got !== value) fail($sformatf("%s read back %h during its copy, written %h", what, got, value));
+    wait_status_clear(CFG_BUSY, {"CFG_BUSY after a write to ", what});
+  endtask
+
+  // every byte address that is not listed reads 0 and ignores writes: no field, W1C, restart or copy
+  task automatic register_map_sweep();
+    logic [31:0] fields [4];
+    logic [31:0] status;
+    logic [31:0] got;
+    logic [7:0] address;
+    reg_read(REG_IDLE, fields[0]);
+    reg_read(REG_OFFSET, fields[1]);
+    reg_read(REG_RATIO, fields[2]);
+    reg_read(REG_RESUME, fields[3]);
+    reg_read(REG_STATUS, status);
+    if (!status[SEG_UNDERFLOW] || !status[WARMUP_DONE] || status[CFG_BUSY]) begin
+      fail($sformatf("bench: the register sweep needs SEG_UNDERFLOW and WARMUP_DONE set, STATUS %h", status));
+    end
+    for (int index = 0; index < REGISTER_SPACE; index++) begin
+      address = 8'(index);
+      if (!listed_address(address)) begin
+        reg_write(address, 32'hFFFF_FFFF);
+        reg_read(REG_STATUS, status);
+        if (status[CFG_BUSY] || status[RESTART_BUSY] || !status[SEG_UNDERFLOW]) begin
+          fail($sformatf("write to unlisted address %h changed STATUS to %h", address, status));
+        end
+        reg_read(address, got);
+        if (got !== 32'h0) fail($sformatf("unlisted address %h reads %h", address, got));
+      end
+    end
+    expect_register(REG_IDLE, fields[0], "IDLE_CYCLES after the address sweep");
+    expect_register(REG_OFFSET, fields[1], "DOPPLER_OFFSET after the address sweep");
+    expect_register(REG_RATIO, fields[2], "DOPPLER_RATIO after the address sweep");
+    expect_register(REG_RESUME, fields[3], "RESUME_LAG after the address sweep");
+    // a restart would have cleared the warm-up flag
+    expect_status(WARMUP_DONE, 1'b1, "after the address sweep");
+  endtask
+
+  // live bits ignore a W1C; the sticky bit that is not written stays
+  task automatic live_bits_ignore_clear();
+    logic [31:0] status;
+    reg_write(REG_STATUS, ~STICKY_MASK);
+    reg_read(REG_STATUS, status);
+    if (!status[WARMUP_DONE] || !status[SEG_UNDERFLOW]) fail($sformatf("W1C of the live bits changed STATUS to %h", status));
+  endtask
+
+  // edges of cfg_clk from the reset's release, with a read already requested, to reg_ack
+  task automatic release_to_ack(input bit bypass, output int edges, output logic [31:0] data);
+    while (reg_lock) @(negedge cfg_clk);
+    reg_lock = 1'b1;
+    @(negedge cfg_clk);
+    test_mode = bypass;
+    cfg_rst_n = 1'b0;
+    reg_we = 1'b0;
+    reg_addr = REG_IDLE;
+    reg_req = 1'b1;
+    #(reset_min_ns);
+    @(negedge cfg_clk);
+    cfg_rst_n = 1'b1;
+    edges = 0;
+    while (reg_ack !== 1'b1 && edges < REG_TIMEOUT_CYCLES) begin
+      @(negedge cfg_clk);
+      edges++;
+    end
+    data = reg_rdata;
+    reg_req = 1'b0;
+    while (reg_ack !== 1'b0) @(negedge cfg_clk);
+    test_mode = 1'b0;
+    reg_lock = 1'b0;
+  endtask
+
+  // the cfg reset is released through two flops, or straight from the port in test mode
+  task automatic reset_release_checks();
+    int access_edges;
+    int release_edges;
+    logic [31:0] data;
+    while (reg_lock) @(negedge cfg_clk);
+    reg_lock = 1'b1;
+    @(negedge cfg_clk);
+    reg_we = 1'b0;
+    reg_addr = REG_IDLE;
+    reg_req = 1'b1;
+    access_edges = 0;
+    while (reg_ack !== 1'b1 && access_edges < REG_TIMEOUT_CYCLES) begin
+      @(negedge cfg_clk);
+      access_edges++;
+    end
+    reg_req = 1'b0;
+    while (reg_ack !== 1'b0) @(negedge cfg_clk);
+    reg_lock = 1'b0;
+    for (int bypass = 0; bypass < 2; bypass++) begin
+      release_to_ack(bypass[0], release_edges, data);
+      $display("cfg reset release to reg_ack, test_mode %0d: %0d edges (an access takes %0d)", bypass, release_edges,
+               access_edges);
+      if (release_edges != access_edges + (bypass ? 0 : SYNC_STAGES)) begin
+        fail($sformatf("reg_ack %0d edges after the cfg reset release with test_mode %0d, an access takes %0d",
+                       release_edges, bypass, access_edges));
+      end
+      if (data !== 32'd16) fail($sformatf("IDLE_CYCLES read %h in the first access after a cfg reset", data));
+    end
+  endtask
+
   task automatic test_regs();
     register_file_checks();
     start_epoch(0, 1'b0);
     finish_epoch(0);
     check_clean_status(0, "after Doppler changes");
+    live_bits_ignore_clear();
+    register_map_sweep();
 
     // writes during a core reset reach the core through the reload
     pause_ingest();
@@ -1267,6 +1426,7 @@ module rsmp_tb;
     join
     start_epoch(1, 1'b0);
     finish_epoch(1);
+    reset_release_checks();
   endtask
 
   task automatic test_restart();
@@ -1305,6 +1465,18 @@ module rsmp_tb;
       repeat (8) @(posedge cfg_clk);
       expect_status(RESTART_BUSY, 1'b0, "the second CTRL.RESTART is ignored");
     end
+
+    // CTRL.RESTART while ing_clk is stopped
+    clkstop_ing_req = 1'b1;
+    wait_ing_ack(1'b1, "ingest stop for a restart");
+    reg_write(REG_CTRL, 32'h1);
+    repeat (3) begin
+      expect_status(RESTART_BUSY, 1'b1, "restart while ing_clk is stopped");
+      repeat (10) @(posedge cfg_clk);
+    end
+    clkstop_ing_req = 1'b0;
+    wait_ing_ack(1'b0, "resume for the restart");
+    wait_status_clear(RESTART_BUSY, "RESTART_BUSY after ing_clk runs");
     start_epoch(2, 1'b0);
     finish_epoch(2);
     check_clean_status(2, "after restarts");
