@@ -7,6 +7,7 @@ PYTEST := python3 -m pytest -q -p no:cacheprovider
 all: ci
 
 include flow/flow.mk
+include flow/checks.mk
 
 # model and its unit tests
 model:

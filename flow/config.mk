@@ -11,7 +11,7 @@ cell_libs := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 # design
 export VERILOG_FILES ?= $(sort $(wildcard $(project)/rtl/*.sv))
 export SYNTH_HDL_FRONTEND = slang
-export SDC_FILE = $(flow)/rsmp_func.sdc
+export SDC_FILE = $(flow)/rsmp_flow.sdc
 
 # SRAM: run-time copies of its LEF and Liberty view, made by flow.mk
 export ADDITIONAL_LEFS = $(kit)/$(sram).lef
@@ -54,9 +54,35 @@ export GPL_ROUTABILITY_DRIVEN = 0
 
 # ports get a buf_4 rather than the delay cell that buffer_ports picks by itself
 export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_4
-export PRE_DETAIL_PLACE_TCL = $(flow)/padding.tcl
+export PRE_DETAIL_PLACE_TCL = $(flow)/detail_place_start.tcl
 
 # cells that buffering and repair add join the supplies after each placement step
-export POST_GLOBAL_PLACE_TCL = $(flow)/supplies.tcl
+export POST_GLOBAL_PLACE_TCL = $(flow)/place_done.tcl
 export POST_RESIZE_TCL = $(flow)/supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(flow)/supplies.tcl
+
+# scan: mux-D twins after the floorplan, chains stitched after global placement (flow/place_done.tcl)
+export POST_FLOORPLAN_TCL = $(flow)/scan_replace.tcl
+export SCAN_CHAINS_FILE = $(RESULTS_DIR)/scan_chains.txt
+export FLOW_DIR_RSMP = $(flow)
+
+# output registers fixed beside their pins before global placement
+export PRE_GLOBAL_PLACE_TCL = $(flow)/port_registers.tcl
+
+# Clock trees: root gates beside their pins, a tree for each gated, free-running and cfg_clk net
+# (the root nets stay unbuffered), the two branches of each stoppable clock balanced afterwards, then
+# the SDC again and timing repair (flow/post_cts.tcl).
+export PRE_CTS_TCL = $(flow)/clock_roots.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -root_buf sky130_fd_sc_hd__clkbuf_16 \
+  -clk_nets {core_gclk core_fclk ing_gclk ing_fclk cfg_clk}
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(flow)/post_cts.tcl
+export RSMP_FLOW_SDC = $(flow)/rsmp_flow.sdc
+export HOLD_SLACK_MARGIN = 0.05
+export SKIP_REPORT_METRICS = 1
+
+# routing: the lower layers offered less to the global router; antennas repaired after each router
+export PRE_GLOBAL_ROUTE_TCL = $(flow)/grt_setup.tcl
+export MIN_CLK_ROUTING_LAYER = met3
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3

@@ -11,7 +11,7 @@ slow_libs := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__s
 orfs := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(flow_work) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=8
 
-.PHONY: kit synth floorplan place place-reports
+.PHONY: kit synth floorplan place place-reports cts route finish
 kit: $(flow_kit)/$(sram).lib $(flow_kit)/$(sram).lef
 
 $(flow_kit)/$(sram).lib: scripts/sram_liberty.py
@@ -22,7 +22,7 @@ $(flow_kit)/$(sram).lef: scripts/sram_lef.py
 	mkdir -p $(@D)
 	python3 scripts/sram_lef.py $(sram_views)/lef/$(sram).lef $@
 
-synth floorplan place: kit
+synth floorplan place cts route finish: kit
 	$(orfs) $@
 
 # units, slow-corner timing, a trial global route and a picture of the placed design
