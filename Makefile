@@ -40,7 +40,7 @@ xcheck:
 	bash scripts/xcheck.sh
 
 # landing checks: model, bench and mutants, four-state check, and the flow through placement
-ci: model function xcheck early check-floorplan
+ci: model function xcheck early check-floorplan scan-flush
 
 signoff:
 	signoff run $(CONFIG)

@@ -50,3 +50,14 @@ check-cases: kit
 	ODB=$(CHECK_ODB) OUT=$(bad)/short_power_strap.odb openroad -no_splash -exit tests/cases/checks/shorten_power_strap.tcl
 	$(call expect_fail,ODB=$(bad)/short_power_strap.odb OUT=$(bad)/ir_sources.toml \
 	  openroad -no_splash -exit scripts/ir_sources.tcl,ir_sources_short_strap,end short of the die)
+
+# Scan chain flush of a netlist written from FLUSH_ODB (default: the placed database), with the
+# chain file of the stitch step, then the bad inputs that must each fail it.
+FLUSH_ODB ?= $(flow_results)/3_place.odb
+.PHONY: scan-flush
+scan-flush:
+	mkdir -p build/flush
+	ODB=$(FLUSH_ODB) NETLIST=build/flush/netlist.v \
+	  openroad -no_splash -threads 2 -exit tests/scan_flush/write_netlist.tcl
+	NETLIST=build/flush/netlist.v CHAINS=$(flow_results)/scan_chains.txt OUT=build/flush/run bash tests/scan_flush/run.sh
+	NETLIST=build/flush/netlist.v CHAINS=$(flow_results)/scan_chains.txt OUT=build/flush/cases bash tests/cases/scan_flush/run_cases.sh
