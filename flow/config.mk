@@ -69,12 +69,12 @@ export FLOW_DIR_RSMP = $(flow)
 # output registers fixed beside their pins before global placement
 export PRE_GLOBAL_PLACE_TCL = $(flow)/port_registers.tcl
 
-# Clock trees: root gates beside their pins, a tree for each gated, free-running and cfg_clk net
-# (the root nets stay unbuffered), the two branches of each stoppable clock balanced afterwards, then
+# Clock trees: root gates beside their pins, port registers on a net of their own, a tree for each
+# gated, port, free-running and cfg_clk net (the root nets stay unbuffered), the two branches of each stoppable clock balanced afterwards, then
 # the SDC again and timing repair (flow/post_cts.tcl).
-export PRE_CTS_TCL = $(flow)/clock_roots.tcl
+export PRE_CTS_TCL = $(flow)/cts_start.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -root_buf sky130_fd_sc_hd__clkbuf_16 \
-  -clk_nets {core_gclk core_fclk ing_gclk ing_fclk cfg_clk}
+  -clk_nets {core_gclk core_gclk_ports core_fclk ing_gclk ing_gclk_ports ing_fclk cfg_clk}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(flow)/post_cts.tcl
 export RSMP_FLOW_SDC = $(flow)/rsmp_flow.sdc
