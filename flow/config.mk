@@ -83,6 +83,7 @@ export SKIP_REPORT_METRICS = 1
 
 # routing: the lower layers offered less to the global router; antennas repaired after each router
 export PRE_GLOBAL_ROUTE_TCL = $(flow)/grt_setup.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 export MIN_CLK_ROUTING_LAYER = met3
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
