@@ -147,7 +147,8 @@ The figures are from the sign-off bench check (``signoff run`` with ``--only des
 Verilator 5.046 on the RTL at core_clk 12.5 ns, seed 1 (cycles are core_clk cycles, CPU seconds
 are the simulator's own figure and vary with the machine's load by about a third). All twelve runs
 took 1.62 s of CPU time together; the second stops and resets runs, with +seed=2, took 0.28 s and
-0.11 s.
+0.11 s. The cycle and CPU columns are from the bench before the additions listed under *Coverage
+and mutants*, which lengthened the regs and stops runs; with them all twelve runs took 1.44 s.
 
 .. list-table::
    :header-rows: 1
@@ -269,7 +270,8 @@ Mutants
 -------
 
 The control draw of the sign-off mutants check (same run) catches 13 of 20, below its bar of 14;
-the all-modules draw catches 29 of 30. The control survivors, and why no run reaches them:
+the all-modules draw catches 29 of 30. The section *Coverage and mutants* below compares each
+survivor with the RTL port by port; in short:
 
 * two status event counters that step wrongly (rsmp_event_cdc): each count still changes at every
   event, so every event shows; one would wrap after 8 events within one cfg_clk cycle, the other
@@ -435,8 +437,8 @@ Where the specification is silent, the bench takes these readings:
 * The upstream stays paused from a stop request until the acknowledge falls, also when the
   request falls before the acknowledge rises. A request that falls early is held for at least two
   cycles of its domain's clock, so that the synchronizer sees it.
-* Whether an ingest reset keeps the IDLE_CYCLES shadow is not checked; the bench writes it again
-  before it relies on it.
+* An ingest reset reloads the IDLE_CYCLES shadow (specification, reset behaviour); the stops run
+  writes IDLE_CYCLES during the reset and checks that the next ingest stops wait that long.
 * A beat lost at a closed ingest gate takes no sample number: egress follows the model of the
   input without it. The bench sends such beats only between the acknowledge rising and the
   request falling, where the gate is closed.
@@ -455,6 +457,8 @@ Not checked
 
 The bench does not see the latency from read address to egress, the segment queue depth, the
 pipeline inside a clock stop or the value of egr_tdata while egr_tvalid is low. Scan and test
-mode are held at 0, and scan_out is not checked, since the chains are stitched in the layout. The
+mode stay at 0, apart from the regs run's reset-release check with test_mode high, and scan_out
+is not checked here, since the chains are stitched in the layout; the chain-flush test on the
+netlist covers shift mode (*Esterhazy-RSMP channel strip: scan*). The
 vectors are written for COEF_W = 10, the default parameter; the model's own tests cover COEF_W 10
 to 14.
