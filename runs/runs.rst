@@ -72,5 +72,16 @@ synthesized cell area without SRAMs.
      - 90,643
      - not read
 
-Records: ``place-ci2.rst``, ``place-base.rst``, ``cts-stock.rst``, ``place-ci.rst``, ``crossings-trial.rst`` (checks
+   * - full-r3
+     - RTL 3c74e4e; placement by a96616b's flow (variant r2), tree and routing by 194413b's (r3)
+     - global route (detailed route running)
+     - -0.071 after the tree (flow estimate)
+     - -0.1
+     - +0.051 after the tree (flow estimate)
+     - 743
+     - not run
+     - 90,308
+     - 599,743
+
+Records: ``full-r3.rst``, ``place-ci2.rst``, ``place-base.rst``, ``cts-stock.rst``, ``place-ci.rst``, ``crossings-trial.rst`` (checks
 on the place-ci netlist, no flow stage).

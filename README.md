@@ -9,35 +9,37 @@ egress stream. A request/acknowledge register port on `cfg_clk` (25 MHz) holds c
 status. `ing_clk` and `core_clk` can be stopped on request. The block is a flat 4:1 strip of about
 5.0 x 1.25 mm.
 
-![placement](runs/place-base/placement.png)
+![placement](runs/full-r3/placement.png)
 
-Placement of run place-base: the eight SRAMs in two rows, control and ingest to the west, the lanes
-to the east.
+Placement of run full-r3 (variant r2): the eight SRAMs in two rows, control and ingest to the west,
+the lanes to the east, egress registers along the east edge.
 
 ## Status
 
-Not signed off. The design is placed on its floorplan; clock tree, routing, scan stitching and a
-full `signoff run` are still to come. Figures below come from the runs named in the table
-(records in `runs/`). Run place-ci2 is `make ci` in a clean clone of commit 23da77b, whose RTL
-and flow are those of this commit; run place-ci is the same on commit eb1cd3b, one register
-earlier in the RTL. The bench and mutant figures are from this commit.
+Not signed off. RTL, bench, scan, clock trees and routing have been through one full pass (run
+full-r3); `signoff run` in full has not yet given a verdict on it. Figures come from the runs named
+in the table (records in `runs/`); the RTL of every flow figure is commit 3c74e4e, which is also
+the RTL of this commit. The bench, coverage and mutant figures are from this commit's bench.
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
 | throughput 4 samples per core cycle | 4.0000 | bench workload run, `make bench` | met |
 | bench, 12 runs from the specification | 12 of 12 pass | `make bench` | met |
-| mutants: 26 of 30, 14 of 20 in control | 29 of 30, 13 of 20 | `signoff --only mutants` | open (pending row) |
-| core_clk 12.5 ns at ss_100C_1v60 | -0.43 ns worst setup slack after placement, TNS -0.91 ns (-0.06 ns in place-ci) | place-ci2 | within the 5% placement allowance; not signed off |
-| ing_clk 10 ns, cfg_clk 40 ns | +1.84 ns, +15.18 ns after placement | place-ci2 | met at placement |
-| setup / hold uncertainty 0.4 / 0.05 ns, derates 5% (10% SRAM) | in both SDCs | `signoff --early`, sdc check | met |
-| port budgets: ingest 5.0, egress 5.0, trajectory 6.0, register 20 ns | in both SDCs | `signoff --early` | met; timed only after routing |
-| core_clk insertion 3.5 ns, skew 0.6 ns; ing_clk, cfg_clk 3.0 / 0.5 ns | not measured | | open (no clock tree yet) |
-| recovery and removal, both modes, ss and ff | +5.41 ns recovery at ss, ideal clocks | place-ci2 | open (no clock tree yet) |
+| coverage 90% of lines and branches | 100% of 607 lines, 100% of 208 branches | `make coverage` | met |
+| mutants: 26 of 30, 14 of 20 in control | 29 of 30, 13 of 20 | `signoff --only mutants` | open (pending row; each survivor leaves every port unchanged) |
+| core_clk 12.5 ns at ss_100C_1v60 | -0.21 ns after placement (ideal clocks); -0.071 ns after the tree and repair (flow estimate) | full-r3 | within the 5% placement allowance; not signed off |
+| ing_clk 10 ns, cfg_clk 40 ns | +1.34 ns, +15.50 ns after placement | full-r3 | met at placement |
+| hold | +0.051 ns after the tree (flow estimate, 270 hold buffers) | full-r3 | not signed off |
+| core_clk insertion 3.5 ns, skew 0.6 ns at every corner | 8.115 / 2.847 ns at ss, 2.906 / 0.956 ns at ff | full-r3, `make check-clock-tree` | open |
+| ing_clk, cfg_clk insertion 3.0 ns, skew 0.5 ns | ing 6.780 / 1.028 ns at ss; cfg 1.764 / 0.127 ns | full-r3 | ing open, cfg met |
+| gated and free branches balanced (finding B2) | means within 0.016 ns (core), 0.027 ns (ing) at ss | full-r3 | met in the flow estimate |
+| scan: chains core 6, ing 1, cfg 1, stitched by placement | 8 chains, 8,378 registers; the flush test passes all 8 | full-r3 placed netlist, `make scan-flush` | met on the placed netlist |
 | read address to egress at most 14 core cycles, fixed | 12 from the SRAM's sampling edge (13 from the address register) | RTL assertion, every bench run | met |
-| starting utilization 46% | 46.12% | place-ci and place-ci2, `make check-floorplan` | met |
+| starting utilization 46% | 46.09% | full-r3, `make check-utilization` | met |
+| global route without overflow | 743 overflows left to the detailed router | full-r3 | open |
 | static IR drop 3% per rail | not measured | | open |
 | SRAM input transition 0.040 ns (finding B1) | 352 of 456 pins over, worst 0.473 ns | place-ci, `scripts/sram_pin_slew.tcl` | open |
-| about 40,000 placed cells | 90,643 synthesized (place-ci2); 104,646 placed without taps (place-ci) at COEF_W 10 | place-ci2, place-ci | off the plan's size; COEF_W is at its lowest accepted value |
+| about 40,000 placed cells | 90,308 synthesized; 109,488 placed without taps, at COEF_W 10 | full-r3 | off the plan's size; COEF_W is at its lowest accepted value |
 
 ## Use
 
@@ -50,20 +52,24 @@ The test command, which `.ci/run` calls:
     make ci
 
 It runs the model's unit tests, the bench and mutants through `signoff run --only
-lock,design,bench,mutants`, the four-state check in Icarus, the flow through placement,
-`signoff run --early` on the placed database, and the floorplan check. It took 42 minutes in runs place-ci and place-ci2.
+lock,design,bench,mutants`, the four-state check in Icarus, the flow through placement (with scan
+insertion and stitching), `signoff run --early` on the placed database, the floorplan check and
+the scan chain-flush test on the placed netlist. It took 42 minutes in runs place-ci and
+place-ci2, before scan and the flush test were added.
 
 | Target | What it does |
 |---|---|
 | `make model` | pytest on the reference model |
 | `make cases` | regenerates the bench vectors in `tests/cases/` from the model |
 | `make bench` | sign-off's design and bench checks |
-| `make synth`, `make floorplan`, `make place` | ORFS stages, results in `build/flow/` |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | ORFS stages, results in `build/flow/results/sky130hd/rsmp/$(FLOW_VARIANT)` |
 | `make place-reports` | unit cell counts, slow-corner timing, trial route, picture |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | floorplan targets on the placed database |
 | `make xcheck` | four-state simulation: no control output unknown after reset |
-| `make signoff` | the full sign-off run (not yet meaningful: no routed layout) |
+| `make scan-flush` | chain-flush test on a netlist written from `FLUSH_ODB` (default the placed database), then five broken netlists that must fail it |
+| `make check-utilization`, `make check-clock-tree`, `make ir-sources` | the project's own utilization, clock insertion and skew (per branch, ss/tt/ff), and IR feed-point checks on `CHECK_ODB`; `make check-cases` runs each on a bad input |
+| `make signoff` | the full sign-off run (`signoff run signoff/rsmp.toml`; `-D variant=NAME` picks the flow variant) |
 
 ## Layout of the repository
 
@@ -83,23 +89,26 @@ lock,design,bench,mutants`, the four-state check in Icarus, the flow through pla
 
 Closed:
 - Specification with exact number formats and arithmetic; interface with ports, registers and
-  colliding requests; design review table with the first review's findings and the second
-  review's six cases.
-- Reference model (33 unit tests) and bench (12 runs) written from the specification.
+  colliding requests; design review table.
+- Reference model (33 unit tests) and bench (12 runs) written from the specification; coverage
+  100% of lines and branches.
 - RTL of every unit at full size, COEF_W 10.
-- Constraints for func and shift; ORFS flow with the project's floorplan, macro, pin, grid and
-  channel scripts through placement; the early sign-off passes.
+- Constraints for func and shift, and the flow's own SDC (func with scan_en free).
+- Scan: mux-D twins for every register but the synchronizer stages, eight chains by domain stitched
+  by location with a scan_en buffer tree; the chain-flush test, seen to fail on five bad inputs.
+- Clock structure: root gates and free-running twins beside their pins, gated and free branches
+  balanced, port registers on trees of their own, the egr_tvalid force register on its own line.
+- The project's own checks for utilization, clock insertion and skew per branch and corner, and IR
+  feed points, each seen to fail on a bad input.
 
 Open:
-- Clock trees (the plan's trunk and twin gates), reset trees, routing, GDS, hand-off views.
-- Scan flop replacement and chain stitching (core 6, ing 1, cfg 1); the chain flush test.
-- Full `signoff run` in both modes; gate-level simulation, coverage, equivalence, crossings.
-- core_clk misses by 0.06 to 0.43 ns after placement (the Doppler pipeline's 3F adder, the pointer's
-  read enable), without scan flops yet.
-- Mutants: the control draw catches 13 of 20 (bar 14); coverage is not yet run.
-- Crossings: listed in `signoff/rsmp.toml` and passing on the synthesized netlist of this RTL (run
-  crossings-trial); not yet run on a routed layout.
-- SRAM input transitions (finding B1): the port-1 registers are not yet placed beside their pin
-  groups and repair works to 0.5 ns.
+- Detailed route, GDS and the full `signoff run` in both modes on it (run full-r3 was in detailed
+  routing when this commit was made); hand-off views; RTL freeze.
+- Clock insertion and skew over the plan's caps (table); the tree is the tool's H-tree per branch,
+  not the plan's met4 trunk.
+- Global route leaves 743 overflows, mostly across the south SRAM row.
+- Mutants: the control draw catches 13 of 20 (bar 14).
+- SRAM input transitions (finding B1): the port-1 registers are not placed beside their pin
+  groups, and repair works to 0.5 ns.
 - The lanes and the ingest FIFO are not held to their zones; placement regions failed.
 - Cell count off the plan's 40,000 (see the table).
