@@ -129,7 +129,7 @@ namespace eval rsmp_balance {
         [expr {int($from_y + $fraction * ($to_y - $from_y))}]
       $buffer setPlacementStatus PLACED
       [$buffer findITerm A] connect $net
-      set net [odb::dbNet_create $block "clkline_${name}_$stage"]
+      set net [odb::dbNet_create $block "clkline_${name}_${stage}_net"]
       [$buffer findITerm X] connect $net
     }
     $sink disconnect
