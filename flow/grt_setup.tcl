@@ -8,3 +8,16 @@ set_global_routing_layer_adjustment met2 0.2
 set_global_routing_layer_adjustment met3 0.0
 set_global_routing_layer_adjustment met4 0.1
 source $::env(FLOW_DIR_RSMP)/padding.tcl
+
+# The flow's later incremental routes (after power recovery and antenna repair) take no
+# GLOBAL_ROUTE_ARGS and stop on any overflow (GRT-0116); they get -allow_congestion as the first
+# route does, so that the leftover overflow reaches the detailed router.
+if {[info commands ::rsmp_global_route] eq ""} {
+  rename ::global_route ::rsmp_global_route
+  proc ::global_route {args} {
+    if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
+      lappend args -allow_congestion
+    }
+    ::rsmp_global_route {*}$args
+  }
+}
