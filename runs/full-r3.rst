@@ -84,4 +84,22 @@ With 0.1, 0.2, 0.0 and 0.1 adjustments on met1 to met4 and 10 congestion rounds
 (``global_route.txt``): 743 overflows left (met2 590, met4 87, met3 54, met1 12), passed to the
 detailed router. Most lie over the south SRAM row between x = 1,750 and 2,750 um, on nets that the
 router took across the macros (capacity 0). Two earlier settings, 0.6/0.45/0.2/0.15 (r2) and
-0.3/0.3/0.15/0.1 (first r3 attempt), still had overflow after 30 rounds.
+0.3/0.3/0.15/0.1 (first r3 attempt), still had overflow after 30 rounds. The cause is in the
+placement: lane cells sit in the 64 um strips between the south SRAM row and the core's edge (and
+above the north row), and their nets to the centre channel run across the macros; for example
+``u_lane3/u_rotator/i_y_low[6]`` at y = 65 um with its driver at y = 498 um. A hard placement
+blockage over those strips is the next change; it needs a new placement.
+
+The flow's later incremental routes stopped on the leftover overflow (GRT-0116), so
+``flow/grt_setup.tcl`` passes ``-allow_congestion`` to them too. Antenna repair at global route
+found 1,312 violations in its first round and inserted 713 jumpers and 2,708 diodes.
+
+SRAM inputs after the tree (``scripts/sram_pin_slew.tcl``, ss_100C_1v60, placement parasitics):
+352 of 456 over 0.040 ns, worst 0.646 ns at ``u_history/u_bank7/u_sram/addr0[6]`` (finding B1 open).
+
+Sign-off's logic checks on the netlist of ``4_cts.odb`` (``-D variant=r3cts``, where that
+database stands in for the final one): structure, equiv, rtl and crossings pass (equiv and rtl
+compare with scan_en and test_mode at 0; rtl rests on 20,000 random cycles for 4 of 26,224
+compare points). A first attempt failed to read the netlist, since a clock line's net and buffer
+shared a name; ``flow/clock_balance.tcl`` now names the nets apart, and r3's ``4_cts.odb`` had its
+four nets renamed before routing.

@@ -38,7 +38,7 @@ the RTL of this commit. The bench, coverage and mutant figures are from this com
 | starting utilization 46% | 46.09% | full-r3, `make check-utilization` | met |
 | global route without overflow | 743 overflows left to the detailed router | full-r3 | open |
 | static IR drop 3% per rail | not measured | | open |
-| SRAM input transition 0.040 ns (finding B1) | 352 of 456 pins over, worst 0.473 ns | place-ci, `scripts/sram_pin_slew.tcl` | open |
+| SRAM input transition 0.040 ns (finding B1) | 352 of 456 pins over, worst 0.646 ns after the tree | full-r3, `scripts/sram_pin_slew.tcl` | open |
 | about 40,000 placed cells | 90,308 synthesized; 109,488 placed without taps, at COEF_W 10 | full-r3 | off the plan's size; COEF_W is at its lowest accepted value |
 
 ## Use
@@ -106,7 +106,9 @@ Open:
   routing when this commit was made); hand-off views; RTL freeze.
 - Clock insertion and skew over the plan's caps (table); the tree is the tool's H-tree per branch,
   not the plan's met4 trunk.
-- Global route leaves 743 overflows, mostly across the south SRAM row.
+- Global route leaves 743 overflows, mostly across the south SRAM row: the placer put lane cells in
+  the 64 um strips between the SRAM rows and the core's long edges, and their nets to the centre
+  channel cross the macros. The next fix is a hard placement blockage over those strips.
 - Mutants: the control draw catches 13 of 20 (bar 14).
 - SRAM input transitions (finding B1): the port-1 registers are not placed beside their pin
   groups, and repair works to 0.5 ns.
