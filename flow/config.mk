@@ -85,7 +85,9 @@ export SKIP_REPORT_METRICS = 1
 export PRE_GLOBAL_ROUTE_TCL = $(flow)/grt_setup.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 export MIN_CLK_ROUTING_LAYER = met3
-export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+# two rounds at global route: in run full-r3 the diodes of the second round stopped the incremental
+# route under congestion (GRT-0232); the detailed router's rounds take the rest
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 2
 # No repair at global route: timing was within 0.1 ns after the tree, and each incremental route
 # of the repaired nets took over 15 minutes under the remaining congestion (run full-r3).
 export SKIP_INCREMENTAL_REPAIR = 1
