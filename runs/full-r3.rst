@@ -97,6 +97,12 @@ found 1,312 violations in its first round and inserted 713 jumpers and 2,708 dio
 SRAM inputs after the tree (``scripts/sram_pin_slew.tcl``, ss_100C_1v60, placement parasitics):
 352 of 456 over 0.040 ns, worst 0.646 ns at ``u_history/u_bank7/u_sram/addr0[6]`` (finding B1 open).
 
+The run ended there: with ``-allow_congestion`` on the incremental routes, the second round of
+antenna repair (667 violations left after the first) raised congestion until the incremental
+route stopped with GRT-0232 ("routing congestion too high"), 35 minutes into the stage. Detailed
+routing, fill, GDS and the full sign-off run were not reached. The flow now blocks the strips
+beside the SRAM rows and keeps two antenna rounds at global route; that needs a new placement.
+
 Sign-off's logic checks on the netlist of ``4_cts.odb`` (``-D variant=r3cts``, where that
 database stands in for the final one): structure, equiv, rtl and crossings pass (equiv and rtl
 compare with scan_en and test_mode at 0; rtl rests on 20,000 random cycles for 4 of 26,224

@@ -74,7 +74,7 @@ synthesized cell area without SRAMs.
 
    * - full-r3
      - RTL 3c74e4e; placement by a96616b's flow (variant r2), tree and routing by 194413b's (r3)
-     - global route (detailed route running)
+     - global route (stopped: GRT-0232 after antenna repair)
      - -0.071 after the tree (flow estimate)
      - -0.1
      - +0.051 after the tree (flow estimate)

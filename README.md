@@ -16,8 +16,10 @@ the lanes to the east, egress registers along the east edge.
 
 ## Status
 
-Not signed off. RTL, bench, scan, clock trees and routing have been through one full pass (run
-full-r3); `signoff run` in full has not yet given a verdict on it. Figures come from the runs named
+Not signed off. RTL, bench, scan and clock trees have been through one pass to global routing (run
+full-r3), which stopped there on congestion; detailed routing, GDS and a full `signoff run` have
+not been reached. Sign-off's logic checks (structure, equivalence, RTL match, crossings) pass on the
+netlist after the clock tree. Figures come from the runs named
 in the table (records in `runs/`); the RTL of every flow figure is commit 3c74e4e, which is also
 the RTL of this commit. The bench, coverage and mutant figures are from this commit's bench.
 
@@ -36,7 +38,7 @@ the RTL of this commit. The bench, coverage and mutant figures are from this com
 | scan: chains core 6, ing 1, cfg 1, stitched by placement | 8 chains, 8,378 registers; the flush test passes all 8 | full-r3 placed netlist, `make scan-flush` | met on the placed netlist |
 | read address to egress at most 14 core cycles, fixed | 12 from the SRAM's sampling edge (13 from the address register) | RTL assertion, every bench run | met |
 | starting utilization 46% | 46.09% | full-r3, `make check-utilization` | met |
-| global route without overflow | 743 overflows left to the detailed router | full-r3 | open |
+| global route without overflow | 743 overflows; the incremental route after antenna repair then stopped (GRT-0232) | full-r3 | open; the fix (blockages beside the SRAM rows) needs a new placement |
 | static IR drop 3% per rail | not measured | | open |
 | SRAM input transition 0.040 ns (finding B1) | 352 of 456 pins over, worst 0.646 ns after the tree | full-r3, `scripts/sram_pin_slew.tcl` | open |
 | about 40,000 placed cells | 90,308 synthesized; 109,488 placed without taps, at COEF_W 10 | full-r3 | off the plan's size; COEF_W is at its lowest accepted value |
@@ -102,13 +104,14 @@ Closed:
   feed points, each seen to fail on a bad input.
 
 Open:
-- Detailed route, GDS and the full `signoff run` in both modes on it (run full-r3 was in detailed
-  routing when this commit was made); hand-off views; RTL freeze.
+- Detailed route, GDS and the full `signoff run` in both modes; gate-level simulation; hand-off
+  views; RTL freeze (declared only once a routed run stands behind the RTL).
 - Clock insertion and skew over the plan's caps (table); the tree is the tool's H-tree per branch,
   not the plan's met4 trunk.
 - Global route leaves 743 overflows, mostly across the south SRAM row: the placer put lane cells in
   the 64 um strips between the SRAM rows and the core's long edges, and their nets to the centre
-  channel cross the macros. The next fix is a hard placement blockage over those strips.
+  channel cross the macros. This commit's flow blocks those strips (hard placement blockages); no
+  routed run has used it yet.
 - Mutants: the control draw catches 13 of 20 (bar 14).
 - SRAM input transitions (finding B1): the port-1 registers are not placed beside their pin
   groups, and repair works to 0.5 ns.
