@@ -103,6 +103,9 @@ route stopped with GRT-0232 ("routing congestion too high"), 35 minutes into the
 routing, fill, GDS and the full sign-off run were not reached. The flow now blocks the strips
 beside the SRAM rows and keeps two antenna rounds at global route; that needs a new placement.
 
+``signoff run --early`` on r3's ``4_cts.odb`` (both modes, scan stitched, ideal clocks): lock,
+sdc (22 items), constrained (19), exceptions (3) and placement (taps, 111,484 cells) pass.
+
 Sign-off's logic checks on the netlist of ``4_cts.odb`` (``-D variant=r3cts``, where that
 database stands in for the final one): structure, equiv, rtl and crossings pass (equiv and rtl
 compare with scan_en and test_mode at 0; rtl rests on 20,000 random cycles for 4 of 26,224
