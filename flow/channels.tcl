@@ -53,29 +53,3 @@ dict for {row insts} $rows {
     soft_blockage $x1 $low $x2 [expr {[[$west getBBox] yMax] / $dbu}] $min_length
   }
 }
-
-# Hard blockages over the strips between each SRAM row and the core's long edge. The placer put lane
-# cells there (64 um under the south row), and their nets to the centre channel then crossed the
-# macros: 743 global-route overflows in run full-r3.
-set south [lindex [lsort -real [dict keys $rows]] 0]
-set north [lindex [lsort -real [dict keys $rows]] end]
-set core [$block getCoreArea]
-foreach {row outer} [list $south south $north north] {
-  set xs {}
-  set ys {}
-  foreach inst [dict get $rows $row] {
-    lappend xs [expr {[[$inst getBBox] xMin] / $dbu}] [expr {[[$inst getBBox] xMax] / $dbu}]
-    lappend ys [expr {[[$inst getBBox] yMin] / $dbu}] [expr {[[$inst getBBox] yMax] / $dbu}]
-  }
-  set x1 [tcl::mathfunc::min {*}$xs]
-  set x2 [tcl::mathfunc::max {*}$xs]
-  if {$outer eq "south"} {
-    set y1 [expr {[$core yMin] / $dbu}]
-    set y2 [tcl::mathfunc::min {*}$ys]
-  } else {
-    set y1 [tcl::mathfunc::max {*}$ys]
-    set y2 [expr {[$core yMax] / $dbu}]
-  }
-  create_blockage -region [list $x1 $y1 $x2 $y2]
-  utl::info FLW 923 "hard blockage [format {%.1f %.1f %.1f %.1f} $x1 $y1 $x2 $y2], $outer of the SRAM rows"
-}
