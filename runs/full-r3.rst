@@ -87,8 +87,7 @@ router took across the macros (capacity 0). Two earlier settings, 0.6/0.45/0.2/0
 0.3/0.3/0.15/0.1 (first r3 attempt), still had overflow after 30 rounds. The cause is in the
 placement: lane cells sit in the 64 um strips between the south SRAM row and the core's edge (and
 above the north row), and their nets to the centre channel run across the macros; for example
-``u_lane3/u_rotator/i_y_low[6]`` at y = 65 um with its driver at y = 498 um. A hard placement
-blockage over those strips is the next change; it needs a new placement.
+``u_lane3/u_rotator/i_y_low[6]`` at y = 65 um with its driver at y = 498 um.
 
 The flow's later incremental routes stopped on the leftover overflow (GRT-0116), so
 ``flow/grt_setup.tcl`` passes ``-allow_congestion`` to them too. Antenna repair at global route
@@ -100,8 +99,10 @@ SRAM inputs after the tree (``scripts/sram_pin_slew.tcl``, ss_100C_1v60, placeme
 The run ended there: with ``-allow_congestion`` on the incremental routes, the second round of
 antenna repair (667 violations left after the first) raised congestion until the incremental
 route stopped with GRT-0232 ("routing congestion too high"), 35 minutes into the stage. Detailed
-routing, fill, GDS and the full sign-off run were not reached. The flow now blocks the strips
-beside the SRAM rows and keeps two antenna rounds at global route; that needs a new placement.
+routing, fill, GDS and the full sign-off run were not reached. The flow now keeps two antenna
+rounds at global route. Hard placement blockages over the strips beside the SRAM rows, tried next
+(variant r4 and a clean-clone run), failed detailed placement's row check on 5,003 cells: the taps
+that the tap step puts in those strips afterwards. They were taken out again.
 
 ``signoff run --early`` on r3's ``4_cts.odb`` (both modes, scan stitched, ideal clocks): lock,
 sdc (22 items), constrained (19), exceptions (3) and placement (taps, 111,484 cells) pass.

@@ -38,7 +38,7 @@ the RTL of this commit. The bench, coverage and mutant figures are from this com
 | scan: chains core 6, ing 1, cfg 1, stitched by placement | 8 chains, 8,378 registers; the flush test passes all 8 | full-r3 placed netlist, `make scan-flush` | met on the placed netlist |
 | read address to egress at most 14 core cycles, fixed | 12 from the SRAM's sampling edge (13 from the address register) | RTL assertion, every bench run | met |
 | starting utilization 46% | 46.09% | full-r3, `make check-utilization` | met |
-| global route without overflow | 743 overflows; the incremental route after antenna repair then stopped (GRT-0232) | full-r3 | open; the fix (blockages beside the SRAM rows) needs a new placement |
+| global route without overflow | 743 overflows; the incremental route after antenna repair then stopped (GRT-0232) | full-r3 | open; a blockage beside the SRAM rows is the fix, not yet working |
 | static IR drop 3% per rail | not measured | | open |
 | SRAM input transition 0.040 ns (finding B1) | 352 of 456 pins over, worst 0.646 ns after the tree | full-r3, `scripts/sram_pin_slew.tcl` | open |
 | about 40,000 placed cells | 90,308 synthesized; 109,488 placed without taps, at COEF_W 10 | full-r3 | off the plan's size; COEF_W is at its lowest accepted value |
@@ -110,8 +110,9 @@ Open:
   not the plan's met4 trunk.
 - Global route leaves 743 overflows, mostly across the south SRAM row: the placer put lane cells in
   the 64 um strips between the SRAM rows and the core's long edges, and their nets to the centre
-  channel cross the macros. This commit's flow blocks those strips (hard placement blockages); no
-  routed run has used it yet.
+  channel cross the macros. Hard placement blockages over those strips, added after the macros,
+  failed detailed placement's row check (5,003 cells: the taps put there next), so they were taken
+  out again; the blockage has to keep the taps out too.
 - Mutants: the control draw catches 13 of 20 (bar 14).
 - SRAM input transitions (finding B1): the port-1 registers are not placed beside their pin
   groups, and repair works to 0.5 ns.
