@@ -8,6 +8,8 @@ all: ci
 
 include flow/flow.mk
 include flow/checks.mk
+include flow/handoff.mk
+include flow/eco.mk
 
 # model and its unit tests
 model:
@@ -42,8 +44,17 @@ xcheck:
 # landing checks: model, bench and mutants, four-state check, and the flow through placement
 ci: model function xcheck early check-floorplan scan-flush
 
-signoff:
-	signoff run $(CONFIG)
+# The whole design from a clean checkout to GDS, then sign-off and the project's own layout checks.
+# Every check runs before the verdict.
+signoff: finish
+	status=0; \
+	signoff run $(CONFIG) -D variant=$(FLOW_VARIANT) || status=1; \
+	$(MAKE) --no-print-directory check-utilization || status=1; \
+	$(MAKE) --no-print-directory check-clock-tree CHECK_SPEF_ss=build/signoff/rsmp-$(FLOW_VARIANT)/parasitics/ss.spef \
+	  CHECK_SPEF_tt=build/signoff/rsmp-$(FLOW_VARIANT)/parasitics/tt.spef CHECK_SPEF_ff=build/signoff/rsmp-$(FLOW_VARIANT)/parasitics/ff.spef || status=1; \
+	$(MAKE) --no-print-directory scan-flush FLUSH_ODB=$(flow_results)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
+	exit $$status
 
 record:
 	signoff run $(CONFIG) --record

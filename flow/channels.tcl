@@ -53,3 +53,22 @@ dict for {row insts} $rows {
     soft_blockage $x1 $low $x2 [expr {[[$west getBBox] yMax] / $dbu}] $min_length
   }
 }
+
+# Soft blockages over the port 0 channels, between each bank row and the core's long edge. In run
+# full-r3 the placer put lane cells there, whose nets to the centre channel crossed the banks
+# (met1 to met4 closed) and left 743 global-route overflows over the south row. The channels carry
+# the port 0 buses from the west zone. A soft blockage keeps the global placer out but lets the
+# tap step and the legalizer use the rows, which a hard one did not (DPL-0033 on the taps).
+set core_ly_um [expr {[[$block getCoreArea] yMin] / $dbu}]
+set core_uy_um [expr {[[$block getCoreArea] yMax] / $dbu}]
+dict for {row insts} $rows {
+  set x1 [tcl::mathfunc::min {*}[lmap inst $insts {expr {[[$inst getBBox] xMin] / $dbu}}]]
+  set x2 [tcl::mathfunc::max {*}[lmap inst $insts {expr {[[$inst getBBox] xMax] / $dbu}}]]
+  set y1 [expr {[[[lindex $insts 0] getBBox] yMin] / $dbu}]
+  set y2 [expr {[[[lindex $insts 0] getBBox] yMax] / $dbu}]
+  if {$y1 - $core_ly_um < $core_uy_um - $y2} {
+    soft_blockage $x1 $core_ly_um $x2 $y1 0.0
+  } else {
+    soft_blockage $x1 $y2 $x2 $core_uy_um 0.0
+  }
+}

@@ -51,6 +51,10 @@ export MAX_ROUTING_LAYER = met4
 # met1 to met4 are closed there, so it runs timing-driven only
 export PLACE_DENSITY = 0.60
 export GPL_ROUTABILITY_DRIVEN = 0
+# Resizer changes of the timing-driven rounds are kept only from a nearly spread placement. In run
+# full-r5 those of the first round (overflow 0.63, cells still far apart) stayed: 15,511 buffers,
+# up to 20 on one trajectory path at 3 to 6 fF each, and -1.73 ns at ss after placement.
+export GPL_KEEP_OVERFLOW = 0.3
 
 # ports get a buf_4 rather than the delay cell that buffer_ports picks by itself
 export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_4
@@ -85,9 +89,9 @@ export SKIP_REPORT_METRICS = 1
 export PRE_GLOBAL_ROUTE_TCL = $(flow)/grt_setup.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 export MIN_CLK_ROUTING_LAYER = met3
-# two rounds at global route: in run full-r3 the diodes of the second round stopped the incremental
-# route under congestion (GRT-0232); the detailed router's rounds take the rest
-export MAX_REPAIR_ANTENNAS_ITER_GRT = 2
+# No antenna repair at global route. Its own incremental route stops on any overflow that is left
+# (GRT-0232 with 51 overflows in run full-r5, 743 in full-r3); the detailed router's rounds repair them.
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
 # No repair at global route: timing was within 0.1 ns after the tree, and each incremental route
 # of the repaired nets took over 15 minutes under the remaining congestion (run full-r3).
 export SKIP_INCREMENTAL_REPAIR = 1

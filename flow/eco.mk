@@ -1,0 +1,22 @@
+# Timing ECO as a stage of its own: ECO_FROM names the routed variant, FLOW_VARIANT the new one.
+# The ECO's database replaces the fill stage's, and ORFS then writes the final views and the GDS.
+ECO_FROM ?= base
+eco_from := $(flow_work)/results/sky130hd/rsmp/$(ECO_FROM)
+eco_work := $(flow_work)/eco/$(FLOW_VARIANT)
+eco_libs_slow := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(flow_kit)/$(sram).lib
+eco_libs_fast := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib $(flow_kit)/$(sram).lib
+eco_rules := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+
+.PHONY: eco
+eco: kit
+	mkdir -p $(flow_results) $(eco_work)
+	cp $(eco_from)/1_2_yosys.v $(eco_from)/1_synth.odb $(eco_from)/1_synth.sdc $(eco_from)/scan_chains.txt $(flow_results)/
+	cp $(eco_from)/6_1_fill.sdc $(flow_results)/6_1_fill.sdc
+	$(foreach rc,max min,ODB=$(eco_from)/6_final.odb RULES=$(eco_rules).$(rc).calibre OUT=$(eco_work)/$(rc).spef \
+	  openroad -no_splash -threads 8 -exit scripts/handoff/spef.tcl &&) true
+	set -o pipefail; ODB=$(eco_from)/6_final.odb OUT=$(flow_results)/6_1_fill.odb OUT_DIR=$(eco_work) \
+	  SPEF_SLOW=$(eco_work)/max.spef SPEF_FAST=$(eco_work)/min.spef \
+	  SLOW_LIBS="$(eco_libs_slow)" FAST_LIBS="$(eco_libs_fast)" SDC=flow/rsmp_flow.sdc \
+	  FLOW_DIR_RSMP=$(CURDIR)/flow NUM_CORES=8 \
+	  openroad -no_splash -threads 8 -exit flow/eco_timing.tcl 2>&1 | tee $(eco_work)/eco_timing.log
+	$(orfs) do-6_report do-gds

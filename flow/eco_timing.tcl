@@ -1,0 +1,109 @@
+# Timing ECO on a routed database: setup and hold repair on extracted parasitics, then only the
+# changed nets are routed again. Cells that were there before stay where they are.
+# env: ODB (routed, with fill), OUT, SPEF_SLOW, SPEF_FAST (max and min RC extractions of ODB),
+# SLOW_LIBS, FAST_LIBS, SDC (the flow SDC), FLOW_DIR_RSMP, NUM_CORES
+set setup_margin 0.02
+set hold_margin 0.03
+
+define_corners slow fast
+foreach lib $::env(SLOW_LIBS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
+read_db $::env(ODB)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+read_spef -corner slow $::env(SPEF_SLOW)
+read_spef -corner fast $::env(SPEF_FAST)
+set_thread_count $::env(NUM_CORES)
+
+puts "before the ECO"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+
+set block [ord::get_db_block]
+
+# what each instance and net looked like before, to find the nets that must be routed again
+proc snapshot_insts {block} {
+  set state [dict create]
+  foreach inst [$block getInsts] {
+    dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $state
+}
+proc snapshot_nets {block} {
+  set state [dict create]
+  foreach net [$block getNets] {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    dict set state [$net getName] [lsort $pins]
+  }
+  return $state
+}
+
+remove_fillers
+set insts_before [snapshot_insts $block]
+set nets_before [snapshot_nets $block]
+
+# old cells are locked, so that legalization moves only the new and resized ones
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+source $::env(FLOW_DIR_RSMP)/padding.tcl
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+source $::env(FLOW_DIR_RSMP)/supplies.tcl
+
+# every net whose pins changed, or that touches a new, moved or resized cell, loses its wires
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {![dict exists $insts_before $name] || [dict get $insts_before $name] ne $now} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set changed [$net getName] 1
+      }
+    }
+  }
+}
+dict for {name pins} [snapshot_nets $block] {
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+    dict set changed $name 1
+  }
+}
+set destroyed 0
+foreach name [dict keys $changed] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+utl::info FLW 990 "ECO: [dict size $changed] nets changed, $destroyed routed ones unrouted"
+
+global_route -end_incremental
+detailed_route -output_drc $::env(OUT_DIR)/eco_route_drc.rpt -verbose 1
+filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+source $::env(FLOW_DIR_RSMP)/supplies.tcl
+check_placement -verbose
+
+write_db $::env(OUT)
