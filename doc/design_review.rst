@@ -106,15 +106,17 @@ First review
      - A free-running twin gate beside each root gate, balanced with it.
      - clock tree run: skew over both branches; recovery and removal at ss and ff
      - met in the flow estimate: gated and free branch means within 0.016 ns (core) and 0.027 ns
-       (ing) at ss, the egr_tvalid force register on its own line within 0.021 ns (run full-r3);
+       (ing) at ss, the egr_tvalid force register on its own line within 0.021 ns (run full-r3;
+       0.105 and 0.047 ns in full-r5, r6);
        recovery and removal not yet signed off
    * - B3
      - core_clk insertion over 5.5 mm from a west root: 3.9 ns in a hand-built best case.
      - serious
      - Clock budget: root 0.35 ns, met4 trunk along the centre channel, two levels below it.
      - clock tree run: insertion report at ss, tt and ff
-     - open: core_clk insertion 8.1 ns at ss, 2.9 ns at ff (run full-r3); the tree is the tool's
-       H-tree per branch net with root lines and balancing, not the plan's met4 trunk
+     - open: core_clk insertion 8.8 ns at ss, 3.1 ns at ff (run full-r5, r6; 8.1 and 2.9 ns in
+       full-r3); the tree is the tool's H-tree per branch net with root lines and balancing, not
+       the plan's met4 trunk
    * - B4
      - Taps would add 45,000 cells; the 4:1 outline fits the SRAM stack only above 0.39 mm2 of
        cells.
@@ -122,7 +124,8 @@ First review
      - Cells counted without fill, decap or tap; the centre channel gives way down to 150 um.
      - first synthesis: cell count, area and outline
      - run place-base: 90,643 cells after synthesis at COEF_W 10, outline 4,997 x 1,249 um, centre channel 287 um;
-       run full-r3: 90,308 after synthesis, 109,488 placed without taps; off the planned size
+       run full-r3: 90,308 after synthesis, 109,488 placed without taps; run full-r5 (r6):
+       113,469 placed without taps; off the planned size
 
 Second review
 -------------

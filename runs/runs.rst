@@ -83,5 +83,27 @@ synthesized cell area without SRAMs.
      - 90,308
      - 599,743
 
-Records: ``full-r3.rst``, ``place-ci2.rst``, ``place-base.rst``, ``cts-stock.rst``, ``place-ci.rst``, ``crossings-trial.rst`` (checks
+   * - full-r5 (r5)
+     - RTL 3c74e4e, synthesis of full-r3; port 0 channels blocked (soft), flow of 4e0bb84 but placement keeping the first timing round's buffers
+     - detailed route iteration 14 (stopped: 2,154 violations in the crossbar)
+     - -0.751 after the tree (flow estimate)
+     - -16.1
+     - +0.052 after the tree (flow estimate)
+     - 51
+     - 2,154 (stopped)
+     - 90,308
+     - 599,743
+
+   * - full-r5 (r6)
+     - as r5, with GPL_KEEP_OVERFLOW 0.3 (flow of 4e0bb84)
+     - detailed route (0 violations after the first pass), antenna rounds
+     - -0.167 after the tree (flow estimate)
+     - -1.5
+     - +0.051 after the tree (flow estimate)
+     - 29
+     - 0 after the first pass
+     - 90,308
+     - 599,743
+
+Records: ``full-r5.rst``, ``full-r3.rst``, ``place-ci2.rst``, ``place-base.rst``, ``cts-stock.rst``, ``place-ci.rst``, ``crossings-trial.rst`` (checks
 on the place-ci netlist, no flow stage).

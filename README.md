@@ -9,19 +9,21 @@ egress stream. A request/acknowledge register port on `cfg_clk` (25 MHz) holds c
 status. `ing_clk` and `core_clk` can be stopped on request. The block is a flat 4:1 strip of about
 5.0 x 1.25 mm.
 
-![placement](runs/full-r3/placement.png)
+![placement](runs/full-r5/placement_r6.png)
 
-Placement of run full-r3 (variant r2): the eight SRAMs in two rows, control and ingest to the west,
-the lanes to the east, egress registers along the east edge.
+Placement of run full-r5 (variant r6): the eight SRAMs in two rows, control and ingest to the west,
+the lanes and crossbar to the east, egress registers along the east edge. The port 0 channels
+between the SRAM rows and the long edges are kept free for the write buses.
 
 ## Status
 
-Not signed off. RTL, bench, scan and clock trees have been through one pass to global routing (run
-full-r3), which stopped there on congestion; detailed routing, GDS and a full `signoff run` have
-not been reached. Sign-off's logic checks (structure, equivalence, RTL match, crossings) pass on the
-netlist after the clock tree. Figures come from the runs named
-in the table (records in `runs/`); the RTL of every flow figure is commit 3c74e4e, which is also
-the RTL of this commit. The bench, coverage and mutant figures are from this commit's bench.
+Not signed off. Run full-r5 (variant r6) took the design through placement, the clock tree, global
+route and detailed route: the router reached 0 violations in its first pass, and the antenna
+repair that follows was still routing when these figures were taken. Fill, GDS and the full
+`signoff run` follow from that database. Figures come from the runs named in the table (records in
+`runs/`). The RTL of every flow figure is commit 3c74e4e, which is also the RTL of this commit;
+the flow is that of commit 4e0bb84. The bench, coverage and mutant figures are from this commit's
+bench.
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
@@ -29,19 +31,20 @@ the RTL of this commit. The bench, coverage and mutant figures are from this com
 | bench, 12 runs from the specification | 12 of 12 pass | `make bench` | met |
 | coverage 90% of lines and branches | 100% of 607 lines, 100% of 208 branches | `make coverage` | met |
 | mutants: 26 of 30, 14 of 20 in control | 29 of 30, 13 of 20 | `signoff --only mutants` | open (pending row; each survivor leaves every port unchanged) |
-| core_clk 12.5 ns at ss_100C_1v60 | -0.21 ns after placement (ideal clocks); -0.071 ns after the tree and repair (flow estimate) | full-r3 | within the 5% placement allowance; not signed off |
-| ing_clk 10 ns, cfg_clk 40 ns | +1.34 ns, +15.50 ns after placement | full-r3 | met at placement |
-| hold | +0.051 ns after the tree (flow estimate, 270 hold buffers) | full-r3 | not signed off |
-| core_clk insertion 3.5 ns, skew 0.6 ns at every corner | 8.115 / 2.847 ns at ss, 2.906 / 0.956 ns at ff | full-r3, `make check-clock-tree` | open |
-| ing_clk, cfg_clk insertion 3.0 ns, skew 0.5 ns | ing 6.780 / 1.028 ns at ss; cfg 1.764 / 0.127 ns | full-r3 | ing open, cfg met |
-| gated and free branches balanced (finding B2) | means within 0.016 ns (core), 0.027 ns (ing) at ss | full-r3 | met in the flow estimate |
-| scan: chains core 6, ing 1, cfg 1, stitched by placement | 8 chains, 8,378 registers; the flush test passes all 8 | full-r3 placed netlist, `make scan-flush` | met on the placed netlist |
+| core_clk 12.5 ns at ss_100C_1v60 | -0.68 ns after placement (ideal clocks); -0.167 ns after the tree and repair (flow estimate) | full-r5 (r6) | placement 0.055 ns past the 5% allowance; not signed off |
+| ing_clk 10 ns, cfg_clk 40 ns | +0.64 ns, +15.25 ns after placement | full-r5 (r6) | met at placement |
+| hold | +0.051 ns after the tree (flow estimate, 43 hold buffers) | full-r5 (r6) | not signed off |
+| core_clk insertion 3.5 ns, skew 0.6 ns at every corner | 8.838 / 2.996 ns at ss, 3.145 / 0.982 ns at ff | full-r5 (r6), `make check-clock-tree` on the tree's database | open |
+| ing_clk, cfg_clk insertion 3.0 ns, skew 0.5 ns | ing 7.215 / 0.666 ns at ss; cfg 1.884 / 0.189 ns | full-r5 (r6) | ing open, cfg met |
+| gated and free branches balanced (finding B2) | means within 0.105 ns (core), 0.047 ns (ing) at ss | full-r5 (r6), flow estimate | met in the flow estimate |
+| scan: chains core 6, ing 1, cfg 1, stitched by placement | 8 chains, 8,378 registers; the flush test passes all 8 | placed netlist, `make scan-flush` (CI) | met on the placed netlist |
 | read address to egress at most 14 core cycles, fixed | 12 from the SRAM's sampling edge (13 from the address register) | RTL assertion, every bench run | met |
-| starting utilization 46% | 46.09% | full-r3, `make check-utilization` | met |
-| global route without overflow | 743 overflows; the incremental route after antenna repair then stopped (GRT-0232) | full-r3 | open; a blockage beside the SRAM rows is the fix, not yet working |
+| starting utilization 46% | 46.09% | full-r5, `make check-utilization` | met |
+| global route without overflow | 29 overflows (single tiles at SRAM pin edges), from 743 in full-r3 | full-r5 (r6) | open; the detailed router cleared them |
+| detailed route without violations | 0 after 20 iterations | full-r5 (r6) | first pass met; antenna repair rounds still routing |
 | static IR drop 3% per rail | not measured | | open |
 | SRAM input transition 0.040 ns (finding B1) | 352 of 456 pins over, worst 0.646 ns after the tree | full-r3, `scripts/sram_pin_slew.tcl` | open |
-| about 40,000 placed cells | 90,308 synthesized; 109,488 placed without taps, at COEF_W 10 | full-r3 | off the plan's size; COEF_W is at its lowest accepted value |
+| about 40,000 placed cells | 90,308 synthesized; 113,469 placed, at COEF_W 10 | full-r5 (r6) | off the plan's size; COEF_W is at its lowest accepted value |
 
 ## Use
 
@@ -56,8 +59,8 @@ The test command, which `.ci/run` calls:
 It runs the model's unit tests, the bench and mutants through `signoff run --only
 lock,design,bench,mutants`, the four-state check in Icarus, the flow through placement (with scan
 insertion and stitching), `signoff run --early` on the placed database, the floorplan check and
-the scan chain-flush test on the placed netlist. It took 42 minutes in runs place-ci and
-place-ci2, before scan and the flush test were added.
+the scan chain-flush test on the placed netlist. It took 62 minutes on commit 4e0bb84 in a clean
+clone, with two routing runs sharing the machine.
 
 | Target | What it does |
 |---|---|
@@ -71,7 +74,9 @@ place-ci2, before scan and the flush test were added.
 | `make xcheck` | four-state simulation: no control output unknown after reset |
 | `make scan-flush` | chain-flush test on a netlist written from `FLUSH_ODB` (default the placed database), then five broken netlists that must fail it |
 | `make check-utilization`, `make check-clock-tree`, `make ir-sources` | the project's own utilization, clock insertion and skew (per branch, ss/tt/ff), and IR feed-point checks on `CHECK_ODB`; `make check-cases` runs each on a bad input |
-| `make signoff` | the full sign-off run (`signoff run signoff/rsmp.toml`; `-D variant=NAME` picks the flow variant) |
+| `make signoff` | builds to GDS, then the full sign-off run (`signoff run signoff/rsmp.toml -D variant=$(FLOW_VARIANT)`), the utilization and clock-tree checks, the chain-flush test on the final netlist and the hand-off views |
+| `make eco ECO_FROM=V FLOW_VARIANT=W` | timing ECO on variant V's routed database (`flow/eco_timing.tcl`): setup and hold repair on extracted parasitics, old cells locked, changed nets routed again; the final report and GDS of W follow |
+| `make handoff` | hand-off views in `build/handoff/`: GDS, abstract LEF, pin order, final netlist, SPEF at max and min RC, resolved SDC for func and shift, and timing abstracts at ss_100C_1v60 and ff_n40C_1v95 |
 
 ## Layout of the repository
 
@@ -102,17 +107,21 @@ Closed:
   balanced, port registers on trees of their own, the egr_tvalid force register on its own line.
 - The project's own checks for utilization, clock insertion and skew per branch and corner, and IR
   feed points, each seen to fail on a bad input.
+- Port 0 channels between the SRAM rows and the long edges kept free by soft placement blockages;
+  global-route overflow fell from 743 (full-r3) to 29 (full-r5, r6).
+- Detailed routing of the whole design: 0 violations after the router's first pass (full-r5, r6).
 
 Open:
-- Detailed route, GDS and the full `signoff run` in both modes; gate-level simulation; hand-off
-  views; RTL freeze (declared only once a routed run stands behind the RTL).
+- Fill, GDS and the full `signoff run` in both modes on the routed database; gate-level simulation
+  on the final netlist; hand-off views (`make handoff` is written, not yet run on a final
+  database); RTL freeze.
 - Clock insertion and skew over the plan's caps (table); the tree is the tool's H-tree per branch,
-  not the plan's met4 trunk.
-- Global route leaves 743 overflows, mostly across the south SRAM row: the placer put lane cells in
-  the 64 um strips between the SRAM rows and the core's long edges, and their nets to the centre
-  channel cross the macros. Hard placement blockages over those strips, added after the macros,
-  failed detailed placement's row check (5,003 cells: the taps put there next), so they were taken
-  out again; the blockage has to keep the taps out too.
+  not the plan's met4 trunk. At ss each clkbuf_16 stage takes 0.35 to 0.5 ns, and the core tree
+  has up to 34 stages from the root gate.
+- Global route leaves 29 overflows, single tiles at the SRAM pin edges; the detailed router
+  cleared them.
+- Timing: core_clk misses by 0.167 ns after the tree in the flow's estimate (the trajectory unit's
+  product carry chain); not yet timed on extracted parasitics.
 - Mutants: the control draw catches 13 of 20 (bar 14).
 - SRAM input transitions (finding B1): the port-1 registers are not placed beside their pin
   groups, and repair works to 0.5 ns.
