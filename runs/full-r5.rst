@@ -113,8 +113,30 @@ r5's violations sat in one place: 84% of them at x = 4,250 to 4,500 um, y = 500 
 crossbar (``u_xbar``), whose cells the placer had packed to 55 to 66% of each 50 um tile. r5 was
 stopped there in favour of r6, whose crossbar routed.
 
-After the first pass, antenna repair found 1,017 violations and inserted 2,288 diodes; the router's
-next pass started again from 35,359 violations and came down to 17 after 20 iterations.
+After the first pass, antenna repair found 1,017 violations and inserted 2,288 diodes. The
+router's next pass started again from 35,359 violations and came down to 13 after about 25
+iterations, at 2 to 5 minutes each on one thread. All 13 lie in one spot of about 16 x 30 um at
+bank 7's south-east corner (x = 3,605 to 3,621 um, y = 748 to 778 um), where the centre channel
+opens into the east zone: met1 and met2 shorts between cells packed against the macro's corner
+beside its port 1 pins (52 cells in 35 x 45 um, 18 of them taps) and the crossbar's bank data
+nets that leave the channel there. The run was still in that pass when this record was written;
+fill, GDS, the final netlist and the full sign-off run were not reached. A keep-out at the SRAM
+corners that face the east zone is the next change.
+
+Checks on r6's tree database
+----------------------------
+
+``signoff run --only structure,equiv,rtl,crossings,gatesim`` with ``4_cts.odb`` standing in for the
+final database (``signoff_logic_r6cts.txt``): all five pass. gatesim ran the bench on the
+synthesized netlist and on the tree's netlist, from three random starts and from all ones (24
+items). equiv and rtl compare with scan_en and test_mode at 0.
+
+``signoff run --early`` on ``4_cts.odb`` (``signoff_early_r6_cts.txt``): lock, constrained (19),
+exceptions (3), sdc (22) and placement (taps) pass.
+
+SRAM inputs after the tree (``scripts/sram_pin_slew.tcl``, ss, placement parasitics,
+``sram_pin_slew_r6.txt``): 352 of 456 over 0.040 ns, worst 0.610 ns at
+``u_history/u_bank4/u_sram/din0[19]`` (finding B1 open).
 
 Clock tree
 ----------

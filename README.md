@@ -18,9 +18,10 @@ between the SRAM rows and the long edges are kept free for the write buses.
 ## Status
 
 Not signed off. Run full-r5 (variant r6) took the design through placement, the clock tree, global
-route and detailed route: the router reached 0 violations in its first pass, and the antenna
-repair that follows was still routing when these figures were taken. Fill, GDS and the full
-`signoff run` follow from that database. Figures come from the runs named in the table (records in
+route and detailed route. The router reached 0 violations in its first pass. After antenna repair
+its second pass was down to 13 violations in one spot beside an SRAM corner and still running when
+these figures were taken, so fill, GDS, the final netlist and the full `signoff run` were not
+reached. Figures come from the runs named in the table (records in
 `runs/`). The RTL of every flow figure is commit 3c74e4e, which is also the RTL of this commit;
 the flow is that of commit 4e0bb84. The bench, coverage and mutant figures are from this commit's
 bench.
@@ -41,9 +42,10 @@ bench.
 | read address to egress at most 14 core cycles, fixed | 12 from the SRAM's sampling edge (13 from the address register) | RTL assertion, every bench run | met |
 | starting utilization 46% | 46.09% | full-r5, `make check-utilization` | met |
 | global route without overflow | 29 overflows (single tiles at SRAM pin edges), from 743 in full-r3 | full-r5 (r6) | open; the detailed router cleared them |
-| detailed route without violations | 0 after 20 iterations | full-r5 (r6) | first pass met; antenna repair rounds still routing |
+| detailed route without violations | 0 after the first pass; 13 left in the pass after antenna repair, in one 16 x 30 um spot at bank 7's south-east corner | full-r5 (r6) | open |
+| gate-level simulation, logic checks | gatesim (24 items), structure, equiv, rtl and crossings pass on the synthesized and the tree's netlist | full-r5 (r6), `signoff --only` on `4_cts.odb` | met before routing; final netlist not reached |
 | static IR drop 3% per rail | not measured | | open |
-| SRAM input transition 0.040 ns (finding B1) | 352 of 456 pins over, worst 0.646 ns after the tree | full-r3, `scripts/sram_pin_slew.tcl` | open |
+| SRAM input transition 0.040 ns (finding B1) | 352 of 456 pins over, worst 0.610 ns after the tree | full-r5 (r6), `scripts/sram_pin_slew.tcl` | open |
 | about 40,000 placed cells | 90,308 synthesized; 113,469 placed, at COEF_W 10 | full-r5 (r6) | off the plan's size; COEF_W is at its lowest accepted value |
 
 ## Use
@@ -110,11 +112,17 @@ Closed:
 - Port 0 channels between the SRAM rows and the long edges kept free by soft placement blockages;
   global-route overflow fell from 743 (full-r3) to 29 (full-r5, r6).
 - Detailed routing of the whole design: 0 violations after the router's first pass (full-r5, r6).
+- Sign-off's gatesim, structure, equiv, rtl and crossings pass on the synthesized and the tree's
+  netlist, and its early checks on the tree's database (full-r5, r6).
 
 Open:
-- Fill, GDS and the full `signoff run` in both modes on the routed database; gate-level simulation
-  on the final netlist; hand-off views (`make handoff` is written, not yet run on a final
-  database); RTL freeze.
+- Detailed route after antenna repair: 13 violations in a 16 x 30 um spot at bank 7's south-east
+  corner, where cells sit packed against the macro beside its port 1 pins and the crossbar's bank
+  data leave the centre channel. A keep-out at the SRAM corners facing the east zone is the next
+  change.
+- Fill, GDS and the full `signoff run` in both modes; gate-level simulation on the final netlist;
+  hand-off views (`make handoff` is written, not yet run on a final database); the timing ECO stage
+  (`make eco`, written, not yet run); RTL freeze, which waits for a routed run behind the RTL.
 - Clock insertion and skew over the plan's caps (table); the tree is the tool's H-tree per branch,
   not the plan's met4 trunk. At ss each clkbuf_16 stage takes 0.35 to 0.5 ns, and the core tree
   has up to 34 stages from the root gate.
