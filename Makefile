@@ -45,13 +45,20 @@ xcheck:
 ci: model function xcheck early check-floorplan scan-flush
 
 # The whole design from a clean checkout to GDS, then sign-off and the project's own layout checks.
-# Every check runs before the verdict.
+# Every check runs before the verdict. The clock-tree check reads sign-off's extraction of each corner.
+signoff_out := build/signoff/final
 signoff: finish
 	status=0; \
-	signoff run $(CONFIG) -D variant=$(FLOW_VARIANT) || status=1; \
+	signoff run $(CONFIG) -D variant=$(FLOW_VARIANT) --out $(signoff_out) || status=1; \
 	$(MAKE) --no-print-directory check-utilization || status=1; \
-	$(MAKE) --no-print-directory check-clock-tree CHECK_SPEF_ss=build/signoff/rsmp-$(FLOW_VARIANT)/parasitics/ss.spef \
-	  CHECK_SPEF_tt=build/signoff/rsmp-$(FLOW_VARIANT)/parasitics/tt.spef CHECK_SPEF_ff=build/signoff/rsmp-$(FLOW_VARIANT)/parasitics/ff.spef || status=1; \
+	mkdir -p $(checks_dir); \
+	for corner in ss tt ff; do \
+	  spef=$$(ls $(signoff_out)/parasitics/*$${corner}*.spef 2>/dev/null | head -1); \
+	  if [ -z "$$spef" ]; then echo "FAIL  no $$corner parasitics in $(signoff_out)/parasitics"; status=1; continue; fi; \
+	  ODB=$(CHECK_ODB) CORNER=$$corner SPEF=$$spef SRAM_LIB=$(flow_kit)/$(sram).lib SDC=flow/rsmp_func.sdc \
+	    openroad -no_splash -threads 4 -exit scripts/check_clock_tree.tcl > $(checks_dir)/clock_tree_$$corner.txt || status=1; \
+	  cat $(checks_dir)/clock_tree_$$corner.txt; \
+	done; \
 	$(MAKE) --no-print-directory scan-flush FLUSH_ODB=$(flow_results)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
