@@ -121,7 +121,8 @@ Open:
   data leave the centre channel. A keep-out at the SRAM corners facing the east zone is the next
   change.
 - Fill, GDS and the full `signoff run` in both modes; gate-level simulation on the final netlist;
-  hand-off views (`make handoff` is written, not yet run on a final database); the timing ECO stage
+  hand-off views (`make handoff` is written; its LEF and pin-order, SDC and Liberty scripts were run on
+  the tree's database without parasitics, and its extraction step fails on a database without wires); the timing ECO stage
   (`make eco`, written, not yet run); RTL freeze, which waits for a routed run behind the RTL.
 - Clock insertion and skew over the plan's caps (table); the tree is the tool's H-tree per branch,
   not the plan's met4 trunk. At ss each clkbuf_16 stage takes 0.35 to 0.5 ns, and the core tree
