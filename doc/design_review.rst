@@ -57,8 +57,9 @@ First review
      - serious
      - Pop rule with LAG_MAX = 4,072 on the pointer's window; a word counts as written from the
        next edge; usable delay 4,060 samples.
-     - bench run maxdelay; RTL assertion that no bank reads the word it writes
-     - passed: bench run maxdelay and the assertion
+     - bench run maxdelay; RTL assertion that no bank reads the word it writes, and the same check
+       in the bench's SRAM model, which stays in mutant runs
+     - passed: bench run maxdelay, the assertion and the model's check
    * - L1
      - An ingest stop closed the gate before the upstream paused; an odd beat count misaligned
        every later pair.

@@ -269,20 +269,26 @@ ING_DROP could clear the bit while drops went on), pass on the RTL as it stands.
 Mutants
 -------
 
-The control draw of the sign-off mutants check (same run) catches 13 of 20, below its bar of 14;
-the all-modules draw catches 29 of 30. The section *Coverage and mutants* below compares each
-survivor with the RTL port by port; in short:
+The control draw of the sign-off mutants check catches 14 of 20 (bar 14) and the all-modules
+draw 29 of 30 (bar 26), in ``signoff run signoff/rsmp.toml --only lock,design,bench,mutants --out
+build/signoff-function-o5``. The bench's SRAM model stops the run with an error when a bank reads
+on port 1 the word that port 0 writes at the same edge (finding O5 of the design review). The RTL
+carries the same check as an assertion, but the mutants check takes the RTL's assertions out, and
+the model's unknown read data turns into a value in the two-state simulator, where egress may drop
+it. With the check in the model, survivor 92 (bank 2 read select stuck high) is caught in the
+workload run. The section *Coverage and mutants* below compares each survivor with the RTL port by
+port; in short:
 
 * two status event counters that step wrongly (rsmp_event_cdc): each count still changes at every
   event, so every event shows; one would wrap after 8 events within one cfg_clk cycle, the other
-  after 16 as the correct one does, and the clocks allow neither;
-* SRAM wrapper flops (rsmp_sram): a read select stuck high, a read-done flag stuck high and a write
-  select set during a clear only repeat reads or writes of data that no output uses;
+  after 12, and the clocks allow neither;
+* SRAM wrapper flops (rsmp_sram): a read-done flag stuck high and a write select set during a
+  clear only repeat reads or writes of data that no output uses;
 * beat_valid set during a clear (rsmp_traj): the stale beat is always beat 0 of queue entry 0,
   which the first real beat 0 overwrites before it is used;
-* the reload mark of the core configuration copy stuck high (rsmp_cfg_cdc): only a copy sent in
-  the one or two cfg_clk cycles before the reload request arrives would end the hold early, and
-  the specification does not say which values the first beats then use.
+* the reload mark of the core configuration copy stuck high (rsmp_cfg_cdc): only a copy sent
+  before the reload request reaches the register file ends the hold early, and the specification
+  bounds neither that request's latency nor the time to trj_ready.
 
 Coverage and mutants
 --------------------
@@ -374,9 +380,9 @@ CPU time. All ten tests also pass with seeds 3 to 8, run outside sign-off.
 Control survivors
 ~~~~~~~~~~~~~~~~~
 
-The same run draws the same mutants as before, since the RTL has not changed. The all-modules draw
-catches 29 of 30 (bar 26); the control draw catches 13 of 20, below its bar of 14, and stays on the
-pending list. Each control survivor was put into a scratch copy of the RTL and run on all twelve
+The same run draws the same mutants as before, since the RTL has not changed. Before the collision
+check went into the bench's SRAM model, the control draw caught 13 of 20; with it, 14 of 20 (run
+``build/signoff-function-o5``). Each control survivor was put into a scratch copy of the RTL and run on all twelve
 runs with the assertions taken out, as the mutants check runs them, while every port was recorded in
 every cycle (egr_tdata, egr_tuser and egr_tvalid, trj_ready and both stop acknowledges on their
 clocks, reg_ack and reg_rdata on cfg_clk) and compared with the unchanged RTL.
@@ -394,9 +400,11 @@ clocks, reg_ack and reg_rdata on cfg_clk) and compared with the unchanged RTL.
        extra reads only reach pipeline slots without a valid beat, and egress sets their data to 0.
        The RTL's own assertion (a bank reads only for an issued beat) catches it at once, but the
        mutants check takes assertions out.
-     - equal in 12 of 12 runs
+     - equal in 12 of 12 runs; caught since by the bench's SRAM model, which stops on the read of
+       a word at the edge that writes it (workload run)
    * - 108: bank 7 read-done flag stuck high (rsmp_sram)
-     - As for 92: the register is reloaded after the gather stage has taken it.
+     - As for 92: the register is reloaded after the gather stage has taken it. Its repeated reads
+       do not fall on a word being written, so the model's collision check does not see it.
      - equal in 12 of 12
    * - 104: bank 5 write select set during a clear (rsmp_sram)
      - It writes the last word and address again, or a word of the old epoch that the new epoch
@@ -417,9 +425,9 @@ clocks, reg_ack and reg_rdata on cfg_clk) and compared with the unchanged RTL.
        reload that would follow, so only the time at which trj_ready rises changes. The
        specification does not bound that time, and a faster reload request would make the same copy
        the reload, so no check of the values can tell them apart.
-     - differ in 3 of 12 runs (regs, and stops and resets with seed 2): trj_ready rises earlier
-       after a core reset, by about 40 core_clk cycles in the regs run; the egress beats are the
-       same and every run passes
+     - differ in 1 of 12 runs (regs): trj_ready rises 19 core_clk cycles earlier after a core
+       reset (cycle 13,508 instead of 13,527); the 2,901 valid egress beats are the same and every
+       run passes
 
 The survivor of the all-modules draw, 7 (the second flop of the ingest reset synchronizer on
 cfg_clk without reset), holds the sticky bits at 0 one cfg_clk edge later after an ingest reset.

@@ -31,7 +31,7 @@ bench.
 | throughput 4 samples per core cycle | 4.0000 | bench workload run, `make bench` | met |
 | bench, 12 runs from the specification | 12 of 12 pass | `make bench` | met |
 | coverage 90% of lines and branches | 100% of 607 lines, 100% of 208 branches | `make coverage` | met |
-| mutants: 26 of 30, 14 of 20 in control | 29 of 30, 13 of 20 | `signoff --only mutants` | open (pending row; each survivor leaves every port unchanged) |
+| mutants: 26 of 30, 14 of 20 in control | 29 of 30, 14 of 20 | `signoff --only mutants` | met |
 | core_clk 12.5 ns at ss_100C_1v60 | -0.68 ns after placement (ideal clocks); -0.167 ns after the tree and repair (flow estimate) | full-r5 (r6) | placement 0.055 ns past the 5% allowance; not signed off |
 | ing_clk 10 ns, cfg_clk 40 ns | +0.64 ns, +15.25 ns after placement | full-r5 (r6) | met at placement |
 | hold | +0.051 ns after the tree (flow estimate, 43 hold buffers) | full-r5 (r6) | not signed off |
@@ -131,7 +131,6 @@ Open:
   cleared them.
 - Timing: core_clk misses by 0.167 ns after the tree in the flow's estimate (the trajectory unit's
   product carry chain); not yet timed on extracted parasitics.
-- Mutants: the control draw catches 13 of 20 (bar 14).
 - SRAM input transitions (finding B1): the port-1 registers are not placed beside their pin
   groups, and repair works to 0.5 ns.
 - The lanes and the ingest FIFO are not held to their zones; placement regions failed.
