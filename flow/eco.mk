@@ -1,6 +1,8 @@
 # Timing ECO as a stage of its own: ECO_FROM names the routed variant, FLOW_VARIANT the new one.
 # The ECO's database replaces the fill stage's, and ORFS then writes the final views and the GDS.
+# ECO_DRC names the router's report of the routed variant; the cells around its markers are spread.
 ECO_FROM ?= base
+ECO_DRC ?=
 eco_from := $(flow_work)/results/sky130hd/rsmp/$(ECO_FROM)
 eco_work := $(flow_work)/eco/$(FLOW_VARIANT)
 eco_libs_slow := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(flow_kit)/$(sram).lib
@@ -17,6 +19,6 @@ eco: kit
 	set -o pipefail; ODB=$(eco_from)/6_final.odb OUT=$(flow_results)/6_1_fill.odb OUT_DIR=$(eco_work) \
 	  SPEF_SLOW=$(eco_work)/max.spef SPEF_FAST=$(eco_work)/min.spef \
 	  SLOW_LIBS="$(eco_libs_slow)" FAST_LIBS="$(eco_libs_fast)" SDC=flow/rsmp_flow.sdc \
-	  FLOW_DIR_RSMP=$(CURDIR)/flow NUM_CORES=8 \
+	  FLOW_DIR_RSMP=$(CURDIR)/flow NUM_CORES=8 DRC_REPORT=$(ECO_DRC) \
 	  openroad -no_splash -threads 8 -exit flow/eco_timing.tcl 2>&1 | tee $(eco_work)/eco_timing.log
 	$(orfs) do-6_report do-gds

@@ -1,7 +1,7 @@
 # Timing ECO on a routed database: setup and hold repair on extracted parasitics, then only the
 # changed nets are routed again. Cells that were there before stay where they are.
 # env: ODB (routed, with fill), OUT, SPEF_SLOW, SPEF_FAST (max and min RC extractions of ODB),
-# SLOW_LIBS, FAST_LIBS, SDC (the flow SDC), FLOW_DIR_RSMP, NUM_CORES
+# SLOW_LIBS, FAST_LIBS, SDC (the flow SDC), FLOW_DIR_RSMP, NUM_CORES; DRC_REPORT optional
 set setup_margin 0.02
 set hold_margin 0.03
 
@@ -52,9 +52,56 @@ remove_fillers
 set insts_before [snapshot_insts $block]
 set nets_before [snapshot_nets $block]
 
-# old cells are locked, so that legalization moves only the new and resized ones
+# Spots the router left with violations (DRC_REPORT, the router's report, optional): the cells
+# near each marker get padding and stay free to move, so that legalization opens room for pin
+# access, and the nets named in the markers are routed again.
+set spot_pad_um 5.0
+set spot_free_um 15.0
+set spot_padding_sites 2
+set spot_cells {}
+set free_cells [dict create]
+set spot_nets {}
+if {[info exists ::env(DRC_REPORT)] && $::env(DRC_REPORT) ne ""} {
+  set markers {}
+  set fh [open $::env(DRC_REPORT)]
+  while {[gets $fh line] >= 0} {
+    if {[regexp {srcs:(.*)} $line -> srcs]} {
+      # split on blanks, not as a Tcl list, which would drop the escapes in bus net names
+      foreach src [regexp -all -inline {\S+} $srcs] {
+        if {[string match net:* $src]} { lappend spot_nets [string range $src 4 end] }
+      }
+    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
+      lappend markers [list $x1 $y1 $x2 $y2]
+    }
+  }
+  close $fh
+  if {[llength $markers] == 0} {
+    utl::error FLW 991 "no marker read from $::env(DRC_REPORT)"
+  }
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set lx [expr {[$box xMin] / $dbu}]; set ly [expr {[$box yMin] / $dbu}]
+    set ux [expr {[$box xMax] / $dbu}]; set uy [expr {[$box yMax] / $dbu}]
+    foreach marker $markers {
+      lassign $marker x1 y1 x2 y2
+      if {$ux >= $x1 - $spot_free_um && $lx <= $x2 + $spot_free_um && $uy >= $y1 - $spot_free_um && $ly <= $y2 + $spot_free_um} {
+        dict set free_cells $inst 1
+        if {$ux >= $x1 - $spot_pad_um && $lx <= $x2 + $spot_pad_um && $uy >= $y1 - $spot_pad_um && $ly <= $y2 + $spot_pad_um} {
+          lappend spot_cells $inst
+        }
+        break
+      }
+    }
+  }
+  utl::info FLW 992 "ECO: [llength $markers] router markers, [llength $spot_cells] cells padded, [dict size $free_cells] free to move, [llength [lsort -unique $spot_nets]] nets named"
+}
+
+# old cells are locked, so that legalization moves only the new and resized ones (and those
+# around the router's markers)
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $free_cells $inst]} {
     $inst setPlacementStatus LOCKED
   }
 }
@@ -63,6 +110,9 @@ global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 source $::env(FLOW_DIR_RSMP)/padding.tcl
+foreach inst $spot_cells {
+  dpl::set_padding_inst $inst $spot_padding_sites $spot_padding_sites
+}
 detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
@@ -89,6 +139,9 @@ dict for {name pins} [snapshot_nets $block] {
   if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
     dict set changed $name 1
   }
+}
+foreach name $spot_nets {
+  dict set changed $name 1
 }
 set destroyed 0
 foreach name [dict keys $changed] {

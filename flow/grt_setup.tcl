@@ -21,3 +21,23 @@ if {[info commands ::rsmp_global_route] eq ""} {
     ::rsmp_global_route {*}$args
   }
 }
+
+# Antenna repair at global route inserts jumpers first and diodes only where a jumper can't serve,
+# and the detailed router's first pass then routes the diodes with everything else. The flow calls
+# it without -allow_congestion, so its incremental route stopped on the leftover overflow
+# (GRT-0232, run full-r3). After detailed routing, in run full-r5, 2,288 diodes went in at once
+# and the router's second pass stuck at 13 violations at bank 7's south-east corner. The margin
+# covers the difference between guide and final wire lengths.
+set ::antenna_ratio_margin 20
+if {[info commands ::rsmp_repair_antennas] eq ""} {
+  rename ::repair_antennas ::rsmp_repair_antennas
+  proc ::repair_antennas {args} {
+    if {"-allow_congestion" ni $args} {
+      lappend args -allow_congestion
+    }
+    if {"-ratio_margin" ni $args} {
+      lappend args -ratio_margin $::antenna_ratio_margin
+    }
+    ::rsmp_repair_antennas {*}$args
+  }
+}
