@@ -89,10 +89,16 @@ export SKIP_REPORT_METRICS = 1
 export PRE_GLOBAL_ROUTE_TCL = $(flow)/grt_setup.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 export MIN_CLK_ROUTING_LAYER = met3
-# No antenna repair at global route. Its own incremental route stops on any overflow that is left
-# (GRT-0232 with 51 overflows in run full-r5, 743 in full-r3); the detailed router's rounds repair them.
-export MAX_REPAIR_ANTENNAS_ITER_GRT =
+# Antenna repair at global route (jumpers first, then diodes), so that the detailed router's first
+# pass routes the diodes too; flow/grt_setup.tcl adds -allow_congestion and a ratio margin. Repaired
+# only after detailed routing (run full-r5), 2,288 diodes went in at once and the router's second
+# pass stuck at 13 violations beside bank 7.
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 # No repair at global route: timing was within 0.1 ns after the tree, and each incremental route
 # of the repaired nets took over 15 minutes under the remaining congestion (run full-r3).
 export SKIP_INCREMENTAL_REPAIR = 1
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+# One more antenna round after detailed routing, for what the guides' estimate missed. The
+# router's first pass reached 0 violations by its 27th iteration (runs full-r5 and full-r7); a
+# pass that sticks ends at the 30th, and the ECO stage (flow/eco.mk) takes the rest.
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
+export DETAILED_ROUTE_END_ITERATION = 30
