@@ -74,8 +74,10 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
     port1_collision <= ~csb0 & ~web0 & ~csb1 & (addr0 == addr1);
     // The macro defines no result for a word read while it is written. The design must never do
     // that (finding O5 of the design review), so the bench stops on it rather than only reading
-    // unknown data, which a two-state simulator turns into a value and egress may drop.
-    if (~csb0 & ~web0 & ~csb1 & (addr0 == addr1)) begin
+    // unknown data, which a two-state simulator turns into a value and egress may drop. A scan
+    // shift drives the controls with chain data; the chain-flush test reads no SRAM data and
+    // allows it (+sram_collision_allowed).
+    if (~csb0 & ~web0 & ~csb1 & (addr0 == addr1) && !$test$plusargs("sram_collision_allowed")) begin
       $error("%m: word %0d read on port 1 at the edge that writes it on port 0", addr1);
     end
     port1_out <= #(HOLD) {DATA_WIDTH{1'bx}};

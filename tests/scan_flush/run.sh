@@ -33,13 +33,14 @@ case $sim in
       -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique \
       -Mdir "$out/verilator" -o scan_flush -f "$out/cells/cells.f" "$netlist" "$here/scan_flush_tb.sv" \
       > "$out/compile.log" 2>&1 || { tail -30 "$out/compile.log"; echo "SCAN FLUSH FAIL: compile"; exit 1; }
-    run=("$out/verilator/scan_flush" +verilator+rand+reset+2 +verilator+seed+1 "+chains=$chains")
+    # shifting drives the SRAM controls with chain data: the SRAM model may see a read meet a write
+    run=("$out/verilator/scan_flush" +verilator+rand+reset+2 +verilator+seed+1 +sram_collision_allowed "+chains=$chains")
     ;;
   icarus)
     iverilog -g2012 -o "$out/scan_flush.vvp" -s scan_flush_tb -c "$out/cells/cells.f" "$netlist" \
       "$here/scan_flush_tb.sv" > "$out/compile.log" 2>&1 \
       || { tail -30 "$out/compile.log"; echo "SCAN FLUSH FAIL: compile"; exit 1; }
-    run=(vvp -n "$out/scan_flush.vvp" "+chains=$chains")
+    run=(vvp -n "$out/scan_flush.vvp" +sram_collision_allowed "+chains=$chains")
     ;;
   *)
     echo "SCAN FLUSH FAIL: SIM=$sim, expected verilator or icarus"
