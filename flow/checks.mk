@@ -61,3 +61,12 @@ scan-flush:
 	  openroad -no_splash -threads 2 -exit tests/scan_flush/write_netlist.tcl
 	NETLIST=build/flush/netlist.v CHAINS=$(flow_results)/scan_chains.txt OUT=build/flush/run bash tests/scan_flush/run.sh
 	NETLIST=build/flush/netlist.v CHAINS=$(flow_results)/scan_chains.txt OUT=build/flush/cases bash tests/cases/scan_flush/run_cases.sh
+
+# IR drop maps from a sign-off run's ir/ folder (IR_DIR), one PNG per supply net, at the typical
+# corner's 1.8 V
+IR_DIR ?= build/signoff/final/ir
+.PHONY: ir-map
+ir-map:
+	mkdir -p $(checks_dir)
+	python3 scripts/ir_map.py $(IR_DIR)/VDD.voltage.csv 1.8 $(checks_dir)/ir_VDD.png
+	python3 scripts/ir_map.py $(IR_DIR)/VSS.voltage.csv 1.8 $(checks_dir)/ir_VSS.png ground

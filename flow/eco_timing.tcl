@@ -1,9 +1,13 @@
 # Timing ECO on a routed database: setup and hold repair on extracted parasitics, then only the
 # changed nets are routed again. Cells that were there before stay where they are.
 # env: ODB (routed, with fill), OUT, SPEF_SLOW, SPEF_FAST (max and min RC extractions of ODB),
-# SLOW_LIBS, FAST_LIBS, SDC (the flow SDC), FLOW_DIR_RSMP, NUM_CORES; DRC_REPORT optional
+# SLOW_LIBS, FAST_LIBS, SDC (the flow SDC), FLOW_DIR_RSMP, NUM_CORES, DONT_USE (the platform's
+# DONT_USE_CELLS); DRC_REPORT optional
 set setup_margin 0.02
 set hold_margin 0.03
+# the router's passes end here, as in the flow (DETAILED_ROUTE_END_ITERATION)
+set route_end_iteration 30
+set antenna_rounds 3
 
 define_corners slow fast
 foreach lib $::env(SLOW_LIBS) {
@@ -13,6 +17,11 @@ foreach lib $::env(FAST_LIBS) {
   read_liberty -corner fast $lib
 }
 read_db $::env(ODB)
+# the platform's cells that repair must not use (probe cells have their output on met5)
+if {![info exists ::env(DONT_USE)] || [llength $::env(DONT_USE)] == 0} {
+  utl::error FLW 994 "DONT_USE is empty: the platform's list was not read"
+}
+set_dont_use $::env(DONT_USE)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
@@ -107,6 +116,15 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+# The resizer estimates the nets that it changes from placement: the guides in the database miss
+# the diodes of the antenna round after detailed routing (RSZ-0074 on run full-r7's r8). The
+# extraction is read again over that estimate for every other net.
+estimate_parasitics -placement
+read_spef -corner slow $::env(SPEF_SLOW)
+read_spef -corner fast $::env(SPEF_FAST)
+# Slew and capacitance first: after routing, 4,924 pins were over 0.5 ns at ss in sign-off (run
+# full-r7, r8), on long nets that the antenna diodes load further.
+repair_design -verbose
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 source $::env(FLOW_DIR_RSMP)/padding.tcl
@@ -154,7 +172,16 @@ foreach name [dict keys $changed] {
 utl::info FLW 990 "ECO: [dict size $changed] nets changed, $destroyed routed ones unrouted"
 
 global_route -end_incremental
-detailed_route -output_drc $::env(OUT_DIR)/eco_route_drc.rpt -verbose 1
+detailed_route -output_drc $::env(OUT_DIR)/eco_route_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+
+# Antenna rounds on the routed database: the flow's one round after detailed routing left 18 nets
+# over the ratio in run full-r7 (variant r8), and rerouted nets can break the rule again.
+for {set round 1} {$round <= $antenna_rounds && [check_antennas]} {incr round} {
+  utl::info FLW 993 "ECO: antenna round $round"
+  if {![repair_antennas]} break
+  detailed_route -output_drc $::env(OUT_DIR)/eco_route_drc_antenna$round.rpt -droute_end_iter $route_end_iteration -verbose 1
+}
+check_antennas -report_file $::env(OUT_DIR)/eco_antennas.log
 filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
 source $::env(FLOW_DIR_RSMP)/supplies.tcl
 check_placement -verbose

@@ -105,5 +105,16 @@ synthesized cell area without SRAMs.
      - 90,308
      - 599,743
 
-Records: ``full-r5.rst``, ``full-r3.rst``, ``place-ci2.rst``, ``place-base.rst``, ``cts-stock.rst``, ``place-ci.rst``, ``crossings-trial.rst`` (checks
+   * - full-r7 (r8)
+     - RTL 3c74e4e, r6's tree; antenna repair at global route (flow of f29239b, settings of eaf6074)
+     - GDS; full sign-off run
+     - -1.152 (sign-off, extracted)
+     - -85.7
+     - -0.201 (sign-off)
+     - 29
+     - 0 (both passes); 18 antenna nets
+     - 90,308
+     - 599,743
+
+Records: ``full-r7.rst``, ``full-r5.rst``, ``full-r3.rst``, ``place-ci2.rst``, ``place-base.rst``, ``cts-stock.rst``, ``place-ci.rst``, ``crossings-trial.rst`` (checks
 on the place-ci netlist, no flow stage).

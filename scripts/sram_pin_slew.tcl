@@ -1,13 +1,18 @@
-# Transition at every SRAM signal input at one corner, with placement parasitics (finding B1).
-# openroad -exit scripts/sram_pin_slew.tcl, with ODB, SDC and LIBS in the environment
+# Transition at every SRAM signal input at one corner, with placement parasitics (finding B1), or
+# with an extraction where SPEF is given.
+# openroad -exit scripts/sram_pin_slew.tcl, with ODB, SDC and LIBS (and optionally SPEF) in the environment
 set limit_ns 0.04
 foreach lib $::env(LIBS) {
   read_liberty $lib
 }
 read_db $::env(ODB)
 read_sdc $::env(SDC)
-source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(SPEF)]} {
+  read_spef $::env(SPEF)
+} else {
+  source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+  estimate_parasitics -placement
+}
 
 set over 0
 set count 0

@@ -9,22 +9,26 @@ egress stream. A request/acknowledge register port on `cfg_clk` (25 MHz) holds c
 status. `ing_clk` and `core_clk` can be stopped on request. The block is a flat 4:1 strip of about
 5.0 x 1.25 mm.
 
-![placement](runs/full-r5/placement_r6.png)
+![routed layout](runs/full-r7/routed_r8.png)
 
-Placement of run full-r5 (variant r6): the eight SRAMs in two rows, control and ingest to the west,
-the lanes and crossbar to the east, egress registers along the east edge. The port 0 channels
-between the SRAM rows and the long edges are kept free for the write buses.
+Routed layout of run full-r7 (variant r8): the eight SRAMs in two rows, control and ingest to the
+west, the lanes and crossbar to the east, egress registers along the east edge, the bank data
+buses in the centre channel. Placement picture: `runs/full-r5/placement_r6.png`; congestion and IR
+maps: `runs/full-r7/`.
 
 ## Status
 
-Not signed off. Run full-r5 (variant r6) took the design through placement, the clock tree, global
-route and detailed route. The router reached 0 violations in its first pass. After antenna repair
-its second pass was down to 13 violations in one spot beside an SRAM corner and still running when
-these figures were taken, so fill, GDS, the final netlist and the full `signoff run` were not
-reached. Figures come from the runs named in the table (records in
-`runs/`). The RTL of every flow figure is commit 3c74e4e, which is also the RTL of this commit;
-the flow is that of commit 4e0bb84. The bench, coverage and mutant figures are from this commit's
-bench.
+Not signed off. Run full-r7 (variant r8) took the design to GDS, and the first full `signoff run`
+in both modes and all three corners ended SIGNOFF FAIL with 24 checks passing, among them drc,
+lvs, routing, gatesim on the final netlist, equiv, crossings, power and (once its feed points were
+taken from this floorplan) ir. Antenna, slack, clocks and electrical fail; each failing item has a
+row in `signoff/pending`. Records: `runs/full-r7.rst`, `runs/runs.rst`. The RTL of every flow
+figure is commit 3c74e4e, which is also the RTL of this commit; the flow settings are those of
+commit eaf6074. The bench, coverage and mutant figures are from this commit's bench.
+
+RTL freeze: declared at commit 3c74e4e. The first full sign-off run found no failure that needs
+an RTL change before the flow's own repair has run to the end (see Open). From here on, an RTL
+change needs a reason from a report, a review or a failing test, named in its commit message.
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
@@ -32,21 +36,25 @@ bench.
 | bench, 12 runs from the specification | 12 of 12 pass | `make bench` | met |
 | coverage 90% of lines and branches | 100% of 607 lines, 100% of 208 branches | `make coverage` | met |
 | mutants: 26 of 30, 14 of 20 in control | 29 of 30, 14 of 20 | `signoff --only mutants` | met |
-| core_clk 12.5 ns at ss_100C_1v60 | -0.68 ns after placement (ideal clocks); -0.167 ns after the tree and repair (flow estimate) | full-r5 (r6) | placement 0.055 ns past the 5% allowance; not signed off |
-| ing_clk 10 ns, cfg_clk 40 ns | +0.64 ns, +15.25 ns after placement | full-r5 (r6) | met at placement |
-| hold | +0.051 ns after the tree (flow estimate, 43 hold buffers) | full-r5 (r6) | not signed off |
-| core_clk insertion 3.5 ns, skew 0.6 ns at every corner | 8.838 / 2.996 ns at ss, 3.145 / 0.982 ns at ff | full-r5 (r6), `make check-clock-tree` on the tree's database | open |
-| ing_clk, cfg_clk insertion 3.0 ns, skew 0.5 ns | ing 7.215 / 0.666 ns at ss; cfg 1.884 / 0.189 ns | full-r5 (r6) | ing open, cfg met |
-| gated and free branches balanced (finding B2) | means within 0.105 ns (core), 0.047 ns (ing) at ss | full-r5 (r6), flow estimate | met in the flow estimate |
+| core_clk 12.5 ns at ss_100C_1v60 | -1.152 ns after routing (205 endpoints); -0.228 ns in the ECO's repair before its routing (flow estimate) | full-r7 (r8), sign-off | open |
+| ing_clk 10 ns, cfg_clk 40 ns at ss | ing -0.707 ns at the ing_tdata inputs; cfg +14.26 ns | full-r7 (r8), sign-off | ing open, cfg met |
+| hold at every corner | -0.597 ns at ss, -0.201 ns at ff, mostly scan data inputs | full-r7 (r8), sign-off | open |
+| recovery and removal in func and shift | func met; shift removal -1.571 ns at ss from the reset ports | full-r7 (r8), sign-off | open in shift |
+| core_clk insertion 3.5 ns, skew 0.6 ns at every corner | 8.572 / 2.620 ns at ss, 4.682 / 1.330 ns at tt, skew 0.865 ns at ff | full-r7 (r8), `make check-clock-tree` on sign-off's extraction | open |
+| ing_clk, cfg_clk insertion 3.0 ns, skew 0.5 ns | ing 6.984 / 0.697 ns at ss; cfg 1.720 / 0.173 ns | full-r7 (r8), same | ing open, cfg met |
+| port skew (sign-off's clocks check) | core_clk 2.014 ns at ss against 0.5 ns | full-r7 (r8), sign-off | open |
+| gated and free branches balanced (finding B2) | core means 7.953 / 8.499 ns at ss; ing 6.444 / 6.909 ns | full-r7 (r8), `make check-clock-tree` | open (0.55 ns and 0.47 ns apart after routing) |
 | scan: chains core 6, ing 1, cfg 1, stitched by placement | 8 chains, 8,378 registers; the flush test passes all 8 | placed netlist, `make scan-flush` (CI) | met on the placed netlist |
 | read address to egress at most 14 core cycles, fixed | 12 from the SRAM's sampling edge (13 from the address register) | RTL assertion, every bench run | met |
-| starting utilization 46% | 46.09% | full-r5, `make check-utilization` | met |
-| global route without overflow | 29 overflows (single tiles at SRAM pin edges), from 743 in full-r3 | full-r5 (r6) | open; the detailed router cleared them |
-| detailed route without violations | 0 after the first pass; 13 left in the pass after antenna repair, in one 16 x 30 um spot at bank 7's south-east corner | full-r5 (r6) | open |
-| gate-level simulation, logic checks | gatesim (24 items), structure, equiv, rtl and crossings pass on the synthesized and the tree's netlist | full-r5 (r6), `signoff --only` on `4_cts.odb` | met before routing; final netlist not reached |
-| static IR drop 3% per rail | not measured | | open |
-| SRAM input transition 0.040 ns (finding B1) | 352 of 456 pins over, worst 0.610 ns after the tree | full-r5 (r6), `scripts/sram_pin_slew.tcl` | open |
-| about 40,000 placed cells | 90,308 synthesized; 113,469 placed, at COEF_W 10 | full-r5 (r6) | off the plan's size; COEF_W is at its lowest accepted value |
+| starting utilization 46% | 46.09%; final 23.54% of the free area | full-r7 (r8), `make check-utilization` | met |
+| global route without overflow | 29 overflows (single tiles at the south row's top edge) | full-r7 (r8) | open; the detailed router cleared them |
+| detailed route without violations; drc, lvs | 0 violations in both passes; drc, lvs and routing pass | full-r7 (r8), sign-off | met |
+| antenna rules | 18 nets over, worst ratio 1,556.58 against 400 | full-r7 (r8), sign-off | open |
+| slew and capacitance limits | 4,924 pins over 0.5 ns at ss, worst 3.277 ns; 61 over capacitance | full-r7 (r8), sign-off | open |
+| gate-level simulation, logic checks | gatesim (24 items: synthesized and final netlists), structure, equiv, rtl and crossings pass | full-r7 (r8), sign-off | met |
+| static IR drop 3% per rail (plan), 5% (sign-off) | 0.99% (17.84 mV) at 241.7 mW, fed at both ends of each met5 strap | full-r7 (r8), `signoff --only power,ir` | met |
+| SRAM input transition 0.040 ns (finding B1) | 352 of 456 pins over, worst 1.263 ns at ss with extraction | full-r7 (r8), `scripts/sram_pin_slew.tcl` | open |
+| about 40,000 placed cells | 90,308 synthesized; 120,616 after routing, at COEF_W 10 | full-r7 (r8) | off the plan's size; COEF_W is at its lowest accepted value |
 
 ## Use
 
@@ -61,8 +69,8 @@ The test command, which `.ci/run` calls:
 It runs the model's unit tests, the bench and mutants through `signoff run --only
 lock,design,bench,mutants`, the four-state check in Icarus, the flow through placement (with scan
 insertion and stitching), `signoff run --early` on the placed database, the floorplan check and
-the scan chain-flush test on the placed netlist. It took 62 minutes on commit 4e0bb84 in a clean
-clone, with two routing runs sharing the machine.
+the scan chain-flush test on the placed netlist. It took 49 minutes on commit eaf6074 in a clean
+clone, beside a routing run; that run failed in the chain-flush test, which commit a316228 fixed.
 
 | Target | What it does |
 |---|---|
@@ -76,8 +84,9 @@ clone, with two routing runs sharing the machine.
 | `make xcheck` | four-state simulation: no control output unknown after reset |
 | `make scan-flush` | chain-flush test on a netlist written from `FLUSH_ODB` (default the placed database), then five broken netlists that must fail it |
 | `make check-utilization`, `make check-clock-tree`, `make ir-sources` | the project's own utilization, clock insertion and skew (per branch, ss/tt/ff), and IR feed-point checks on `CHECK_ODB`; `make check-cases` runs each on a bad input |
+| `make ir-map IR_DIR=...` | IR drop maps (PNG) of both supply nets from a sign-off run's `ir/` folder |
 | `make signoff` | builds to GDS, then the full sign-off run (`signoff run signoff/rsmp.toml -D variant=$(FLOW_VARIANT)`), the utilization and clock-tree checks, the chain-flush test on the final netlist and the hand-off views |
-| `make eco ECO_FROM=V FLOW_VARIANT=W` | timing ECO on variant V's routed database (`flow/eco_timing.tcl`): setup and hold repair on extracted parasitics, old cells locked, changed nets routed again; the final report and GDS of W follow |
+| `make eco ECO_FROM=V FLOW_VARIANT=W` | ECO on variant V's routed database (`flow/eco_timing.tcl`): slew, capacitance, setup and hold repair on extracted parasitics, old cells locked, changed nets routed again, then antenna rounds; the final report and GDS of W follow. `ECO_DRC` names a router report whose markers get room |
 | `make handoff` | hand-off views in `build/handoff/`: GDS, abstract LEF, pin order, final netlist, SPEF at max and min RC, resolved SDC for func and shift, and timing abstracts at ss_100C_1v60 and ff_n40C_1v95 |
 
 ## Layout of the repository
@@ -100,38 +109,44 @@ Closed:
 - Specification with exact number formats and arithmetic; interface with ports, registers and
   colliding requests; design review table.
 - Reference model (33 unit tests) and bench (12 runs) written from the specification; coverage
-  100% of lines and branches.
-- RTL of every unit at full size, COEF_W 10.
+  100% of lines and branches; mutants at both bars (the bench's SRAM model stops on a word read at
+  the edge that writes it, finding O5).
+- RTL of every unit at full size, COEF_W 10. RTL freeze at commit 3c74e4e.
 - Constraints for func and shift, and the flow's own SDC (func with scan_en free).
 - Scan: mux-D twins for every register but the synchronizer stages, eight chains by domain stitched
   by location with a scan_en buffer tree; the chain-flush test, seen to fail on five bad inputs.
-- Clock structure: root gates and free-running twins beside their pins, gated and free branches
-  balanced, port registers on trees of their own, the egr_tvalid force register on its own line.
+- Clock structure: root gates and free-running twins beside their pins, port registers on trees of
+  their own, the egr_tvalid force register on its own line.
 - The project's own checks for utilization, clock insertion and skew per branch and corner, and IR
-  feed points, each seen to fail on a bad input.
+  feed points, each seen to fail on a bad input; IR maps from sign-off's voltages
+  (`scripts/ir_map.py`, seen to fail on a file that is not a voltage file). Port skew is sign-off's
+  clocks check, so the project has no check of its own for it.
 - Port 0 channels between the SRAM rows and the long edges kept free by soft placement blockages;
-  global-route overflow fell from 743 (full-r3) to 29 (full-r5, r6).
-- Detailed routing of the whole design: 0 violations after the router's first pass (full-r5, r6).
-- Sign-off's gatesim, structure, equiv, rtl and crossings pass on the synthesized and the tree's
-  netlist, and its early checks on the tree's database (full-r5, r6).
+  global-route overflow fell from 743 (full-r3) to 29 (full-r5).
+- Antenna repair at global route (jumpers, then diodes), so that the router's first pass routes
+  the diodes: both detailed-routing passes of full-r7 (r8) end at 0 violations, where full-r5's
+  second pass stuck at 13.
+- Whole design to GDS (full-r7, r8); the first full sign-off run in both modes and all corners;
+  drc, lvs, routing, gatesim on the final netlist, equiv, crossings, power and IR pass.
 
-Open:
-- Detailed route after antenna repair: 13 violations in a 16 x 30 um spot at bank 7's south-east
-  corner, where cells sit packed against the macro beside its port 1 pins and the crossbar's bank
-  data leave the centre channel. A keep-out at the SRAM corners facing the east zone is the next
-  change.
-- Fill, GDS and the full `signoff run` in both modes; gate-level simulation on the final netlist;
-  hand-off views (`make handoff` is written; its LEF and pin-order, SDC and Liberty scripts were run on
-  the tree's database without parasitics, and its extraction step fails on a database without wires); the timing ECO stage
-  (`make eco`, written, not yet run); RTL freeze, which waits for a routed run behind the RTL.
-- Clock insertion and skew over the plan's caps (table); the tree is the tool's H-tree per branch,
-  not the plan's met4 trunk. At ss each clkbuf_16 stage takes 0.35 to 0.5 ns, and the core tree
-  has up to 34 stages from the root gate.
-- Global route leaves 29 overflows, single tiles at the SRAM pin edges; the detailed router
+Open (each failing sign-off item has a row in `signoff/pending`):
+- Timing after routing (full-r7, r8, sign-off): core_clk setup -1.152 ns at ss on the trajectory
+  unit's product registers, ing_clk -0.707 ns at the ingest inputs, an egress output -0.265 ns,
+  hold down to -0.597 ns (mostly scan data inputs), removal in shift mode -1.571 ns from the reset
+  ports. The ECO stage (`make eco`) fixed slew and capacitance and took core_clk to -0.228 ns in
+  its repair; its routing step had not finished when these figures were taken, so no sign-off
+  figure comes from it yet.
+- Slew (4,924 pins over at ss), capacitance (61 pins, the ing_clk root gate and SRAM dout1 pins)
+  and 18 nets over the antenna ratio: all for the ECO stage, whose result is not yet signed off.
+- core_clk and ing_clk ports meet their root clock gates with no buffer between (sign-off's
+  port_buffers item).
+- Clock insertion and skew over the plan's caps, and port skew over sign-off's limit; the tree is
+  the tool's H-tree per branch, not the plan's met4 trunk, and the free branch matches the gated
+  one with 30 delay stages.
+- Global route leaves 29 overflows, single tiles at the south row's top edge; the detailed router
   cleared them.
-- Timing: core_clk misses by 0.167 ns after the tree in the flow's estimate (the trajectory unit's
-  product carry chain); not yet timed on extracted parasitics.
-- SRAM input transitions (finding B1): the port-1 registers are not placed beside their pin
-  groups, and repair works to 0.5 ns.
+- SRAM input transitions (finding B1): 352 of 456 over 0.040 ns after routing; the port-1
+  registers are not placed beside their pin groups.
 - The lanes and the ingest FIFO are not held to their zones; placement regions failed.
+- Hand-off views (`make handoff`) not yet written from a signed-off database.
 - Cell count off the plan's 40,000 (see the table).
