@@ -100,7 +100,8 @@ First review
      - Address and control registers beside each pin group, strong drivers, small halos; pins
        still over the limit listed with their measured slew.
      - placement run: slew at every SRAM input at ss
-     - open: 352 of 456 SRAM inputs over 0.040 ns after placement (run place-base)
+     - open: 352 of 456 SRAM inputs over 0.040 ns after placement (run place-base), and after
+       routing with extraction at ss, worst 1.263 ns (run full-r7, r8)
    * - B2
      - Flops that must run while a domain is stopped ran 3.5 ns ahead of the gated tree.
      - serious
@@ -108,15 +109,17 @@ First review
      - clock tree run: skew over both branches; recovery and removal at ss and ff
      - met in the flow estimate: gated and free branch means within 0.016 ns (core) and 0.027 ns
        (ing) at ss, the egr_tvalid force register on its own line within 0.021 ns (run full-r3;
-       0.105 and 0.047 ns in full-r5, r6);
-       recovery and removal not yet signed off
+       0.105 and 0.047 ns in full-r5, r6); after routing, with sign-off's extraction at ss, the
+       means are 0.546 ns (core) and 0.465 ns (ing) apart (run full-r7, r8), so open; recovery
+       and removal pass in func at every corner, and removal in shift fails from the reset ports
+       (-1.571 ns at ss)
    * - B3
      - core_clk insertion over 5.5 mm from a west root: 3.9 ns in a hand-built best case.
      - serious
      - Clock budget: root 0.35 ns, met4 trunk along the centre channel, two levels below it.
      - clock tree run: insertion report at ss, tt and ff
-     - open: core_clk insertion 8.8 ns at ss, 3.1 ns at ff (run full-r5, r6; 8.1 and 2.9 ns in
-       full-r3); the tree is the tool's H-tree per branch net with root lines and balancing, not
+     - open: core_clk insertion 8.572 ns and skew 2.620 ns at ss after routing (run full-r7, r8;
+       8.8 ns at ss and 3.1 ns at ff in full-r5, r6; 8.1 and 2.9 ns in full-r3); the tree is the tool's H-tree per branch net with root lines and balancing, not
        the plan's met4 trunk
    * - B4
      - Taps would add 45,000 cells; the 4:1 outline fits the SRAM stack only above 0.39 mm2 of
@@ -126,7 +129,8 @@ First review
      - first synthesis: cell count, area and outline
      - run place-base: 90,643 cells after synthesis at COEF_W 10, outline 4,997 x 1,249 um, centre channel 287 um;
        run full-r3: 90,308 after synthesis, 109,488 placed without taps; run full-r5 (r6):
-       113,469 placed without taps; off the planned size
+       113,469 placed without taps; run full-r7 (r8): 120,616 after routing without fill,
+       decap or tap; off the planned size
 
 Second review
 -------------
