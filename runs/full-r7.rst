@@ -98,6 +98,11 @@ r8's database (``make ir-sources``), ``--only power,ir`` passes (``build/signoff
      - pass
      -
 
+With the feed points corrected and a pending row for each failing item, ``signoff run
+signoff/rsmp.toml -D variant=r8 --record --out build/signoff/r8-record -j 4`` ends SIGNOFF OPEN:
+25 checks pass, antenna, slack, clocks and electrical are open, and the figures went to
+``runs/signoff.csv``.
+
 Worst path of each path group, per mode, corner and check: ``worst_paths_r8.txt``. Paths through
 the SRAMs are estimates, since the macro has a typical view only.
 

@@ -18,11 +18,11 @@ maps: `runs/full-r7/`.
 
 ## Status
 
-Not signed off. Run full-r7 (variant r8) took the design to GDS, and the first full `signoff run`
-in both modes and all three corners ended SIGNOFF FAIL with 24 checks passing, among them drc,
-lvs, routing, gatesim on the final netlist, equiv, crossings, power and (once its feed points were
-taken from this floorplan) ir. Antenna, slack, clocks and electrical fail; each failing item has a
-row in `signoff/pending`. Records: `runs/full-r7.rst`, `runs/runs.rst`. The RTL of every flow
+Not signed off. Run full-r7 (variant r8) took the design to GDS. The full `signoff run -D
+variant=r8 --record` in both modes and all three corners ends SIGNOFF OPEN: 25 checks pass, among
+them drc, lvs, routing, gatesim on the final netlist, equiv, crossings, power and ir; antenna,
+slack, clocks and electrical fail, and each failing item has a row in `signoff/pending`. Its
+figures are in `runs/signoff.csv`, which `signoff run --record` writes. Records: `runs/full-r7.rst`, `runs/runs.rst`. The RTL of every flow
 figure is commit 3c74e4e, which is also the RTL of this commit; the flow settings are those of
 commit eaf6074. The bench, coverage and mutant figures are from this commit's bench.
 
