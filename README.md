@@ -69,8 +69,10 @@ The test command, which `.ci/run` calls:
 It runs the model's unit tests, the bench and mutants through `signoff run --only
 lock,design,bench,mutants`, the four-state check in Icarus, the flow through placement (with scan
 insertion and stitching), `signoff run --early` on the placed database, the floorplan check and
-the scan chain-flush test on the placed netlist. It took 49 minutes on commit eaf6074 in a clean
-clone, beside a routing run; that run failed in the chain-flush test, which commit a316228 fixed.
+the scan chain-flush test on the placed netlist. It passed in 58 minutes on commit a316228 in a
+clean clone with an empty HOME, beside a routing run and a sign-off run. Of what it reads, later
+commits change only the pending list and the IR feed points in `signoff/rsmp.toml`, which its
+checks do not judge.
 
 | Target | What it does |
 |---|---|
@@ -148,5 +150,8 @@ Open (each failing sign-off item has a row in `signoff/pending`):
 - SRAM input transitions (finding B1): 352 of 456 over 0.040 ns after routing; the port-1
   registers are not placed beside their pin groups.
 - The lanes and the ingest FIFO are not held to their zones; placement regions failed.
-- Hand-off views (`make handoff`) not yet written from a signed-off database.
+- Hand-off views: `make handoff FLOW_VARIANT=r8` wrote all of them from r8's database (GDS, an
+  abstract LEF with 369 pins, pin order, netlist, SPEF at max and min RC, resolved SDC for func and
+  shift, Liberty at ss_100C_1v60 and ff_n40C_1v95 with 584 timing arcs each), but that database
+  is not signed off, so they are not the hand-off yet.
 - Cell count off the plan's 40,000 (see the table).
