@@ -139,3 +139,17 @@ violations (333 buffers, 645 resized), setup repair took core_clk from -1.154 to
 endpoints left, 217 buffers, 1,543 resized, 6 cloned), and hold repair inserted 67 buffers
 (+0.032 ns), in the third attempt (log ``build/flow/eco/r9/eco_timing.log``).
 6,237 nets changed; 5,619 routed nets lost their wires and went back to the router.
+
+The router then took the 5,619 nets back in one pass and did not converge: 39,403 violations at
+its first iteration, 202 at its 30th, where the stage ends the pass
+(``build/flow/eco/r9/eco_route_drc.rpt``). They are li1 and met1 shorts (61 and 59), met1 and
+li1 spacing (48) and mcon spacing and shorts (34), and most lie in the west control zone (x 0 to
+500 um, y 750 to 1,250 um), where the new and resized cells were legalized among locked ones. The
+stage's first antenna round then found 130 violations and inserted 256 diodes, and was routing
+again when this record was written. So r9 has no final database yet and no sign-off figure.
+
+What the ECO run shows: repair on extracted parasitics reaches core_clk -0.228 ns, but a change
+of this size (6,237 nets) cannot go through an incremental route on this database. The next
+attempts are to repair slew at the source, by repair_design after the tree and before global
+route (the flow skips its repair at global route), so that the ECO is small, and to take the ECO
+in rounds of a few hundred nets.

@@ -135,11 +135,13 @@ Open (each failing sign-off item has a row in `signoff/pending`):
 - Timing after routing (full-r7, r8, sign-off): core_clk setup -1.152 ns at ss on the trajectory
   unit's product registers, ing_clk -0.707 ns at the ingest inputs, an egress output -0.265 ns,
   hold down to -0.597 ns (mostly scan data inputs), removal in shift mode -1.571 ns from the reset
-  ports. The ECO stage (`make eco`) fixed slew and capacitance and took core_clk to -0.228 ns in
-  its repair; its routing step had not finished when these figures were taken, so no sign-off
-  figure comes from it yet.
+  ports. The ECO stage (`make eco`, variant r9) fixed slew and capacitance and took core_clk to
+  -0.228 ns in its repair, but its incremental route of the 5,619 changed nets ended its pass at
+  202 violations, mostly in the west control zone, so r9 has no final database and no sign-off
+  figure (`runs/full-r7.rst`).
 - Slew (4,924 pins over at ss), capacitance (61 pins, the ing_clk root gate and SRAM dout1 pins)
-  and 18 nets over the antenna ratio: all for the ECO stage, whose result is not yet signed off.
+  and 18 nets over the antenna ratio. Repair before global route, so that the ECO stays small, is
+  the next change; it has not been tried.
 - core_clk and ing_clk ports meet their root clock gates with no buffer between (sign-off's
   port_buffers item).
 - Clock insertion and skew over the plan's caps, and port skew over sign-off's limit; the tree is
