@@ -37,6 +37,26 @@ namespace eval rsmp_roots {
     }
     utl::info FLW 932 "root gates beside core_clk and ing_clk"
   }
+
+  # A buffer between each clock port and its two gates: sign-off wants one at every port that
+  # switches (its electrical check's port_buffers item failed on core_clk and ing_clk in run
+  # full-r7), and the flow's port buffering leaves clock ports out. cfg_clk's first tree buffer
+  # serves it.
+  variable port_buffer_cell sky130_fd_sc_hd__clkbuf_8
+
+  proc buffer_ports {} {
+    variable port_buffer_cell
+    set block [ord::get_db_block]
+    set dbu [expr {double([$block getDbUnitsPerMicron])}]
+    foreach {port gate} {core_clk u_cg_core ing_clk u_cg_ing} {
+      lassign [[$block findInst $gate/u_cell] getLocation] x y
+      insert_buffer -buffer_cell $port_buffer_cell -net $port \
+        -location [list [expr {$x / $dbu}] [expr {$y / $dbu + 2.72}]] -buffer_name ${port}_port_buf
+    }
+    detailed_placement
+    utl::info FLW 933 "a clock buffer behind core_clk and ing_clk"
+  }
 }
 
 rsmp_roots::place_gates
+rsmp_roots::buffer_ports

@@ -73,12 +73,11 @@ export FLOW_DIR_RSMP = $(flow)
 # output registers fixed beside their pins before global placement
 export PRE_GLOBAL_PLACE_TCL = $(flow)/port_registers.tcl
 
-# Clock trees: root gates beside their pins, port registers on a net of their own, a tree for each
-# gated, port, free-running and cfg_clk net (the root nets stay unbuffered), the two branches of each stoppable clock balanced afterwards, then
-# the SDC again and timing repair (flow/post_cts.tcl).
+# Clock trees: root gates beside their pins, a trunk for each branch of core_clk and ing_clk along the
+# centre channel with a tap per slab of the strip (flow/clock_trunk.tcl, which also gives the tree
+# builder its nets: the taps and cfg_clk), the taps matched to one arrival after the tree, then the
+# SDC again and timing repair (flow/post_cts.tcl).
 export PRE_CTS_TCL = $(flow)/cts_start.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -root_buf sky130_fd_sc_hd__clkbuf_16 \
-  -clk_nets {core_gclk core_gclk_ports core_fclk ing_gclk ing_gclk_ports ing_fclk cfg_clk}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(flow)/post_cts.tcl
 export RSMP_FLOW_SDC = $(flow)/rsmp_flow.sdc
@@ -94,9 +93,10 @@ export MIN_CLK_ROUTING_LAYER = met3
 # only after detailed routing (run full-r5), 2,288 diodes went in at once and the router's second
 # pass stuck at 13 violations beside bank 7.
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
-# No repair at global route: timing was within 0.1 ns after the tree, and each incremental route
-# of the repaired nets took over 15 minutes under the remaining congestion (run full-r3).
-export SKIP_INCREMENTAL_REPAIR = 1
+# Repair at global route, on the router's parasitics: slew, capacitance, setup and hold. Without it
+# (run full-r7) sign-off found 4,924 slew violations at ss and core_clk 0.5 ns worse than after the
+# tree, and the ECO that repaired them afterwards could not route its 5,619 changed nets.
+export SKIP_INCREMENTAL_REPAIR = 0
 # One more antenna round after detailed routing, for what the guides' estimate missed. The
 # router's first pass reached 0 violations by its 27th iteration (runs full-r5 and full-r7); a
 # pass that sticks ends at the 30th, and the ECO stage (flow/eco.mk) takes the rest.

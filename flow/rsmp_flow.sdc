@@ -4,3 +4,15 @@
 # and times at 40 ns from the port.
 source flow/rsmp_func.sdc
 unset_case_analysis [get_ports scan_en]
+
+# Removal at the reset synchronizers. Each reset reaches its synchronizers' clear pins straight from
+# the port in every mode, and shift mode times that removal from the port with no time outside
+# (flow/rsmp_shift.sdc); run full-r7 missed it by up to 1.57 ns at ss. The functional mode bounds the
+# reset instead, with no hold relation, so the flow also gets shift mode's minimum here, and hold
+# repair lengthens the reset's way into the synchronizers.
+unset_path_exceptions -hold -from $resets
+foreach {port clocks} {core_rst_n {core_clk ing_clk cfg_clk} ing_rst_n {core_clk ing_clk cfg_clk} cfg_rst_n {cfg_clk}} {
+  foreach clock $clocks {
+    set_input_delay {*}$reference($clock) -min 0.0 -add_delay [get_ports $port]
+  }
+}
