@@ -97,8 +97,10 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 # (run full-r7) sign-off found 4,924 slew violations at ss and core_clk 0.5 ns worse than after the
 # tree, and the ECO that repaired them afterwards could not route its 5,619 changed nets.
 export SKIP_INCREMENTAL_REPAIR = 0
-# One more antenna round after detailed routing, for what the guides' estimate missed. The
-# router's first pass reached 0 violations by its 27th iteration (runs full-r5 and full-r7); a
-# pass that sticks ends at the 30th, and the ECO stage (flow/eco.mk) takes the rest.
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
+# No antenna round after detailed routing. In run full-r8 (r10) the round after the router's first
+# pass inserted 578 diodes, and its incremental global route then stopped on GRT-0183 (heap
+# underflow in 3D maze routing, on an SRAM data input net) and lost the routed design. What global
+# route's rounds leave is for the ECO stage (flow/eco.mk). The router's pass ends at its 30th
+# iteration; in runs full-r5 and full-r7 it reached 0 violations by the 27th.
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 0
 export DETAILED_ROUTE_END_ITERATION = 30
