@@ -22,6 +22,9 @@ namespace eval rsmp_trunk {
   variable slabs 8
   # longest unbuffered run between the root driver and the centre, um
   variable max_run_um 1500.0
+  # Length of a spine segment from the centre outward, um; one segment per side unless
+  # RSMP_SPINE_SEGMENT_UM is set (variant r11 of run full-r8 used 1200).
+  variable max_spine_um [expr {[info exists ::env(RSMP_SPINE_SEGMENT_UM)] ? $::env(RSMP_SPINE_SEGMENT_UM) : 1.0e9}]
   variable ndr rsmp_trunk
   # tap nets for the tree builder, filled by build
   variable tap_nets {}
@@ -106,6 +109,7 @@ namespace eval rsmp_trunk {
   proc build {gate geo} {
     variable slabs
     variable max_run_um
+    variable max_spine_um
     variable tap_nets
     set block [ord::get_db_block]
     set dbu [dict get $geo dbu]
@@ -136,17 +140,28 @@ namespace eval rsmp_trunk {
     }
     set trunk_nets [list $trunk]
 
-    # a spine each way from the centre, then a tap per slab on its side
+    # A spine each way from the centre, optionally repeated every max_spine_um, then a tap per
+    # slab on the spine segment that passes it. One clkbuf_16 driving a whole 2.2 mm half of the
+    # strip left a 0.86 ns slew at the far taps at ss in the global router's estimate (run full-r8,
+    # r10), over the 0.5 ns limit; segments of 1.2 mm left 0.63 ns (r11), 0.06 to 0.18 ns more
+    # insertion and 0.035 ns less setup slack, so the default stays one segment until the
+    # extraction, which sees the trunk's double width, decides.
     set spines [dict create]
     foreach slab [lsort -integer [dict keys $by_slab]] {
       set x [expr {[dict get $geo x_min] + ($slab + 0.5) * $width}]
       set side [expr {$x < $x_c ? "w" : "e"}]
-      if {![dict exists $spines $side]} {
-        set spine [add_buffer "${name}_spine_$side" $x_c $y_c $trunk]
-        dict set spines $side $spine
+      set segment [expr {int(abs($x - $x_c) / $max_spine_um)}]
+      for {set j 0} {$j <= $segment} {incr j} {
+        if {[dict exists $spines $side,$j]} {
+          continue
+        }
+        set from [expr {$j == 0 ? $trunk : [dict get $spines $side,[expr {$j - 1}]]}]
+        set at [expr {$x_c + ($side eq "w" ? -1 : 1) * $j * $max_spine_um}]
+        set spine [add_buffer "${name}_spine_$side[expr {$j == 0 ? "" : $j}]" $at $y_c $from]
+        dict set spines $side,$j $spine
         lappend trunk_nets $spine
       }
-      set tap [add_buffer "${name}_tap$slab" $x $y_c [dict get $spines $side]]
+      set tap [add_buffer "${name}_tap$slab" $x $y_c [dict get $spines $side,$segment]]
       foreach iterm [dict get $by_slab $slab] {
         $iterm disconnect
         $iterm connect $tap
@@ -175,7 +190,7 @@ foreach gate {u_cg_core u_cg_core_on u_cg_ing u_cg_ing_on} {
 detailed_placement
 # the trunk buffers stay where legalization put them, since the tree builder legalizes its own cells
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[regexp {_(trunk[0-9]+|spine_[we]|tap[0-9]+)$} [$inst getName]]} {
+  if {[regexp {_(trunk[0-9]+|spine_[we][0-9]*|tap[0-9]+)$} [$inst getName]]} {
     $inst setPlacementStatus FIRM
   }
 }

@@ -41,7 +41,7 @@ if {[info commands ::rsmp_repair_antennas] eq ""} {
     # The clock trunk's nets are held from timing repair (flow/clock_trunk.tcl), and a diode cannot
     # join a held net (ODB-0373): the hold ends here, after the last repair of this stage.
     foreach net [[ord::get_db_block] getNets] {
-      if {[$net isDoNotTouch] && [regexp {_(trunk[0-9]+|spine_[we])_net$} [$net getName]]} {
+      if {[$net isDoNotTouch] && [regexp {_(trunk[0-9]+|spine_[we][0-9]*)_net$} [$net getName]]} {
         $net setDoNotTouch 0
       }
     }
