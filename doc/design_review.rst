@@ -112,15 +112,22 @@ First review
        0.105 and 0.047 ns in full-r5, r6); after routing, with sign-off's extraction at ss, the
        means are 0.546 ns (core) and 0.465 ns (ing) apart (run full-r7, r8), so open; recovery
        and removal pass in func at every corner, and removal in shift fails from the reset ports
-       (-1.571 ns at ss)
+       (-1.571 ns at ss). Run full-r8 (r10): the free branch takes its gated twin's trunk and
+       the taps are matched; the branch means are 0.076 ns (core) and 0.007 ns (ing) apart at
+       ss after the tree (placement estimate), and removal in both modes passes at global route
+       at ss; not yet measured after routing, so open
    * - B3
      - core_clk insertion over 5.5 mm from a west root: 3.9 ns in a hand-built best case.
      - serious
      - Clock budget: root 0.35 ns, met4 trunk along the centre channel, two levels below it.
      - clock tree run: insertion report at ss, tt and ff
      - open: core_clk insertion 8.572 ns and skew 2.620 ns at ss after routing (run full-r7, r8;
-       8.8 ns at ss and 3.1 ns at ff in full-r5, r6; 8.1 and 2.9 ns in full-r3); the tree is the tool's H-tree per branch net with root lines and balancing, not
-       the plan's met4 trunk
+       8.8 ns at ss and 3.1 ns at ff in full-r5, r6; 8.1 and 2.9 ns in full-r3), with the tool's
+       H-tree per branch. Run full-r8 (r10) builds the plan's trunk along the centre channel (on
+       met3, since met4 runs north-south and carries the straps) with a tap per eighth of the
+       strip: 5.769 ns at ss, 3.171 ns at tt, 2.077 ns at ff after the tree (placement
+       estimate); the trunk takes 3.15 ns at ss and the tool's tree below each tap four or five
+       levels (1.8 ns), so the 3.5 ns cap is still missed at ss
    * - B4
      - Taps would add 45,000 cells; the 4:1 outline fits the SRAM stack only above 0.39 mm2 of
        cells.

@@ -116,5 +116,27 @@ synthesized cell area without SRAMs.
      - 90,308
      - 599,743
 
-Records: ``full-r7.rst``, ``full-r5.rst``, ``full-r3.rst``, ``place-ci2.rst``, ``place-base.rst``, ``cts-stock.rst``, ``place-ci.rst``, ``crossings-trial.rst`` (checks
+   * - full-r8 (r10)
+     - RTL 3c74e4e, r6's placement; trunk, tap matching, ingest registers at their pins, repair at global route (flow of 355e715; routing settings of 303ba5e)
+     - global route; detailed route (first attempt lost on GRT-0183, second running)
+     - -0.153 after repair at global route (flow estimate)
+     - -1.9
+     - +0.050 after repair at global route (flow estimate, slow and fast corners)
+     - 17
+     - 5 at the first attempt's 30th iteration
+     - 90,308
+     - 599,743
+
+   * - full-r8 (r11)
+     - as r10, spine repeated every 1.2 mm (daf6a58, RSMP_SPINE_SEGMENT_UM=1200)
+     - global route
+     - -0.188 after repair at global route (flow estimate)
+     - -2.0
+     - +0.052 after repair at global route (flow estimate)
+     - 17
+     - not run
+     - 90,308
+     - 599,743
+
+Records: ``full-r8.rst``, ``full-r7.rst``, ``full-r5.rst``, ``full-r3.rst``, ``place-ci2.rst``, ``place-base.rst``, ``cts-stock.rst``, ``place-ci.rst``, ``crossings-trial.rst`` (checks
 on the place-ci netlist, no flow stage).

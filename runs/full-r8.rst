@@ -1,0 +1,138 @@
+Run full-r8: the plan's clock trunk, ingest registers at their pins, repair at global route
+=========================================================================================
+
+Flow variants on the RTL of commit 3c74e4e, both starting from run full-r5's placement (variant
+r6: same synthesis, floorplan and placement, 3_place.odb copied):
+
+- **r10**: the tree, global route and detailed route with the flow of commit 355e715 (trunk,
+  tap matching, ingest registers, clock port buffers, repair at global route, reset removal in the
+  flow SDC), 8 threads to global route; detailed routing with commit 303ba5e's settings.
+- **r11**: r10 with the spine repeated every 1.2 mm (``RSMP_SPINE_SEGMENT_UM=1200``, commit
+  daf6a58), through global route only, 8 threads.
+
+Causes found in run full-r7 (r8)
+--------------------------------
+
+The sign-off run of r8 failed slack, clocks and electrical. Read path by path, most of it came
+from the clock tree:
+
+- core_clk insertion was 8.572 ns at ss. The tree builder put each branch's root at the centre of
+  its sinks, 2.5 mm from the west-edge root gate; the way there got nine buf_16 and buf_8 "wire"
+  buffers from ``-repair_clock_nets``, and the H-tree below it a clkbuf_16 every 300 to 450 um:
+  23 to 34 cells from gate to register, about 0.3 ns each at ss.
+- The free-running branch matched the gated one with 30 clkbuf_4 in a row. After routing the two
+  branches were 0.55 ns apart, so setup from the configuration shadows (free) into the trajectory
+  unit (gated) failed by 1.15 ns, and hold between them by 0.6 ns.
+- Removal in shift mode (-1.571 ns) was at the reset synchronizers, whose clear pins the reset
+  ports reach directly in every mode: the flow SDC had cut that hold relation, so no repair saw it.
+  The synchronizers' clock was also 1.3 ns later than the mean through the delay line above.
+- ing_tdata setup (-0.707 ns): the placer put the 96 ingest data registers beside the FIFO words
+  they feed, up to 3.7 mm from their pins, behind strings of up to 8 repair buffers.
+- Slew (4,924 pins) and capacitance: the flow did no repair after the tree on the router's
+  parasitics (SKIP_INCREMENTAL_REPAIR = 1).
+
+Changes (commit 355e715)
+------------------------
+
+- ``flow/clock_trunk.tcl``: for each branch of core_clk and ing_clk, a clkbuf_16 beside the root
+  gate, one repeater on the way to the strip's centre along the centre channel, a west and an east
+  spine driver at the centre, and one tap per eighth of the strip on the channel. Each slab's
+  sinks of the branch hang on its tap; the tree builder gets only the 19 tap nets and cfg_clk.
+  The free-running branch takes its gated twin's route. The trunk nets get double width and
+  spacing (an NDR) and are held from repair until antenna repair. Horizontal runs are on met3;
+  met4 runs north-south and carries the straps, so the plan's met4 trunk is met3 here, the same
+  sheet resistance in the kit's LEF (0.047 ohm per square).
+- ``flow/trunk_match.tcl``: after the tree, delay cells (clkbuf_4) in front of each early tap until
+  its sinks' mean arrival at ss is within half a cell of the latest gated tap of its clock.
+- ``flow/input_registers.tcl``: the ingest data registers fixed beside their pins before the tree;
+  421 repair buffers strung toward their old places removed.
+- ``flow/clock_roots.tcl``: a clkbuf_8 between core_clk and ing_clk and their gates.
+- ``flow/rsmp_flow.sdc``: the reset ports' minimum arrival at the synchronizers, as in shift mode.
+- ``flow/config.mk``: repair at global route (SKIP_INCREMENTAL_REPAIR = 0).
+
+Clock trees after the tree step (``clock_tree_cts_r10.txt``)
+------------------------------------------------------------
+
+``make check-clock-tree CHECK_ODB=.../r10/4_cts.odb``, placement estimates (no extraction yet):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, corner
+     - Insertion (max), ns
+     - Skew, ns
+     - r8 after routing (extracted), ns
+     - Cap (plan), ns
+   * - core_clk, ss
+     - 5.769
+     - 1.442 (0.45 without the 16 SRAM clock pins)
+     - 8.572 / 2.620
+     - 3.5 / 0.6
+   * - core_clk, tt
+     - 3.171
+     - 0.782
+     - 4.682 / 1.330
+     - 3.5 / 0.6
+   * - core_clk, ff
+     - 2.077
+     - 0.514
+     - 3.080 / 0.865
+     - 3.5 / 0.6
+   * - ing_clk, ss / tt / ff
+     - 5.353 / 2.949 / 1.935
+     - 0.242 / 0.145 / 0.102
+     - 6.984 / 0.697 at ss
+     - 3.0 / 0.5
+   * - cfg_clk, ss
+     - 1.884
+     - 0.189
+     - 1.720 / 0.173
+     - 3.0 / 0.5
+
+The gated and free branch means are 0.076 ns (core) and 0.007 ns (ing) apart at ss. The SRAM clock pins arrive about
+1.1 ns before the registers: the tree builder gives a tap's macros a tree of their own, one or two
+levels deep. Their setup paths had 1.46 ns to spare at ss in the same estimate, so they were left.
+The taps' mean register arrivals lie within 0.15 ns of each other (5.457 to 5.606 ns for core_clk).
+
+Stage by stage at ss (a register of lane 3, placement estimate, arrival at each cell's output):
+port buffer 0.26 ns, root gate +0.32, trunk driver +0.55, repeater +0.77, spine driver +0.94,
+delay cell with the spine's wire +0.57, tap +0.32, then the tree builder's five levels +1.79 ns
+(5.51 ns). From the gate's output to the tap's, the trunk takes 3.15 ns with its one delay cell,
+against the plan's 2.2 ns; the tree below takes twice the plan's 0.9 ns, since 430 to 1,480 sinks
+per tap need four or five levels of clkbuf_16 at about 0.4 ns each.
+
+Global route of r10 (``global_route_r10.txt``)
+----------------------------------------------
+
+- First route: 17 overflows (29 in r8), wire 7,338,840 um of guides.
+- repair_design on the router's parasitics: 651 slew and 135 capacitance violations, 1,369
+  buffers, 488 resized.
+- repair_timing: core_clk from -1.308 to -0.153 ns at ss (363 endpoints to 3, the trajectory
+  unit's product registers); 3 hold endpoints repaired.
+- Antenna repair: 1,161 jumpers and 3,570 diodes in five rounds; check_antennas on the guides then
+  found 0 nets over.
+- The first attempt stopped in antenna repair with ODB-0373: a diode cannot join a net held from
+  repair. ``flow/grt_setup.tcl`` now ends the trunk nets' hold first; the second attempt passed.
+
+.. image:: full-r8/global_route_congestion_r10.png
+
+Global router's congestion map of r10 (``scripts/layout_image.tcl`` with ``HEATMAP=Routing``):
+as in r8, the centre channel carries the heaviest use.
+
+Global route of r11 (``global_route_r11.txt``)
+----------------------------------------------
+
+r11 repeats each spine every 1.2 mm. In the router's estimate at ss the spine slew fell from 0.86
+to 0.63 ns (limit 0.5 ns) and slew violators from 560 to 527, most of them antenna diodes on the
+trunk nets; insertion rose by 0.06 ns (core) and 0.18 ns (ing), and setup after repair was -0.188
+ns against -0.153. The default stays one segment per side; the extraction, which sees the trunk's
+double width, decides.
+
+Detailed route of r10
+---------------------
+
+The first attempt (7 threads) ended its pass at iteration 30 with 5 violations. The flow's
+antenna round after it inserted 578 diodes, and its incremental global route then stopped with
+GRT-0183 (heap underflow in 3D maze routing, on bank 0's din0[21] net). The stage writes nothing
+on an error, so the routed design was lost (1 h 57 min). Commit 303ba5e drops the antenna round
+after detailed routing; the second attempt runs with 14 threads.
