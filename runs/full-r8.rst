@@ -111,6 +111,13 @@ Global route of r10 (``global_route_r10.txt``)
   unit's product registers); 3 hold endpoints repaired.
 - Antenna repair: 1,161 jumpers and 3,570 diodes in five rounds; check_antennas on the guides then
   found 0 nets over.
+- ``scripts/grt_timing.tcl`` on 5_1_grt.odb (ss, the router's parasitics, func SDC): core_clk
+  -0.13 ns (a lane's CORDIC start register and the trajectory unit's products), ing_clk +0.30 ns,
+  hold +0.11 ns and removal +0.43 ns at worst; the reset ports' 2 ns bound into the synchronizers
+  has 0.04 ns to spare. 547 pins over the 0.5 ns slew limit, 356 of them antenna diodes on the
+  trunk nets and the rest on the spines, their taps' delay cells, SRAM clock and data inputs and
+  about 150 signal nets; 13 SRAM dout1 pins over their capacitance limit. In shift mode every
+  group meets, removal at +0.32 ns.
 - The first attempt stopped in antenna repair with ODB-0373: a diode cannot join a net held from
   repair. ``flow/grt_setup.tcl`` now ends the trunk nets' hold first; the second attempt passed.
 
@@ -123,8 +130,9 @@ Global route of r11 (``global_route_r11.txt``)
 ----------------------------------------------
 
 r11 repeats each spine every 1.2 mm. In the router's estimate at ss the spine slew fell from 0.86
-to 0.63 ns (limit 0.5 ns) and slew violators from 560 to 527, most of them antenna diodes on the
-trunk nets; insertion rose by 0.06 ns (core) and 0.18 ns (ing), and setup after repair was -0.188
+to 0.63 ns (limit 0.5 ns) and slew violators from 547 to 527, most of them antenna diodes on the
+trunk nets (``scripts/grt_timing.tcl`` on each 5_1_grt.odb; commit daf6a58's message says 560,
+which counted r10's 13 capacitance violators too); insertion rose by 0.06 ns (core) and 0.18 ns (ing), and setup after repair was -0.188
 ns against -0.153. The default stays one segment per side; the extraction, which sees the trunk's
 double width, decides.
 

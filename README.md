@@ -18,13 +18,23 @@ maps: `runs/full-r7/`.
 
 ## Status
 
-Not signed off. Run full-r7 (variant r8) took the design to GDS. The full `signoff run -D
-variant=r8 --record` in both modes and all three corners ends SIGNOFF OPEN: 25 checks pass, among
-them drc, lvs, routing, gatesim on the final netlist, equiv, crossings, power and ir; antenna,
-slack, clocks and electrical fail, and each failing item has a row in `signoff/pending`. Its
-figures are in `runs/signoff.csv`, which `signoff run --record` writes. Records: `runs/full-r7.rst`, `runs/runs.rst`. The RTL of every flow
-figure is commit 3c74e4e, which is also the RTL of this commit; the flow settings are those of
-commit eaf6074. The bench, coverage and mutant figures are from this commit's bench.
+Not signed off. The last full sign-off run is of run full-r7 (variant r8), which took the design
+to GDS: `signoff run -D variant=r8 --record` in both modes and all three corners ends SIGNOFF
+OPEN. 25 checks pass, among them drc, lvs, routing, gatesim on the final netlist, equiv,
+crossings, power and ir; antenna, slack, clocks and electrical fail, and each failing item has a
+row in `signoff/pending`. Its figures are in `runs/signoff.csv`, which `signoff run --record`
+writes. The RTL of every flow figure is commit 3c74e4e, which is also the RTL of this commit; r8's
+flow settings are those of commit eaf6074.
+
+Run full-r8 (variant r10, flow of commit 355e715, routing settings of 303ba5e) rebuilds the clock
+trees as the plan's trunk, puts the ingest registers at their pins, and repairs on the global
+router's parasitics. It reached global route: core_clk insertion at ss fell from 8.57 ns (r8,
+routed) to 5.77 ns (after the tree, placement estimate), the gated and free branches lie 0.08 ns
+apart (0.55 ns in r8), and repair left core_clk at -0.153 ns with hold and removal met (flow
+estimate). Its first detailed route was lost on a router error (GRT-0183) in the antenna round
+after it; the second, without that round, was still in its pass when this commit was made, so
+r10 has no routed or sign-off figure yet. Records: `runs/full-r8.rst`, `runs/full-r7.rst`,
+`runs/runs.rst`. The bench, coverage and mutant figures are from this commit's bench.
 
 RTL freeze: declared at commit 3c74e4e. The first full sign-off run found no failure that needs
 an RTL change before the flow's own repair has run to the end (see Open). From here on, an RTL
@@ -40,14 +50,14 @@ change needs a reason from a report, a review or a failing test, named in its co
 | ing_clk 10 ns, cfg_clk 40 ns at ss | ing -0.707 ns at the ing_tdata inputs; cfg +14.26 ns | full-r7 (r8), sign-off | ing open, cfg met |
 | hold at every corner | -0.597 ns at ss, -0.201 ns at ff, mostly scan data inputs | full-r7 (r8), sign-off | open |
 | recovery and removal in func and shift | func met; shift removal -1.571 ns at ss from the reset ports | full-r7 (r8), sign-off | open in shift |
-| core_clk insertion 3.5 ns, skew 0.6 ns at every corner | 8.572 / 2.620 ns at ss, 4.682 / 1.330 ns at tt, skew 0.865 ns at ff | full-r7 (r8), `make check-clock-tree` on sign-off's extraction | open |
-| ing_clk, cfg_clk insertion 3.0 ns, skew 0.5 ns | ing 6.984 / 0.697 ns at ss; cfg 1.720 / 0.173 ns | full-r7 (r8), same | ing open, cfg met |
+| core_clk insertion 3.5 ns, skew 0.6 ns at every corner | 8.572 / 2.620 ns at ss, 4.682 / 1.330 ns at tt, skew 0.865 ns at ff (r8, routed, extracted); 5.769 / 1.442 ns at ss (0.45 ns skew among registers; the SRAM clock pins come 1.1 ns early), 3.171 / 0.782 ns at tt, 2.077 / 0.514 ns at ff (r10 after the tree, placement estimate) | full-r7 (r8) and full-r8 (r10), `make check-clock-tree` | open |
+| ing_clk, cfg_clk insertion 3.0 ns, skew 0.5 ns | ing 6.984 / 0.697 ns at ss, cfg 1.720 / 0.173 ns (r8, routed); ing 5.353 / 0.242 ns at ss, 2.949 / 0.145 ns at tt (r10 after the tree, estimate) | full-r7 (r8), full-r8 (r10), same | ing open at ss, cfg met |
 | port skew (sign-off's clocks check) | core_clk 2.014 ns at ss against 0.5 ns | full-r7 (r8), sign-off | open |
-| gated and free branches balanced (finding B2) | core means 7.953 / 8.499 ns at ss; ing 6.444 / 6.909 ns | full-r7 (r8), `make check-clock-tree` | open (0.55 ns and 0.47 ns apart after routing) |
+| gated and free branches balanced (finding B2) | core means 7.953 / 8.499 ns at ss, ing 6.444 / 6.909 ns (r8, routed); 0.076 ns (core) and 0.007 ns (ing) apart (r10 after the tree, estimate) | full-r7 (r8), full-r8 (r10), `make check-clock-tree` | open until measured after routing |
 | scan: chains core 6, ing 1, cfg 1, stitched by placement | 8 chains, 8,378 registers; the flush test passes all 8 | placed netlist, `make scan-flush` (CI) | met on the placed netlist |
 | read address to egress at most 14 core cycles, fixed | 12 from the SRAM's sampling edge (13 from the address register) | RTL assertion, every bench run | met |
 | starting utilization 46% | 46.09%; final 23.54% of the free area | full-r7 (r8), `make check-utilization` | met |
-| global route without overflow | 29 overflows (single tiles at the south row's top edge) | full-r7 (r8) | open; the detailed router cleared them |
+| global route without overflow | 29 overflows (r8); 17 (r10) | full-r7 (r8), full-r8 (r10) | open; the detailed router cleared r8's |
 | detailed route without violations; drc, lvs | 0 violations in both passes; drc, lvs and routing pass | full-r7 (r8), sign-off | met |
 | antenna rules | 18 nets over, worst ratio 1,556.58 against 400 | full-r7 (r8), sign-off | open |
 | slew and capacitance limits | 4,924 pins over 0.5 ns at ss, worst 3.277 ns; 61 over capacitance | full-r7 (r8), sign-off | open |
@@ -69,10 +79,9 @@ The test command, which `.ci/run` calls:
 It runs the model's unit tests, the bench and mutants through `signoff run --only
 lock,design,bench,mutants`, the four-state check in Icarus, the flow through placement (with scan
 insertion and stitching), `signoff run --early` on the placed database, the floorplan check and
-the scan chain-flush test on the placed netlist. It passed in 58 minutes on commit a316228 in a
-clean clone with an empty HOME, beside a routing run and a sign-off run. Of what it reads, later
-commits change only the pending list and the IR feed points in `signoff/rsmp.toml`, which its
-checks do not judge.
+the scan chain-flush test on the placed netlist. It passed in 48 minutes on commit 355e715 in a
+clean clone with an empty HOME, beside a detailed routing run. Later commits change only flow
+stages after placement (the tree, routing), which it does not run, and documents.
 
 | Target | What it does |
 |---|---|
@@ -117,8 +126,17 @@ Closed:
 - Constraints for func and shift, and the flow's own SDC (func with scan_en free).
 - Scan: mux-D twins for every register but the synchronizer stages, eight chains by domain stitched
   by location with a scan_en buffer tree; the chain-flush test, seen to fail on five bad inputs.
-- Clock structure: root gates and free-running twins beside their pins, port registers on trees of
-  their own, the egr_tvalid force register on its own line.
+- Clock structure (flow of 355e715): a clkbuf_8 behind core_clk and ing_clk, root gates and
+  free-running twins beside their pins; for each branch a trunk along the centre channel (driver,
+  repeater, a spine each way from the strip's centre, a tap per eighth of the strip, double width
+  and spacing), the tool's tree below each tap, and delay cells in front of early taps; the
+  free-running branch follows its gated twin's route (`flow/clock_trunk.tcl`,
+  `flow/trunk_match.tcl`). The trunk runs on met3, since met4 runs north-south and carries the
+  straps. Measured after the tree only (full-r8, r10).
+- Ingest data registers fixed beside their pins before the tree (`flow/input_registers.tcl`).
+- Repair on the global router's parasitics (slew, capacitance, setup, hold), and the reset
+  synchronizers' removal in the flow SDC: r10 at global route has core_clk at -0.153 ns and no
+  hold or removal miss at ss (flow estimate).
 - The project's own checks for utilization, clock insertion and skew per branch and corner, and IR
   feed points, each seen to fail on a bad input; IR maps from sign-off's voltages
   (`scripts/ir_map.py`, seen to fail on a file that is not a voltage file). Port skew is sign-off's
@@ -131,7 +149,11 @@ Closed:
 - Whole design to GDS (full-r7, r8); the first full sign-off run in both modes and all corners;
   drc, lvs, routing, gatesim on the final netlist, equiv, crossings, power and IR pass.
 
-Open (each failing sign-off item has a row in `signoff/pending`):
+Open (each failing sign-off item of r8 has a row in `signoff/pending`):
+- Run full-r8 (r10): detailed routing, GDS and sign-off. The first detailed route ended its pass
+  with 5 violations and was then lost when the flow's antenna round after it stopped on GRT-0183;
+  the second runs without that round, so the antenna nets that global route's rounds leave are
+  for the ECO stage.
 - Timing after routing (full-r7, r8, sign-off): core_clk setup -1.152 ns at ss on the trajectory
   unit's product registers, ing_clk -0.707 ns at the ingest inputs, an egress output -0.265 ns,
   hold down to -0.597 ns (mostly scan data inputs), removal in shift mode -1.571 ns from the reset
@@ -140,15 +162,16 @@ Open (each failing sign-off item has a row in `signoff/pending`):
   202 violations, mostly in the west control zone, so r9 has no final database and no sign-off
   figure (`runs/full-r7.rst`).
 - Slew (4,924 pins over at ss), capacitance (61 pins, the ing_clk root gate and SRAM dout1 pins)
-  and 18 nets over the antenna ratio. Repair before global route, so that the ECO stays small, is
-  the next change; it has not been tried.
-- core_clk and ing_clk ports meet their root clock gates with no buffer between (sign-off's
-  port_buffers item).
-- Clock insertion and skew over the plan's caps, and port skew over sign-off's limit; the tree is
-  the tool's H-tree per branch, not the plan's met4 trunk, and the free branch matches the gated
-  one with 30 delay stages.
-- Global route leaves 29 overflows, single tiles at the south row's top edge; the detailed router
-  cleared them.
+  and 18 nets over the antenna ratio (r8). r10 repairs at global route: 651 slew and 135
+  capacitance violations repaired there; in the router's estimate (`scripts/grt_timing.tcl`) 547
+  pins stay over 0.5 ns at ss, 356 of them antenna diodes on the clock trunk, whose spines reach
+  0.86 ns (0.63 ns with the spine repeated every 1.2 mm, r11).
+- core_clk and ing_clk ports met their root clock gates with no buffer between in r8 (sign-off's
+  port_buffers item); r10 has a clkbuf_8 there, not yet judged by sign-off.
+- Clock insertion over the plan's caps at ss in r10 too (5.77 ns core, 5.35 ns ing after the
+  tree): the trunk takes 3.15 ns and the tool's tree below each tap four or five levels. Port skew
+  over sign-off's limit in r8; not yet measured for r10.
+- Global route leaves 17 overflows in r10 (29 in r8); the detailed router cleared r8's.
 - SRAM input transitions (finding B1): 352 of 456 over 0.040 ns after routing; the port-1
   registers are not placed beside their pin groups.
 - The lanes and the ingest FIFO are not held to their zones; placement regions failed.
