@@ -99,8 +99,10 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export SKIP_INCREMENTAL_REPAIR = 0
 # No antenna round after detailed routing. In run full-r8 (r10) the round after the router's first
 # pass inserted 578 diodes, and its incremental global route then stopped on GRT-0183 (heap
-# underflow in 3D maze routing, on an SRAM data input net) and lost the routed design. What global
+# underflow in 3D maze routing, on an SRAM data input net) and lost the routed design. The flow
+# runs one round whenever MAX_REPAIR_ANTENNAS_ITER_DRT is set, even to 0 (the second attempt of
+# r10 stopped the same way), so the round is skipped by SKIP_ANTENNA_REPAIR_POST_DRT. What global
 # route's rounds leave is for the ECO stage (flow/eco.mk). The router's pass ends at its 30th
-# iteration; in runs full-r5 and full-r7 it reached 0 violations by the 27th.
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 0
+# iteration; in runs full-r5 and full-r7 it reached 0 violations by the 27th, in full-r8 5 were left.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export DETAILED_ROUTE_END_ITERATION = 30

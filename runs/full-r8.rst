@@ -139,8 +139,16 @@ double width, decides.
 Detailed route of r10
 ---------------------
 
-The first attempt (7 threads) ended its pass at iteration 30 with 5 violations. The flow's
-antenna round after it inserted 578 diodes, and its incremental global route then stopped with
-GRT-0183 (heap underflow in 3D maze routing, on bank 0's din0[21] net). The stage writes nothing
-on an error, so the routed design was lost (1 h 57 min). Commit 303ba5e drops the antenna round
-after detailed routing; the second attempt runs with 14 threads.
+- First attempt (7 threads, routing settings of commit 355e715): the router's pass ended at its
+  30th iteration with 5 violations (105,490 at the first, 43 from the 25th). The flow's antenna
+  round after it inserted 578 diodes, and its incremental global route then stopped with GRT-0183
+  (heap underflow in 3D maze routing, on bank 0's din0[21] net). The stage writes nothing on an
+  error, so the routed design was lost after 1 h 57 min.
+- Second attempt (14 threads, commit 303ba5e: MAX_REPAIR_ANTENNAS_ITER_DRT = 0): the pass repeated
+  the first attempt's violation counts iteration by iteration and ended at 5 again after 1 h 25
+  min. The flow still ran one antenna round, since it runs one whenever that variable is set, and
+  stopped the same way. The flow's switch for skipping the round is SKIP_ANTENNA_REPAIR_POST_DRT,
+  which the next commit sets.
+- Third attempt (14 threads, SKIP_ANTENNA_REPAIR_POST_DRT = 1), on to fill and the final report:
+  started at the end of this record; no result is in it. The 5 violations that the pass leaves,
+  and the antenna nets that global route's rounds leave, are for the ECO stage (flow/eco.mk).

@@ -31,9 +31,10 @@ trees as the plan's trunk, puts the ingest registers at their pins, and repairs 
 router's parasitics. It reached global route: core_clk insertion at ss fell from 8.57 ns (r8,
 routed) to 5.77 ns (after the tree, placement estimate), the gated and free branches lie 0.08 ns
 apart (0.55 ns in r8), and repair left core_clk at -0.153 ns with hold and removal met (flow
-estimate). Its first detailed route was lost on a router error (GRT-0183) in the antenna round
-after it; the second, without that round, was still in its pass when this commit was made, so
-r10 has no routed or sign-off figure yet. Records: `runs/full-r8.rst`, `runs/full-r7.rst`,
+estimate). Its detailed route was lost twice on a router error (GRT-0183) in the flow's antenna
+round after the router's pass, which ended with 5 violations both times; a third attempt, with
+that round skipped (SKIP_ANTENNA_REPAIR_POST_DRT), was running when this commit was made, so r10
+has no routed or sign-off figure yet. Records: `runs/full-r8.rst`, `runs/full-r7.rst`,
 `runs/runs.rst`. The bench, coverage and mutant figures are from this commit's bench.
 
 RTL freeze: declared at commit 3c74e4e. The first full sign-off run found no failure that needs
@@ -150,10 +151,10 @@ Closed:
   drc, lvs, routing, gatesim on the final netlist, equiv, crossings, power and IR pass.
 
 Open (each failing sign-off item of r8 has a row in `signoff/pending`):
-- Run full-r8 (r10): detailed routing, GDS and sign-off. The first detailed route ended its pass
-  with 5 violations and was then lost when the flow's antenna round after it stopped on GRT-0183;
-  the second runs without that round, so the antenna nets that global route's rounds leave are
-  for the ECO stage.
+- Run full-r8 (r10): detailed routing, GDS and sign-off. Two detailed routes ended their pass
+  with 5 violations and were then lost when the flow's antenna round after it stopped on
+  GRT-0183; the third skips that round, so the 5 router violations and the antenna nets that
+  global route's rounds leave are for the ECO stage.
 - Timing after routing (full-r7, r8, sign-off): core_clk setup -1.152 ns at ss on the trajectory
   unit's product registers, ing_clk -0.707 ns at the ingest inputs, an egress output -0.265 ns,
   hold down to -0.597 ns (mostly scan data inputs), removal in shift mode -1.571 ns from the reset
