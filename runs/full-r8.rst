@@ -6,7 +6,7 @@ r6: same synthesis, floorplan and placement, 3_place.odb copied):
 
 - **r10**: the tree, global route and detailed route with the flow of commit 355e715 (trunk,
   tap matching, ingest registers, clock port buffers, repair at global route, reset removal in the
-  flow SDC), 8 threads to global route; detailed routing with commit 303ba5e's settings.
+  flow SDC), 8 threads to global route; detailed routing in three attempts (below), the third with commit 8c55102's settings.
 - **r11**: r10 with the spine repeated every 1.2 mm (``RSMP_SPINE_SEGMENT_UM=1200``, commit
   daf6a58), through global route only, 8 threads.
 

@@ -117,7 +117,7 @@ synthesized cell area without SRAMs.
      - 599,743
 
    * - full-r8 (r10)
-     - RTL 3c74e4e, r6's placement; trunk, tap matching, ingest registers at their pins, repair at global route (flow of 355e715; routing settings of 303ba5e)
+     - RTL 3c74e4e, r6's placement; trunk, tap matching, ingest registers at their pins, repair at global route (flow of 355e715; detailed routing settings of 8c55102, third attempt)
      - global route; detailed route (two attempts lost on GRT-0183 in the antenna round after the pass; a third without it running)
      - -0.153 after repair at global route (flow estimate)
      - -1.9

@@ -26,7 +26,7 @@ row in `signoff/pending`. Its figures are in `runs/signoff.csv`, which `signoff 
 writes. The RTL of every flow figure is commit 3c74e4e, which is also the RTL of this commit; r8's
 flow settings are those of commit eaf6074.
 
-Run full-r8 (variant r10, flow of commit 355e715, routing settings of 303ba5e) rebuilds the clock
+Run full-r8 (variant r10, flow of commit 355e715, detailed routing settings of 8c55102) rebuilds the clock
 trees as the plan's trunk, puts the ingest registers at their pins, and repairs on the global
 router's parasitics. It reached global route: core_clk insertion at ss fell from 8.57 ns (r8,
 routed) to 5.77 ns (after the tree, placement estimate), the gated and free branches lie 0.08 ns
