@@ -82,7 +82,7 @@ lock,design,bench,mutants`, the four-state check in Icarus, the flow through pla
 insertion and stitching), `signoff run --early` on the placed database, the floorplan check and
 the scan chain-flush test on the placed netlist. It passed in 48 minutes on commit 355e715 in a
 clean clone with an empty HOME, beside a detailed routing run. Later commits change only flow
-stages after placement (the tree, routing), which it does not run, and documents.
+stages after placement (the tree, routing) and a report script, which it does not run, and documents.
 
 | Target | What it does |
 |---|---|
