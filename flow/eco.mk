@@ -10,22 +10,33 @@ eco_libs_slow := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_h
 eco_libs_fast := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib $(flow_kit)/$(sram).lib
 eco_rules := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 
+# extraction is redone only when the routed database's content has changed
+eco_extract = sum=$$(sha1sum < $(eco_from)/6_final.odb); \
+  if [ "$$sum" != "$$(cat $(eco_work)/extracted.sha1 2>/dev/null)" ]; then \
+    rm -f $(eco_work)/extracted.sha1; \
+    $(foreach rc,max min,ODB=$(eco_from)/6_final.odb RULES=$(eco_rules).$(rc).calibre OUT=$(eco_work)/$(rc).spef \
+      openroad -no_splash -threads $(ECO_THREADS) -exit scripts/handoff/spef.tcl &&) echo "$$sum" > $(eco_work)/extracted.sha1; \
+  fi; test -s $(eco_work)/extracted.sha1
+
+eco_run = ODB=$(eco_from)/6_final.odb OUT=$(flow_results)/6_1_fill.odb OUT_DIR=$(eco_work) \
+  DONT_USE="$$($(orfs) print-DONT_USE_CELLS | sed -n 's/^DONT_USE_CELLS: //p')" \
+  SPEF_SLOW=$(eco_work)/max.spef SPEF_FAST=$(eco_work)/min.spef \
+  SLOW_LIBS="$(eco_libs_slow)" FAST_LIBS="$(eco_libs_fast)" SDC=flow/rsmp_flow.sdc \
+  FLOW_DIR_RSMP=$(CURDIR)/flow NUM_CORES=$(ECO_THREADS) DRC_REPORT=$(ECO_DRC) \
+  openroad -no_splash -threads $(ECO_THREADS) -exit flow/eco_timing.tcl
+
 .PHONY: eco
 eco: kit
 	mkdir -p $(flow_results) $(eco_work)
 	cp $(eco_from)/1_2_yosys.v $(eco_from)/1_synth.odb $(eco_from)/1_synth.sdc $(eco_from)/scan_chains.txt $(flow_results)/
 	cp $(eco_from)/6_1_fill.sdc $(flow_results)/6_1_fill.sdc
-	# extraction is redone only when the routed database's content has changed
-	sum=$$(sha1sum < $(eco_from)/6_final.odb); \
-	if [ "$$sum" != "$$(cat $(eco_work)/extracted.sha1 2>/dev/null)" ]; then \
-	  rm -f $(eco_work)/extracted.sha1; \
-	  $(foreach rc,max min,ODB=$(eco_from)/6_final.odb RULES=$(eco_rules).$(rc).calibre OUT=$(eco_work)/$(rc).spef \
-	    openroad -no_splash -threads $(ECO_THREADS) -exit scripts/handoff/spef.tcl &&) echo "$$sum" > $(eco_work)/extracted.sha1; \
-	fi; test -s $(eco_work)/extracted.sha1
-	set -o pipefail; ODB=$(eco_from)/6_final.odb OUT=$(flow_results)/6_1_fill.odb OUT_DIR=$(eco_work) \
-	  DONT_USE="$$($(orfs) print-DONT_USE_CELLS | sed -n 's/^DONT_USE_CELLS: //p')" \
-	  SPEF_SLOW=$(eco_work)/max.spef SPEF_FAST=$(eco_work)/min.spef \
-	  SLOW_LIBS="$(eco_libs_slow)" FAST_LIBS="$(eco_libs_fast)" SDC=flow/rsmp_flow.sdc \
-	  FLOW_DIR_RSMP=$(CURDIR)/flow NUM_CORES=$(ECO_THREADS) DRC_REPORT=$(ECO_DRC) \
-	  openroad -no_splash -threads $(ECO_THREADS) -exit flow/eco_timing.tcl 2>&1 | tee $(eco_work)/eco_timing.log
+	$(eco_extract)
+	set -o pipefail; $(eco_run) 2>&1 | tee $(eco_work)/eco_timing.log
 	$(orfs) do-6_report do-gds
+
+# The same repairs without routing, to judge them first: reports only, no database written.
+.PHONY: eco-plan
+eco-plan: kit
+	mkdir -p $(eco_work)
+	$(eco_extract)
+	set -o pipefail; ECO_PLAN_ONLY=1 $(eco_run) 2>&1 | tee $(eco_work)/eco_plan.log

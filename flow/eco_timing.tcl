@@ -115,6 +115,9 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The flow's global-route setup: its layer adjustments, -allow_congestion on incremental routes,
+# and antenna repair with a margin that first lifts the hold on the clock trunk's nets (ODB-0373).
+source $::env(FLOW_DIR_RSMP)/grt_setup.tcl
 global_route -start_incremental
 # The resizer estimates the nets that it changes from placement: the guides in the database miss
 # the diodes of the antenna round after detailed routing (RSZ-0074 on run full-r7's r8). The
@@ -122,9 +125,86 @@ global_route -start_incremental
 estimate_parasitics -placement
 read_spef -corner slow $::env(SPEF_SLOW)
 read_spef -corner fast $::env(SPEF_FAST)
-# Slew and capacitance first: after routing, 4,924 pins were over 0.5 ns at ss in sign-off (run
-# full-r7, r8), on long nets that the antenna diodes load further.
-repair_design -verbose
+# Clock leaves with a long wire: sign-off holds clock pins to 150 ps at tt, and in run full-r8
+# (variant r10) eight register clock pins were over it, up to 200 ps (318 ps at ss), behind one
+# tap that drives a single far register and one leaf net that spans the ingest port registers.
+# A clkbuf_8 at the centre of the slow pins of each such net drives them; setup and hold repair
+# below then see the new arrivals.
+set clock_leaf_slew_ns 0.20
+set clock_leaf_buffer sky130_fd_sc_hd__clkbuf_8
+set slow_clock_pins [dict create]
+foreach pin [get_pins -hierarchical */CLK] {
+  if {[get_property $pin slew_max] > $clock_leaf_slew_ns} {
+    dict lappend slow_clock_pins [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+}
+set leaf_index 0
+dict for {net_name pins} $slow_clock_pins {
+  set xs 0.0; set ys 0.0
+  foreach pin $pins {
+    # odb names escape the brackets of bus registers: convert, don't look up by name
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    lassign [$inst getLocation] x y
+    set xs [expr {$xs + $x}]; set ys [expr {$ys + $y}]
+  }
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set x [expr {$xs / [llength $pins] / $dbu}]
+  set y [expr {$ys / [llength $pins] / $dbu}]
+  insert_buffer -buffer_cell $clock_leaf_buffer -load_pins $pins -location [list $x $y] \
+    -buffer_name eco_clock_leaf$leaf_index -net_name eco_clock_leaf${leaf_index}_net
+  utl::info FLW 988 "ECO: $clock_leaf_buffer at ($x, $y) um drives [llength $pins] clock pins of $net_name"
+  incr leaf_index
+}
+
+# SRAM clock pins: each bank's clk0 and clk1 sit on the tool's tree below a tap with fewer levels
+# than the registers', and in run full-r8 (r10) they arrived 1.1 ns before the latest register
+# at ss (core_clk skew 1.456 ns against the plan's 0.6 ns). Delay cells in front of each early
+# pin bring it to within sram_clock_skew_ns of the latest register, one cell a round. The
+# margins that this spends, at r10's sign-off: SRAM read data to its registers 1.87 ns of setup
+# at ss, and the SRAM inputs 0.448 ns of hold at ff; the repairs below see the new arrivals.
+set sram_clock_skew_ns 0.45
+set sram_delay_cell sky130_fd_sc_hd__clkbuf_4
+set sram_max_cells 6
+set latest_register 0.0
+foreach pin [all_registers -clock core_clk -clock_pins] {
+  if {![string match *u_sram* [get_full_name $pin]]} {
+    set latest_register [expr {max($latest_register, [get_property $pin arrival_max_rise])}]
+  }
+}
+set sram_target [expr {$latest_register - $sram_clock_skew_ns}]
+set sram_clock_pins [get_pins u_history/u_bank*/u_sram/clk*]
+if {[llength $sram_clock_pins] == 0} {
+  utl::error FLW 987 "ECO: no SRAM clock pin found"
+}
+foreach pin $sram_clock_pins {
+  set name [get_full_name $pin]
+  set iterm [sta::sta_to_db_pin $pin]
+  set box [$iterm getBBox]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  set first [get_property $pin arrival_max_rise]
+  set added 0
+  while {$added < $sram_max_cells} {
+    set arrival [get_property $pin arrival_max_rise]
+    # the mean delay of one cell so far, and a first guess of 0.3 ns at ss
+    set stage [expr {$added == 0 ? 0.3 : max(0.05, ($arrival - $first) / $added)}]
+    if {$sram_target - $arrival <= 0.5 * $stage} break
+    insert_buffer -buffer_cell $sram_delay_cell -load_pins [list $pin] -location $location \
+      -buffer_name "eco_sram_clk_[regsub -all {[^A-Za-z0-9]+} $name _]_$added"
+    incr added
+  }
+  utl::info FLW 986 [format "ECO: %s: %d delay cells, arrival %.3f -> %.3f ns at ss, target %.3f ns" \
+    $name $added $first [get_property $pin arrival_max_rise] $sram_target]
+}
+
+# Slew and capacitance: after routing, 4,924 pins were over 0.5 ns at ss in sign-off (run
+# full-r7, r8), on long nets that the antenna diodes load further. On run full-r8's r10 this
+# stage's repair found 679 violations (it counts nets) where sign-off counted 2,696 pins, most
+# of them just over (median 0.54 ns). Sign-off's extraction sets the cuts' resistance and this
+# stage's does not, so the margins leave room for the difference.
+set repair_slew_margin_pct 20
+set repair_cap_margin_pct 20
+repair_design -slew_margin $repair_slew_margin_pct -cap_margin $repair_cap_margin_pct -verbose
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 source $::env(FLOW_DIR_RSMP)/padding.tcl
@@ -138,6 +218,17 @@ foreach inst [$block getInsts] {
   }
 }
 source $::env(FLOW_DIR_RSMP)/supplies.tcl
+puts "after the repairs, on the extraction and the placement estimate of changed nets"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+puts "pins over the slew limit: [sta::max_slew_violation_count]"
+puts "pins over the capacitance limit: [sta::max_capacitance_violation_count]"
+# ECO_PLAN_ONLY=1 stops here, to judge the repairs before the long routing step; nothing is written
+if {[info exists ::env(ECO_PLAN_ONLY)] && $::env(ECO_PLAN_ONLY) eq "1"} {
+  utl::info FLW 985 "ECO: ECO_PLAN_ONLY is set: stopped before routing, no database written"
+  exit 0
+}
 
 # every net whose pins changed, or that touches a new, moved or resized cell, loses its wires
 set changed {}
@@ -176,6 +267,18 @@ detailed_route -output_drc $::env(OUT_DIR)/eco_route_drc.rpt -droute_end_iter $r
 
 # Antenna rounds on the routed database: the flow's one round after detailed routing left 18 nets
 # over the ratio in run full-r7 (variant r8), and rerouted nets can break the rule again.
+# In run full-r8 (variant r10) the flow's antenna round after detailed routing stopped twice
+# with GRT-0183 (heap underflow), right after the router had dropped the trunk rule on a spine
+# net (GRT-0273). 'signoff help closing' (sky130hd at size) reports GRT-0183 gone once the tree's
+# non-default rules were taken off. The trunk's wires keep their routed width; only a net routed again loses it.
+set ndr_nets 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+utl::info FLW 989 "ECO: non-default rule taken off $ndr_nets nets before the antenna rounds"
 for {set round 1} {$round <= $antenna_rounds && [check_antennas]} {incr round} {
   utl::info FLW 993 "ECO: antenna round $round"
   if {![repair_antennas]} break
