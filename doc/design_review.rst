@@ -101,7 +101,8 @@ First review
        still over the limit listed with their measured slew.
      - placement run: slew at every SRAM input at ss
      - open: 352 of 456 SRAM inputs over 0.040 ns after placement (run place-base), and after
-       routing with extraction at ss, worst 1.263 ns (run full-r7, r8)
+       routing with extraction at ss, worst 1.263 ns (run full-r7, r8); 145 SRAM inputs over
+       in sign-off's slew check at ss, worst 0.565 ns (run full-r8, r10)
    * - B2
      - Flops that must run while a domain is stopped ran 3.5 ns ahead of the gated tree.
      - serious
@@ -114,8 +115,10 @@ First review
        and removal pass in func at every corner, and removal in shift fails from the reset ports
        (-1.571 ns at ss). Run full-r8 (r10): the free branch takes its gated twin's trunk and
        the taps are matched; the branch means are 0.076 ns (core) and 0.007 ns (ing) apart at
-       ss after the tree (placement estimate), and removal in both modes passes at global route
-       at ss; not yet measured after routing, so open
+       ss after the tree (placement estimate); after routing, with sign-off's extraction at
+       ss, 0.149 ns (core: 5.234 against 5.085 ns) and 0.006 ns (ing), and recovery and removal
+       pass in both modes at every corner (sign-off). Open while core_clk's skew over both
+       branches is 1.456 ns at ss, which the SRAM clock pins set (B3)
    * - B3
      - core_clk insertion over 5.5 mm from a west root: 3.9 ns in a hand-built best case.
      - serious
@@ -127,7 +130,9 @@ First review
        met3, since met4 runs north-south and carries the straps) with a tap per eighth of the
        strip: 5.769 ns at ss, 3.171 ns at tt, 2.077 ns at ff after the tree (placement
        estimate); the trunk takes 3.15 ns at ss and the tool's tree below each tap four or five
-       levels (1.8 ns), so the 3.5 ns cap is still missed at ss
+       levels (1.8 ns), so the 3.5 ns cap is still missed at ss. After routing, with sign-off's
+       extraction: 5.598 ns at ss, 3.091 ns at tt, 2.012 ns at ff; skew 1.456 ns at ss, from
+       the SRAM clock pins, which arrive first (run full-r8, r10)
    * - B4
      - Taps would add 45,000 cells; the 4:1 outline fits the SRAM stack only above 0.39 mm2 of
        cells.
@@ -137,7 +142,7 @@ First review
      - run place-base: 90,643 cells after synthesis at COEF_W 10, outline 4,997 x 1,249 um, centre channel 287 um;
        run full-r3: 90,308 after synthesis, 109,488 placed without taps; run full-r5 (r6):
        113,469 placed without taps; run full-r7 (r8): 120,616 after routing without fill,
-       decap or tap; off the planned size
+       decap or tap; run full-r8 (r10): 120,444; off the planned size
 
 Second review
 -------------

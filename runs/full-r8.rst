@@ -149,6 +149,163 @@ Detailed route of r10
   min. The flow still ran one antenna round, since it runs one whenever that variable is set, and
   stopped the same way. The flow's switch for skipping the round is SKIP_ANTENNA_REPAIR_POST_DRT,
   which the next commit sets.
-- Third attempt (14 threads, SKIP_ANTENNA_REPAIR_POST_DRT = 1), on to fill and the final report:
-  started at the end of this record; no result is in it. The 5 violations that the pass leaves,
-  and the antenna nets that global route's rounds leave, are for the ECO stage (flow/eco.mk).
+- Third attempt (14 threads, SKIP_ANTENNA_REPAIR_POST_DRT = 1): its process ended before the
+  router's pass did, and it wrote nothing.
+- Fourth attempt, same commit and settings, 14 threads, through fill, the final report and GDS
+  (``detailed_route_r10.txt``): the pass repeated the earlier counts and ended at 5 violations at
+  its 30th iteration, 1 h 30 min. 5,838,344 um of wire, 827,014 vias. The antenna check after the
+  pass found 309 nets over the ratio; the flow's round is skipped, so they stay.
+
+.. image:: full-r8/routed_r10.png
+
+Routed layout of r10 (the flow's final picture, scaled): the centre channel carries the bank data
+buses and the clock trunk on met3.
+
+Sign-off of r10
+---------------
+
+``signoff run signoff/rsmp.toml -D variant=r10 -j 4`` (``signoff_r10.txt``, worst paths in
+``worst_paths_r10.txt`` by ``scripts/worst_paths.py``), both modes, all three corners: SIGNOFF
+FAIL, 22 checks passed; routing, drc, lvs, slack, clocks, electrical and record failed, antenna
+open. With ``signoff/pending`` rewritten for r10's failures, the run was repeated with
+``--record`` (``-j 3``, out build/signoff/r10-record): SIGNOFF OPEN, 22 checks passed, routing,
+antenna, drc, lvs, slack, clocks and electrical open, and ``runs/signoff.csv`` holds its figures.
+Against r8's sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - r8 (full-r7)
+     - r10 (full-r8)
+   * - setup at ss, func
+     - -1.152 ns, 205 endpoints
+     - -0.066 ns, 7 endpoints (ing_clk: u_ingest/clear_q to the FIFO's row enables)
+   * - setup at ss, shift
+     - +0.668 ns
+     - +0.670 ns
+   * - hold, worst corner
+     - -0.597 ns at ss, 54 endpoints
+     - -0.002 ns at ff, 1 endpoint (ing_tdata[37]); ss +0.080 ns, tt +0.020 ns
+   * - removal in shift
+     - -1.571 ns at ss
+     - met
+   * - output setup
+     - -0.265 ns at egr_tdata[24]
+     - met
+   * - port skew
+     - 2.014 ns at ss
+     - 0.365 ns, met
+   * - clock-pin slew at tt
+     - 342 ps, 150 pins over 150 ps
+     - 199.8 ps, 8 pins over
+   * - clock port buffers
+     - missing
+     - met (clkbuf_8)
+   * - slew, pins over at ss
+     - 4,924 (worst 3.277 ns)
+     - 2,840: 145 SRAM inputs over the macro's 0.040 ns, 2,696 over 0.5 ns (median 0.54 ns, worst 0.94 ns; 714 antenna diode pins)
+   * - capacitance, pins over at ss
+     - 61 (the ing_clk root gate, SRAM dout1)
+     - 17, all SRAM dout1 (worst 35.46 fF against 27.56 fF)
+   * - antenna
+     - 18 nets
+     - 309 nets (the flow's round after detailed routing skipped), worst ratio 2,339.87
+   * - routing, drc, lvs
+     - pass
+     - 5 router violations (3 spacing, 2 shorts), 3 drc spacing markers, 2 lvs shorts, all at
+       the router's markers in lane 3's rotator and at core_gclk_tap4
+   * - IR drop
+     - 0.99%
+     - 1.02% (18.39 mV on VSS) at 245.2 mW
+   * - cell area
+     - 933,082 um2
+     - 956,262 um2, 120,444 cells
+
+Clock trees with sign-off's extraction (``clock_tree_r10.txt``, ``make check-clock-tree``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, corner
+     - insertion (max)
+     - skew
+     - gated / free means
+   * - core_clk ss
+     - 5.598 ns (cap 3.5)
+     - 1.456 ns (cap 0.6)
+     - 5.234 / 5.085 ns
+   * - core_clk tt
+     - 3.091 ns
+     - 0.779 ns
+     - 2.915 / 2.819 ns
+   * - core_clk ff
+     - 2.012 ns
+     - 0.505 ns
+     - 1.909 / 1.841 ns
+   * - ing_clk ss
+     - 5.165 ns (cap 3.0)
+     - 0.425 ns
+     - 4.933 / 4.939 ns
+   * - ing_clk tt
+     - 2.873 ns
+     - 0.228 ns
+     - 2.737 / 2.758 ns
+   * - cfg_clk ss
+     - 1.686 ns
+     - 0.176 ns
+     - one branch
+
+core_clk's skew comes from the 16 SRAM clock pins, which arrive first (4.143 ns at ss against a
+register mean of 5.234 ns). The trunk's own slew is high: with sign-off's extraction at ss the
+spine nets reach 0.70 to 0.85 ns and the trunk segments 0.46 to 0.52 ns. Each spine is one
+clkbuf_16 driving about 2.3 mm of met3 with four taps and up to 39 antenna diodes; the first
+trunk segment lost its non-default rule in routing.
+
+Utilization (``make check-utilization``): starting 46.09%, final 24.13% of the free area (120,444
+cells without fill, decap or tap). Chain flush on the final netlist (``make scan-flush``): all 8
+chains pass, and the five broken netlists fail it. IR maps: ``ir_VDD_r10.png``,
+``ir_VSS_r10.png`` (``make ir-map``); worst drop 18.12 mV on VDD and 18.39 mV on VSS.
+
+What r10 shows: the trunk, the ingest registers at their pins and repair at global route took
+setup from -1.152 to -0.066 ns and hold from -0.597 to -0.002 ns, and closed removal, output
+setup, port skew and the clock port buffers. What is left after routing is slew, antennas
+(the router's wires break the ratio where global route's guides did not), 5 router violations,
+and the clock insertion over the plan's caps.
+
+ECO on r10 (variant r12)
+------------------------
+
+``make eco ECO_FROM=r10 FLOW_VARIANT=r12 ECO_THREADS=8`` with r10's router report as ECO_DRC
+(``eco_r12.txt``). The script then sourced the flow's global-route setup and took the trunk's
+non-default rule off before its antenna rounds; it did not yet have the steps below.
+
+- On this stage's extraction at ss (flow SDC): setup -0.062 ns and hold +0.018 ns before; repair
+  fixed 679 slew and 21 capacitance violations (180 buffers, 387 resized), setup reached +0.004
+  ns, and 4 hold buffers took hold to +0.031 ns.
+- 1,688 nets changed; 1,502 routed ones lost their wires. The router's pass ended at 53
+  violations after its 30 iterations, about 10 minutes each near the end, 22 GB.
+- Antenna round 1 (no GRT-0183 this time, with the rule off): 434 nets over, 832 diodes; the
+  router's pass after it ended at 105. Round 2: 61 nets, 223 diodes, routing again when this
+  record was written. r12 has no final database yet.
+
+What r12 shows: the repairs are small and meet timing on the extraction, but the incremental
+route after them does not converge (53, then 105 violations, against r10's 5), and each antenna
+round reroutes enough to need another 45-minute pass. The ECO's repairs are better moved ahead
+of detailed routing: into the flow's repair at global route with margins, so that the router's
+one pass routes them.
+
+Steps added to the ECO script after r12 started (commit 61c774a), judged without routing on r10
+(``eco_plan_r10.txt``, ECO_PLAN_ONLY=1, as ``make eco-plan`` runs it):
+
+- A clkbuf_8 at the centre of the clock pins over 0.2 ns at ss on each leaf net: two nets
+  (egr_tvalid's, behind free-running tap 7, and one leaf of ing_clk's tap 0 with 7 pins).
+- Delay cells (clkbuf_4) in front of each SRAM clock pin, one a round, until it lies within
+  0.45 ns of the latest register: 47 cells, the 16 pins from 4.30 to 4.80 ns up to 5.30 to
+  5.51 ns at ss against a target of 5.449 ns. Legalization moved one new cell by 213.5 um;
+  which cell it was has not been looked at (each delay cell is placed at its SRAM pin, inside
+  the macro's halo).
+- repair_design with 20% slew and capacitance margins: 2,464 slew and 56 capacitance violations
+  found, 746 buffers and 1,772 resized, against r12's 180 and 387.
+- After all repairs: setup +0.056 ns, hold +0.031 ns, 162 pins over the slew limit and 2 over
+  capacitance on this stage's estimate. No routed database has these steps.

@@ -117,13 +117,26 @@ synthesized cell area without SRAMs.
      - 599,743
 
    * - full-r8 (r10)
-     - RTL 3c74e4e, r6's placement; trunk, tap matching, ingest registers at their pins, repair at global route (flow of 355e715; detailed routing settings of 8c55102, third attempt)
-     - global route; detailed route (two attempts lost on GRT-0183 in the antenna round after the pass; a third without it running)
-     - -0.153 after repair at global route (flow estimate)
-     - -1.9
-     - +0.050 after repair at global route (flow estimate, slow and fast corners)
+     - RTL 3c74e4e, r6's placement; trunk, tap matching, ingest registers at their pins, repair at global route (flow of 355e715; detailed routing settings of 8c55102)
+     - GDS; full sign-off run (fourth detailed-routing attempt; two lost on GRT-0183 in the antenna round after the pass, one ended unfinished)
+     - -0.066 (sign-off, extracted); -0.153 after repair at global route (flow estimate)
+     - -0.13
+     - -0.002 (sign-off, ff)
      - 17
-     - 5 at the first attempt's 30th iteration
+     - 5 at the 30th iteration; 309 antenna nets
+     - 90,308
+     - 599,743
+     - 90,308
+     - 599,743
+
+   * - full-r8 (r12)
+     - ECO on r10's routed database (``make eco``), repairs on its own extraction
+     - ECO routing and antenna rounds, not ended
+     - +0.004 in the ECO's repair (its extraction), before routing
+     - 0.0
+     - +0.031 in the ECO's repair (slow and fast corners)
+     - not run
+     - 53 after its pass, 105 after antenna round 1
      - 90,308
      - 599,743
 
@@ -138,5 +151,5 @@ synthesized cell area without SRAMs.
      - 90,308
      - 599,743
 
-Records: ``full-r8.rst``, ``full-r7.rst``, ``full-r5.rst``, ``full-r3.rst``, ``place-ci2.rst``, ``place-base.rst``, ``cts-stock.rst``, ``place-ci.rst``, ``crossings-trial.rst`` (checks
+Records: ``full-r8.rst`` (r10 to sign-off, ECO r12), ``full-r7.rst``, ``full-r5.rst``, ``full-r3.rst``, ``place-ci2.rst``, ``place-base.rst``, ``cts-stock.rst``, ``place-ci.rst``, ``crossings-trial.rst`` (checks
 on the place-ci netlist, no flow stage).

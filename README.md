@@ -9,33 +9,31 @@ egress stream. A request/acknowledge register port on `cfg_clk` (25 MHz) holds c
 status. `ing_clk` and `core_clk` can be stopped on request. The block is a flat 4:1 strip of about
 5.0 x 1.25 mm.
 
-![routed layout](runs/full-r7/routed_r8.png)
+![routed layout](runs/full-r8/routed_r10.png)
 
-Routed layout of run full-r7 (variant r8): the eight SRAMs in two rows, control and ingest to the
+Routed layout of run full-r8 (variant r10): the eight SRAMs in two rows, control and ingest to the
 west, the lanes and crossbar to the east, egress registers along the east edge, the bank data
-buses in the centre channel. Placement picture: `runs/full-r5/placement_r6.png`; congestion and IR
-maps: `runs/full-r7/`.
+buses and the clock trunk in the centre channel. Placement picture:
+`runs/full-r5/placement_r6.png`; congestion and IR maps: `runs/full-r8/`.
 
 ## Status
 
-Not signed off. The last full sign-off run is of run full-r7 (variant r8), which took the design
-to GDS: `signoff run -D variant=r8 --record` in both modes and all three corners ends SIGNOFF
-OPEN. 25 checks pass, among them drc, lvs, routing, gatesim on the final netlist, equiv,
-crossings, power and ir; antenna, slack, clocks and electrical fail, and each failing item has a
-row in `signoff/pending`. Its figures are in `runs/signoff.csv`, which `signoff run --record`
-writes. The RTL of every flow figure is commit 3c74e4e, which is also the RTL of this commit; r8's
-flow settings are those of commit eaf6074.
-
-Run full-r8 (variant r10, flow of commit 355e715, detailed routing settings of 8c55102) rebuilds the clock
-trees as the plan's trunk, puts the ingest registers at their pins, and repairs on the global
-router's parasitics. It reached global route: core_clk insertion at ss fell from 8.57 ns (r8,
-routed) to 5.77 ns (after the tree, placement estimate), the gated and free branches lie 0.08 ns
-apart (0.55 ns in r8), and repair left core_clk at -0.153 ns with hold and removal met (flow
-estimate). Its detailed route was lost twice on a router error (GRT-0183) in the flow's antenna
-round after the router's pass, which ended with 5 violations both times; a third attempt, with
-that round skipped (SKIP_ANTENNA_REPAIR_POST_DRT), was running when this commit was made, so r10
-has no routed or sign-off figure yet. Records: `runs/full-r8.rst`, `runs/full-r7.rst`,
+Not signed off. The last full sign-off run is of run full-r8 (variant r10), which took the design
+to GDS: `signoff run -D variant=r10 --record` in both modes and all three corners ends SIGNOFF
+OPEN, and each failing item has a row in `signoff/pending`. Against the run before (full-r7,
+variant r8), setup at ss went from -1.152 to -0.066 ns and hold from -0.597 to -0.002 ns, and
+removal in shift mode, output setup, port skew and the clock port buffers now pass. Slew,
+antennas, clock-pin slew at 8 pins, 5 router violations (with the 3 drc markers and 2 lvs shorts
+at the same spots) and the clock insertion over the plan's caps are open. The figures are in
+`runs/signoff.csv`, which `signoff run --record` writes. The RTL of every flow figure is commit
+3c74e4e, which is also the RTL of this commit; r10's flow is that of commit 355e715 with the
+detailed-routing settings of commit 8c55102. Records: `runs/full-r8.rst`, `runs/full-r7.rst`,
 `runs/runs.rst`. The bench, coverage and mutant figures are from this commit's bench.
+
+The ECO stage (`make eco`) on r10's routed database, variant r12, repaired to +0.004 ns of setup
+on its own extraction and was still in its detailed-routing and antenna rounds when this commit
+was made; it has no sign-off figure. Its script has since gained steps that r12 did not run (see
+Open).
 
 RTL freeze: declared at commit 3c74e4e. The first full sign-off run found no failure that needs
 an RTL change before the flow's own repair has run to the end (see Open). From here on, an RTL
@@ -47,25 +45,25 @@ change needs a reason from a report, a review or a failing test, named in its co
 | bench, 12 runs from the specification | 12 of 12 pass | `make bench` | met |
 | coverage 90% of lines and branches | 100% of 607 lines, 100% of 208 branches | `make coverage` | met |
 | mutants: 26 of 30, 14 of 20 in control | 29 of 30, 14 of 20 | `signoff --only mutants` | met |
-| core_clk 12.5 ns at ss_100C_1v60 | -1.152 ns after routing (205 endpoints); -0.228 ns in the ECO's repair before its routing (flow estimate) | full-r7 (r8), sign-off | open |
-| ing_clk 10 ns, cfg_clk 40 ns at ss | ing -0.707 ns at the ing_tdata inputs; cfg +14.26 ns | full-r7 (r8), sign-off | ing open, cfg met |
-| hold at every corner | -0.597 ns at ss, -0.201 ns at ff, mostly scan data inputs | full-r7 (r8), sign-off | open |
-| recovery and removal in func and shift | func met; shift removal -1.571 ns at ss from the reset ports | full-r7 (r8), sign-off | open in shift |
-| core_clk insertion 3.5 ns, skew 0.6 ns at every corner | 8.572 / 2.620 ns at ss, 4.682 / 1.330 ns at tt, skew 0.865 ns at ff (r8, routed, extracted); 5.769 / 1.442 ns at ss (0.45 ns skew among registers; the SRAM clock pins come 1.1 ns early), 3.171 / 0.782 ns at tt, 2.077 / 0.514 ns at ff (r10 after the tree, placement estimate) | full-r7 (r8) and full-r8 (r10), `make check-clock-tree` | open |
-| ing_clk, cfg_clk insertion 3.0 ns, skew 0.5 ns | ing 6.984 / 0.697 ns at ss, cfg 1.720 / 0.173 ns (r8, routed); ing 5.353 / 0.242 ns at ss, 2.949 / 0.145 ns at tt (r10 after the tree, estimate) | full-r7 (r8), full-r8 (r10), same | ing open at ss, cfg met |
-| port skew (sign-off's clocks check) | core_clk 2.014 ns at ss against 0.5 ns | full-r7 (r8), sign-off | open |
-| gated and free branches balanced (finding B2) | core means 7.953 / 8.499 ns at ss, ing 6.444 / 6.909 ns (r8, routed); 0.076 ns (core) and 0.007 ns (ing) apart (r10 after the tree, estimate) | full-r7 (r8), full-r8 (r10), `make check-clock-tree` | open until measured after routing |
-| scan: chains core 6, ing 1, cfg 1, stitched by placement | 8 chains, 8,378 registers; the flush test passes all 8 | placed netlist, `make scan-flush` (CI) | met on the placed netlist |
+| core_clk 12.5 ns at ss_100C_1v60 | +0.070 ns at ss (u_xbar's lane_theta into lane 2's CORDIC); -1.152 ns in r8 | full-r8 (r10), sign-off | met |
+| ing_clk 10 ns, cfg_clk 40 ns at ss | ing -0.066 ns from u_ingest/clear_q to the FIFO's row enables (7 endpoints); the ing_tdata inputs meet; cfg met | full-r8 (r10), sign-off | ing open, cfg met |
+| hold at every corner | ss +0.080 ns, tt +0.020 ns, ff -0.002 ns (1 endpoint, ing_tdata[37]) | full-r8 (r10), sign-off | open at ff |
+| recovery and removal in func and shift | met in both modes at every corner | full-r8 (r10), sign-off | met |
+| core_clk insertion 3.5 ns, skew 0.6 ns at every corner | 5.598 / 1.456 ns at ss, 3.091 / 0.779 ns at tt, 2.012 / 0.505 ns at ff (r10, routed, sign-off's extraction); the skew is the SRAM clock pins, which arrive first (4.143 ns at ss) | full-r8 (r10), `make check-clock-tree` | open at ss and tt |
+| ing_clk, cfg_clk insertion 3.0 ns, skew 0.5 ns | ing 5.165 / 0.425 ns at ss, 2.873 / 0.228 ns at tt; cfg 1.686 / 0.176 ns at ss (r10, routed, extracted) | full-r8 (r10), same | ing open at ss, cfg met |
+| port skew (sign-off's clocks check) | 0.365 ns | full-r8 (r10), sign-off | met |
+| gated and free branches balanced (finding B2) | core means 5.234 / 5.085 ns at ss (0.149 ns apart), ing 4.933 / 4.939 ns (r10, routed, extracted); 0.55 ns apart in r8 | full-r8 (r10), `make check-clock-tree` | core within 0.15 ns, ing met |
+| scan: chains core 6, ing 1, cfg 1, stitched by placement | 8 chains, 8,378 registers; the flush test passes all 8 on the placed and the final netlist | `make scan-flush` (CI: placed); full-r8 (r10) final netlist | met |
 | read address to egress at most 14 core cycles, fixed | 12 from the SRAM's sampling edge (13 from the address register) | RTL assertion, every bench run | met |
-| starting utilization 46% | 46.09%; final 23.54% of the free area | full-r7 (r8), `make check-utilization` | met |
-| global route without overflow | 29 overflows (r8); 17 (r10) | full-r7 (r8), full-r8 (r10) | open; the detailed router cleared r8's |
-| detailed route without violations; drc, lvs | 0 violations in both passes; drc, lvs and routing pass | full-r7 (r8), sign-off | met |
-| antenna rules | 18 nets over, worst ratio 1,556.58 against 400 | full-r7 (r8), sign-off | open |
-| slew and capacitance limits | 4,924 pins over 0.5 ns at ss, worst 3.277 ns; 61 over capacitance | full-r7 (r8), sign-off | open |
-| gate-level simulation, logic checks | gatesim (24 items: synthesized and final netlists), structure, equiv, rtl and crossings pass | full-r7 (r8), sign-off | met |
-| static IR drop 3% per rail (plan), 5% (sign-off) | 0.99% (17.84 mV) at 241.7 mW, fed at both ends of each met5 strap | full-r7 (r8), `signoff --only power,ir` | met |
-| SRAM input transition 0.040 ns (finding B1) | 352 of 456 pins over, worst 1.263 ns at ss with extraction | full-r7 (r8), `scripts/sram_pin_slew.tcl` | open |
-| about 40,000 placed cells | 90,308 synthesized; 120,616 after routing, at COEF_W 10 | full-r7 (r8) | off the plan's size; COEF_W is at its lowest accepted value |
+| starting utilization 46% | 46.09%; final 24.13% of the free area | full-r8 (r10), `make check-utilization` | met |
+| global route without overflow | 17 overflows | full-r8 (r10) | open |
+| detailed route without violations; drc, lvs | 5 router violations (3 spacing, 2 shorts), 3 drc spacing markers and 2 lvs shorts at the same spots; r8 had none | full-r8 (r10), sign-off | open |
+| antenna rules | 309 nets over, worst ratio 2,339.87 against 400 (no repair round after detailed routing) | full-r8 (r10), sign-off | open |
+| slew and capacitance limits | 2,840 pins over at ss: 145 SRAM inputs (B1) and 2,696 over 0.5 ns, median 0.54 ns; 17 SRAM dout1 pins over capacitance; clock pins: 8 over 150 ps at tt, worst 199.8 ps | full-r8 (r10), sign-off | open |
+| gate-level simulation, logic checks | gatesim (24 items: synthesized and final netlists), structure, equiv, rtl and crossings pass | full-r8 (r10), sign-off | met |
+| static IR drop 3% per rail (plan), 5% (sign-off) | 1.02% (18.39 mV on VSS) at 245.2 mW, fed at both ends of each met5 strap | full-r8 (r10), sign-off | met |
+| SRAM input transition 0.040 ns (finding B1) | 145 SRAM input pins over at ss in sign-off's slew check, worst 0.565 ns (bank 3's addr1[8]); 352 of 456 over in r8 | full-r8 (r10), sign-off | open |
+| about 40,000 placed cells | 90,308 synthesized; 120,444 after routing, at COEF_W 10 | full-r8 (r10) | off the plan's size; COEF_W is at its lowest accepted value |
 
 ## Use
 
@@ -98,7 +96,7 @@ stages after placement (the tree, routing) and a report script, which it does no
 | `make check-utilization`, `make check-clock-tree`, `make ir-sources` | the project's own utilization, clock insertion and skew (per branch, ss/tt/ff), and IR feed-point checks on `CHECK_ODB`; `make check-cases` runs each on a bad input |
 | `make ir-map IR_DIR=...` | IR drop maps (PNG) of both supply nets from a sign-off run's `ir/` folder |
 | `make signoff` | builds to GDS, then the full sign-off run (`signoff run signoff/rsmp.toml -D variant=$(FLOW_VARIANT)`), the utilization and clock-tree checks, the chain-flush test on the final netlist and the hand-off views |
-| `make eco ECO_FROM=V FLOW_VARIANT=W` | ECO on variant V's routed database (`flow/eco_timing.tcl`): slew, capacitance, setup and hold repair on extracted parasitics, old cells locked, changed nets routed again, then antenna rounds; the final report and GDS of W follow. `ECO_DRC` names a router report whose markers get room |
+| `make eco ECO_FROM=V FLOW_VARIANT=W` | ECO on variant V's routed database (`flow/eco_timing.tcl`): slew, capacitance, setup and hold repair on extracted parasitics, old cells locked, changed nets routed again, then antenna rounds; the final report and GDS of W follow. `ECO_DRC` names a router report whose markers get room. `make eco-plan` with the same arguments runs the repairs only and reports slack, slew and capacitance, without routing or writing a database |
 | `make handoff` | hand-off views in `build/handoff/`: GDS, abstract LEF, pin order, final netlist, SPEF at max and min RC, resolved SDC for func and shift, and timing abstracts at ss_100C_1v60 and ff_n40C_1v95 |
 
 ## Layout of the repository
@@ -133,7 +131,7 @@ Closed:
   and spacing), the tool's tree below each tap, and delay cells in front of early taps; the
   free-running branch follows its gated twin's route (`flow/clock_trunk.tcl`,
   `flow/trunk_match.tcl`). The trunk runs on met3, since met4 runs north-south and carries the
-  straps. Measured after the tree only (full-r8, r10).
+  straps. Measured after routing with sign-off's extraction (full-r8, r10).
 - Ingest data registers fixed beside their pins before the tree (`flow/input_registers.tcl`).
 - Repair on the global router's parasitics (slew, capacitance, setup, hold), and the reset
   synchronizers' removal in the flow SDC: r10 at global route has core_clk at -0.153 ns and no
@@ -149,32 +147,35 @@ Closed:
   second pass stuck at 13.
 - Whole design to GDS (full-r7, r8); the first full sign-off run in both modes and all corners;
   drc, lvs, routing, gatesim on the final netlist, equiv, crossings, power and IR pass.
+- Run full-r8 (r10) to GDS and sign-off: core_clk setup met at ss (+0.070 ns), removal in shift
+  mode, output setup, port skew (0.365 ns) and the clock port buffers pass; the gated and free
+  branches lie 0.149 ns (core) and 0.006 ns (ing) apart at ss after routing.
 
-Open (each failing sign-off item of r8 has a row in `signoff/pending`):
-- Run full-r8 (r10): detailed routing, GDS and sign-off. Two detailed routes ended their pass
-  with 5 violations and were then lost when the flow's antenna round after it stopped on
-  GRT-0183; the third skips that round, so the 5 router violations and the antenna nets that
-  global route's rounds leave are for the ECO stage.
-- Timing after routing (full-r7, r8, sign-off): core_clk setup -1.152 ns at ss on the trajectory
-  unit's product registers, ing_clk -0.707 ns at the ingest inputs, an egress output -0.265 ns,
-  hold down to -0.597 ns (mostly scan data inputs), removal in shift mode -1.571 ns from the reset
-  ports. The ECO stage (`make eco`, variant r9) fixed slew and capacitance and took core_clk to
-  -0.228 ns in its repair, but its incremental route of the 5,619 changed nets ended its pass at
-  202 violations, mostly in the west control zone, so r9 has no final database and no sign-off
-  figure (`runs/full-r7.rst`).
-- Slew (4,924 pins over at ss), capacitance (61 pins, the ing_clk root gate and SRAM dout1 pins)
-  and 18 nets over the antenna ratio (r8). r10 repairs at global route: 651 slew and 135
-  capacitance violations repaired there; in the router's estimate (`scripts/grt_timing.tcl`) 547
-  pins stay over 0.5 ns at ss, 356 of them antenna diodes on the clock trunk, whose spines reach
-  0.86 ns (0.63 ns with the spine repeated every 1.2 mm, r11).
-- core_clk and ing_clk ports met their root clock gates with no buffer between in r8 (sign-off's
-  port_buffers item); r10 has a clkbuf_8 there, not yet judged by sign-off.
-- Clock insertion over the plan's caps at ss in r10 too (5.77 ns core, 5.35 ns ing after the
-  tree): the trunk takes 3.15 ns and the tool's tree below each tap four or five levels. Port skew
-  over sign-off's limit in r8; not yet measured for r10.
-- Global route leaves 17 overflows in r10 (29 in r8); the detailed router cleared r8's.
-- SRAM input transitions (finding B1): 352 of 456 over 0.040 ns after routing; the port-1
-  registers are not placed beside their pin groups.
+Open (each failing sign-off item of r10 has a row in `signoff/pending`):
+- ing_clk setup -0.066 ns at ss (7 endpoints from u_ingest/clear_q to the FIFO's row enables) and
+  hold -0.002 ns at ff (ing_tdata[37]), full-r8 (r10), sign-off.
+- Slew: 2,696 pins over 0.5 ns at ss, most just over (median 0.54 ns), 714 of them antenna
+  diode pins; the clock trunk's spines reach 0.85 ns (one clkbuf_16 drives about 2.3 mm of met3
+  and four taps). Capacitance: 17 SRAM dout1 pins. Clock-pin slew: 8 pins over 150 ps at tt.
+- 309 nets over the antenna ratio: global route's rounds left none on the guides, and the flow's
+  round after detailed routing is skipped, since it stopped twice on GRT-0183.
+- 5 router violations in r10 (lane 3's rotator, and a short to VSS at core_gclk_tap4's input),
+  which sign-off's routing, drc and lvs checks all see.
+- The ECO stage: on r10 (variant r12) it repaired with 180 buffers, 387 resizes and 4 hold
+  buffers to +0.004 ns of setup on its own extraction, then routed the 1,502 unrouted nets to 53
+  violations at the end of its pass. Its first antenna round, with the trunk's non-default rule
+  taken off first (as 'signoff help closing' advises for GRT-0183), found 434 nets and inserted 832
+  diodes; it had not ended when this commit was made. After r12 started, the script gained steps
+  that buffer clock leaves whose pins are over 0.2 ns at ss, put delay cells in front of the SRAM
+  clock pins, and repair with 20% slew and capacitance margins. A trial of those steps
+  without routing (the script with ECO_PLAN_ONLY=1 on r10, as `make eco-plan` now runs it) added 2 clock-leaf buffers and 47 SRAM clock delay
+  cells, and left +0.056 ns of setup, +0.031 ns of hold and 162 pins over the slew limit, at the
+  cost of 746 buffers and 1,772 resizes; no routed database has these steps yet.
+- Clock insertion over the plan's caps at ss (core 5.598 ns, ing 5.165 ns) and core_clk skew
+  1.456 ns at ss from the SRAM clock pins (r10, routed).
+- Global route leaves 17 overflows (r10).
+- SRAM input transitions (finding B1): 145 SRAM input pins over the macro's 0.040 ns in r10's
+  sign-off, worst 0.565 ns; the port-1 registers are not placed beside their pin groups.
 - The lanes and the ingest FIFO are not held to their zones; placement regions failed.
 - Hand-off views: `make handoff FLOW_VARIANT=r8` wrote all of them from r8's database (GDS, an
   abstract LEF with 369 pins, pin order, netlist, SPEF at max and min RC, resolved SDC for func and
