@@ -20,11 +20,13 @@ namespace eval rsmp_trunk {
   variable cell sky130_fd_sc_hd__clkbuf_16
   # slabs across the strip, one tap each
   variable slabs 8
-  # longest unbuffered run between the root driver and the centre, um
-  variable max_run_um 1500.0
-  # Length of a spine segment from the centre outward, um; one segment per side unless
-  # RSMP_SPINE_SEGMENT_UM is set (variant r11 of run full-r8 used 1200).
-  variable max_spine_um [expr {[info exists ::env(RSMP_SPINE_SEGMENT_UM)] ? $::env(RSMP_SPINE_SEGMENT_UM) : 1.0e9}]
+  # Longest unbuffered run between the root driver and the centre, um, and longest spine segment
+  # from the centre outward. With sign-off's extraction at ss (run full-r8, r10), runs of 1.1 to
+  # 1.4 mm of double-width met3 from one clkbuf_16 gave 0.46 to 0.52 ns of slew, and a 2.3 mm
+  # spine with four taps 0.70 to 0.85 ns, against the 0.5 ns limit; the spine's taps and antenna
+  # diodes load it more than a run. RSMP_TRUNK_RUN_UM and RSMP_SPINE_SEGMENT_UM override them.
+  variable max_run_um [expr {[info exists ::env(RSMP_TRUNK_RUN_UM)] ? $::env(RSMP_TRUNK_RUN_UM) : 1000.0}]
+  variable max_spine_um [expr {[info exists ::env(RSMP_SPINE_SEGMENT_UM)] ? $::env(RSMP_SPINE_SEGMENT_UM) : 800.0}]
   variable ndr rsmp_trunk
   # tap nets for the tree builder, filled by build
   variable tap_nets {}
@@ -132,20 +134,22 @@ namespace eval rsmp_trunk {
 
     # driver beside the gate, then repeaters on the way to the centre
     set trunk [add_buffer "${name}_trunk0" $gx $gy $root]
+    # every segment's net gets the rule and the hold; r10 listed only the last, so the first
+    # segment was routed at single width
+    set trunk_nets [list $trunk]
     set run [expr {abs($y_c - $gy) + abs($x_c - $gx)}]
     set segments [expr {int(ceil($run / $max_run_um))}]
     for {set stage 1} {$stage < $segments} {incr stage} {
       lassign [along $gx $gy $x_c $y_c [expr {$run * $stage / $segments}]] x y
       set trunk [add_buffer "${name}_trunk$stage" $x $y $trunk]
+      lappend trunk_nets $trunk
     }
-    set trunk_nets [list $trunk]
 
-    # A spine each way from the centre, optionally repeated every max_spine_um, then a tap per
-    # slab on the spine segment that passes it. One clkbuf_16 driving a whole 2.2 mm half of the
-    # strip left a 0.86 ns slew at the far taps at ss in the global router's estimate (run full-r8,
-    # r10), over the 0.5 ns limit; segments of 1.2 mm left 0.63 ns (r11), 0.06 to 0.18 ns more
-    # insertion and 0.035 ns less setup slack, so the default stays one segment until the
-    # extraction, which sees the trunk's double width, decides.
+    # A spine each way from the centre, repeated every max_spine_um, then a tap per slab on the
+    # spine segment that passes it. One clkbuf_16 driving a whole 2.2 mm half of the strip left a
+    # 0.86 ns slew at the far taps at ss in the global router's estimate (run full-r8, r10) and up
+    # to 0.85 ns with sign-off's extraction; segments of 1.2 mm left 0.63 ns in the estimate
+    # (r11), with 0.06 to 0.18 ns more insertion.
     set spines [dict create]
     foreach slab [lsort -integer [dict keys $by_slab]] {
       set x [expr {[dict get $geo x_min] + ($slab + 0.5) * $width}]

@@ -125,77 +125,11 @@ global_route -start_incremental
 estimate_parasitics -placement
 read_spef -corner slow $::env(SPEF_SLOW)
 read_spef -corner fast $::env(SPEF_FAST)
-# Clock leaves with a long wire: sign-off holds clock pins to 150 ps at tt, and in run full-r8
-# (variant r10) eight register clock pins were over it, up to 200 ps (318 ps at ss), behind one
-# tap that drives a single far register and one leaf net that spans the ingest port registers.
-# A clkbuf_8 at the centre of the slow pins of each such net drives them; setup and hold repair
-# below then see the new arrivals.
-set clock_leaf_slew_ns 0.20
-set clock_leaf_buffer sky130_fd_sc_hd__clkbuf_8
-set slow_clock_pins [dict create]
-foreach pin [get_pins -hierarchical */CLK] {
-  if {[get_property $pin slew_max] > $clock_leaf_slew_ns} {
-    dict lappend slow_clock_pins [get_full_name [get_nets -of_objects $pin]] $pin
-  }
-}
-set leaf_index 0
-dict for {net_name pins} $slow_clock_pins {
-  set xs 0.0; set ys 0.0
-  foreach pin $pins {
-    # odb names escape the brackets of bus registers: convert, don't look up by name
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    lassign [$inst getLocation] x y
-    set xs [expr {$xs + $x}]; set ys [expr {$ys + $y}]
-  }
-  set dbu [expr {double([$block getDbUnitsPerMicron])}]
-  set x [expr {$xs / [llength $pins] / $dbu}]
-  set y [expr {$ys / [llength $pins] / $dbu}]
-  insert_buffer -buffer_cell $clock_leaf_buffer -load_pins $pins -location [list $x $y] \
-    -buffer_name eco_clock_leaf$leaf_index -net_name eco_clock_leaf${leaf_index}_net
-  utl::info FLW 988 "ECO: $clock_leaf_buffer at ($x, $y) um drives [llength $pins] clock pins of $net_name"
-  incr leaf_index
-}
-
-# SRAM clock pins: each bank's clk0 and clk1 sit on the tool's tree below a tap with fewer levels
-# than the registers', and in run full-r8 (r10) they arrived 1.1 ns before the latest register
-# at ss (core_clk skew 1.456 ns against the plan's 0.6 ns). Delay cells in front of each early
-# pin bring it to within sram_clock_skew_ns of the latest register, one cell a round. The
-# margins that this spends, at r10's sign-off: SRAM read data to its registers 1.87 ns of setup
-# at ss, and the SRAM inputs 0.448 ns of hold at ff; the repairs below see the new arrivals.
-set sram_clock_skew_ns 0.45
-set sram_delay_cell sky130_fd_sc_hd__clkbuf_4
-set sram_max_cells 6
-set latest_register 0.0
-foreach pin [all_registers -clock core_clk -clock_pins] {
-  if {![string match *u_sram* [get_full_name $pin]]} {
-    set latest_register [expr {max($latest_register, [get_property $pin arrival_max_rise])}]
-  }
-}
-set sram_target [expr {$latest_register - $sram_clock_skew_ns}]
-set sram_clock_pins [get_pins u_history/u_bank*/u_sram/clk*]
-if {[llength $sram_clock_pins] == 0} {
-  utl::error FLW 987 "ECO: no SRAM clock pin found"
-}
-foreach pin $sram_clock_pins {
-  set name [get_full_name $pin]
-  set iterm [sta::sta_to_db_pin $pin]
-  set box [$iterm getBBox]
-  set dbu [expr {double([$block getDbUnitsPerMicron])}]
-  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-  set first [get_property $pin arrival_max_rise]
-  set added 0
-  while {$added < $sram_max_cells} {
-    set arrival [get_property $pin arrival_max_rise]
-    # the mean delay of one cell so far, and a first guess of 0.3 ns at ss
-    set stage [expr {$added == 0 ? 0.3 : max(0.05, ($arrival - $first) / $added)}]
-    if {$sram_target - $arrival <= 0.5 * $stage} break
-    insert_buffer -buffer_cell $sram_delay_cell -load_pins [list $pin] -location $location \
-      -buffer_name "eco_sram_clk_[regsub -all {[^A-Za-z0-9]+} $name _]_$added"
-    incr added
-  }
-  utl::info FLW 986 [format "ECO: %s: %d delay cells, arrival %.3f -> %.3f ns at ss, target %.3f ns" \
-    $name $added $first [get_property $pin arrival_max_rise] $sram_target]
-}
+# The clock-leaf buffers and the SRAM clock delay cells (flow/clock_fixes.tcl), which the flow
+# also places after the tree (flow/post_cts.tcl); here on the extraction, for what is left.
+source $::env(FLOW_DIR_RSMP)/clock_fixes.tcl
+rsmp_clock_fixes::leaf_buffers 0.20 sky130_fd_sc_hd__clkbuf_8 eco
+rsmp_clock_fixes::sram_delays core_clk 0.45 sky130_fd_sc_hd__clkbuf_4 6 eco
 
 # Slew and capacitance: after routing, 4,924 pins were over 0.5 ns at ss in sign-off (run
 # full-r7, r8), on long nets that the antenna diodes load further. On run full-r8's r10 this

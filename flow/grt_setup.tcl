@@ -28,7 +28,9 @@ if {[info commands ::rsmp_global_route] eq ""} {
 # (GRT-0232, run full-r3). After detailed routing, in run full-r5, 2,288 diodes went in at once
 # and the router's second pass stuck at 13 violations at bank 7's south-east corner. The margin
 # covers the difference between guide and final wire lengths.
-set ::antenna_ratio_margin 20
+# After r10's detailed route, 309 nets were over the ratio although global route's five rounds at
+# 20% had left none on the guides: the margin is now 30%, as 'signoff help closing' gives.
+set ::antenna_ratio_margin 30
 if {[info commands ::rsmp_repair_antennas] eq ""} {
   rename ::repair_antennas ::rsmp_repair_antennas
   proc ::repair_antennas {args} {
@@ -48,3 +50,10 @@ if {[info commands ::rsmp_repair_antennas] eq ""} {
     ::rsmp_repair_antennas {*}$args
   }
 }
+
+# Repair at global route with margins: on r10, sign-off's extraction found 2,696 pins over the
+# 0.5 ns slew limit, median 0.54 ns, where repair had stopped at the limit on the router's
+# estimate. The flow's repair_design_helper reads these; set here, they leave placement's repair
+# as it was.
+set ::env(SLEW_MARGIN) 20
+set ::env(CAP_MARGIN) 20
