@@ -286,8 +286,8 @@ non-default rule off before its antenna rounds; it did not yet have the steps be
 - 1,688 nets changed; 1,502 routed ones lost their wires. The router's pass ended at 53
   violations after its 30 iterations, about 10 minutes each near the end, 22 GB.
 - Antenna round 1 (no GRT-0183 this time, with the rule off): 434 nets over, 832 diodes; the
-  router's pass after it ended at 105. Round 2: 61 nets, 223 diodes, routing again when this
-  record was written. r12 has no final database yet.
+  router's pass after it ended at 105. Round 2: 61 nets, 223 diodes; r12 was stopped while its
+  router started on them, to free its cores for run full-r9 (r13), so it has no final database.
 
 What r12 shows: the repairs are small and meet timing on the extraction, but the incremental
 route after them does not converge (53, then 105 violations, against r10's 5), and each antenna

@@ -129,9 +129,20 @@ synthesized cell area without SRAMs.
      - 90,308
      - 599,743
 
+   * - full-r9 (r13)
+     - r10's placement; clock-leaf buffers and SRAM clock delay cells after the tree, repair at global route with 20% margins, antenna margin 30%, trunk runs of 1 mm and spines of 800 um (flow of 2b95062)
+     - clock tree, running
+     - not yet
+     - not yet
+     - not yet
+     - not yet
+     - not yet
+     - 90,308
+     - 599,743
+
    * - full-r8 (r12)
      - ECO on r10's routed database (``make eco``), repairs on its own extraction
-     - ECO routing and antenna rounds, not ended
+     - ECO routing and antenna rounds; stopped in the second antenna round
      - +0.004 in the ECO's repair (its extraction), before routing
      - 0.0
      - +0.031 in the ECO's repair (slow and fast corners)
@@ -151,5 +162,5 @@ synthesized cell area without SRAMs.
      - 90,308
      - 599,743
 
-Records: ``full-r8.rst`` (r10 to sign-off, ECO r12), ``full-r7.rst``, ``full-r5.rst``, ``full-r3.rst``, ``place-ci2.rst``, ``place-base.rst``, ``cts-stock.rst``, ``place-ci.rst``, ``crossings-trial.rst`` (checks
+Records: ``full-r9.rst`` (r13, running), ``full-r8.rst`` (r10 to sign-off, ECO r12), ``full-r7.rst``, ``full-r5.rst``, ``full-r3.rst``, ``place-ci2.rst``, ``place-base.rst``, ``cts-stock.rst``, ``place-ci.rst``, ``crossings-trial.rst`` (checks
 on the place-ci netlist, no flow stage).

@@ -28,12 +28,16 @@ at the same spots) and the clock insertion over the plan's caps are open. The fi
 `runs/signoff.csv`, which `signoff run --record` writes. The RTL of every flow figure is commit
 3c74e4e, which is also the RTL of this commit; r10's flow is that of commit 355e715 with the
 detailed-routing settings of commit 8c55102. Records: `runs/full-r8.rst`, `runs/full-r7.rst`,
-`runs/runs.rst`. The bench, coverage and mutant figures are from this commit's bench.
+`runs/runs.rst`, `runs/full-r9.rst`. The bench, coverage and mutant figures are from this commit's bench.
 
 The ECO stage (`make eco`) on r10's routed database, variant r12, repaired to +0.004 ns of setup
-on its own extraction and was still in its detailed-routing and antenna rounds when this commit
-was made; it has no sign-off figure. Its script has since gained steps that r12 did not run (see
-Open).
+on its own extraction, but its incremental routes did not converge (53 violations after its
+pass, 105 after its first antenna round), and it was stopped in its second antenna round; it has
+no final database. Run full-r9 (variant r13, flow of commit 2b95062) moves those repairs ahead of
+detailed routing: from r10's placement, with clock-leaf buffers and SRAM clock delay cells after
+the tree, repair at global route with 20% margins, an antenna margin of 30%, and a shorter trunk
+and spine spacing. It was in its clock-tree stage when this commit was made, so it has no figure
+here.
 
 RTL freeze: declared at commit 3c74e4e. The first full sign-off run found no failure that needs
 an RTL change before the flow's own repair has run to the end (see Open). From here on, an RTL
@@ -165,7 +169,8 @@ Open (each failing sign-off item of r10 has a row in `signoff/pending`):
   buffers to +0.004 ns of setup on its own extraction, then routed the 1,502 unrouted nets to 53
   violations at the end of its pass. Its first antenna round, with the trunk's non-default rule
   taken off first (as 'signoff help closing' advises for GRT-0183), found 434 nets and inserted 832
-  diodes; it had not ended when this commit was made. After r12 started, the script gained steps
+  diodes; its pass after that ended at 105 violations, and r12 was stopped in its second antenna
+  round (61 nets, 223 diodes) to free its cores for r13. After r12 started, the script gained steps
   that buffer clock leaves whose pins are over 0.2 ns at ss, put delay cells in front of the SRAM
   clock pins, and repair with 20% slew and capacitance margins. A trial of those steps
   without routing (the script with ECO_PLAN_ONLY=1 on r10, as `make eco-plan` now runs it) added 2 clock-leaf buffers and 47 SRAM clock delay
@@ -177,8 +182,8 @@ Open (each failing sign-off item of r10 has a row in `signoff/pending`):
 - SRAM input transitions (finding B1): 145 SRAM input pins over the macro's 0.040 ns in r10's
   sign-off, worst 0.565 ns; the port-1 registers are not placed beside their pin groups.
 - The lanes and the ingest FIFO are not held to their zones; placement regions failed.
-- Hand-off views: `make handoff FLOW_VARIANT=r8` wrote all of them from r8's database (GDS, an
+- Hand-off views: `make handoff FLOW_VARIANT=r10` wrote all of them from r10's database (GDS, an
   abstract LEF with 369 pins, pin order, netlist, SPEF at max and min RC, resolved SDC for func and
-  shift, Liberty at ss_100C_1v60 and ff_n40C_1v95 with 584 timing arcs each), but that database
-  is not signed off, so they are not the hand-off yet.
+  shift, Liberty at ss_100C_1v60 and ff_n40C_1v95, each from a session of its own, with 584
+  timing arcs each), but that database is not signed off, so they are not the hand-off yet.
 - Cell count off the plan's 40,000 (see the table).
