@@ -82,9 +82,9 @@ The test command, which `.ci/run` calls:
 It runs the model's unit tests, the bench and mutants through `signoff run --only
 lock,design,bench,mutants`, the four-state check in Icarus, the flow through placement (with scan
 insertion and stitching), `signoff run --early` on the placed database, the floorplan check and
-the scan chain-flush test on the placed netlist. It passed in 48 minutes on commit 355e715 in a
-clean clone with an empty HOME, beside a detailed routing run. Later commits change only flow
-stages after placement (the tree, routing) and a report script, which it does not run, and documents.
+the scan chain-flush test on the placed netlist. It passed in 54 minutes on commit b0d8bcd in a
+clean clone with an empty HOME, beside a clock-tree and global-route run. Later commits change
+only flow stages after placement (the tree, global route), which it does not run, and documents.
 
 | Target | What it does |
 |---|---|
