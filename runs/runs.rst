@@ -131,11 +131,11 @@ synthesized cell area without SRAMs.
 
    * - full-r9 (r13)
      - r10's placement; clock-leaf buffers and SRAM clock delay cells after the tree, repair at global route with 20% margins, antenna margin 30%, trunk runs of 1 mm and spines of 800 um (flow of 2b95062)
-     - clock tree, running
-     - not yet
-     - not yet
-     - not yet
-     - not yet
+     - global route; detailed route running
+     - -0.155 after repair at global route (flow estimate)
+     - -1.6
+     - +0.052 after repair at global route (flow estimate); reset-port bound -1.20
+     - 22
      - not yet
      - 90,308
      - 599,743
@@ -162,5 +162,5 @@ synthesized cell area without SRAMs.
      - 90,308
      - 599,743
 
-Records: ``full-r9.rst`` (r13, running), ``full-r8.rst`` (r10 to sign-off, ECO r12), ``full-r7.rst``, ``full-r5.rst``, ``full-r3.rst``, ``place-ci2.rst``, ``place-base.rst``, ``cts-stock.rst``, ``place-ci.rst``, ``crossings-trial.rst`` (checks
+Records: ``full-r9.rst`` (r13 to global route), ``full-r8.rst`` (r10 to sign-off, ECO r12), ``full-r7.rst``, ``full-r5.rst``, ``full-r3.rst``, ``place-ci2.rst``, ``place-base.rst``, ``cts-stock.rst``, ``place-ci.rst``, ``crossings-trial.rst`` (checks
 on the place-ci netlist, no flow stage).

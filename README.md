@@ -36,8 +36,11 @@ pass, 105 after its first antenna round), and it was stopped in its second anten
 no final database. Run full-r9 (variant r13, flow of commit 2b95062) moves those repairs ahead of
 detailed routing: from r10's placement, with clock-leaf buffers and SRAM clock delay cells after
 the tree, repair at global route with 20% margins, an antenna margin of 30%, and a shorter trunk
-and spine spacing. It was in its clock-tree stage when this commit was made, so it has no figure
-here.
+and spine spacing. At global route it has core_clk at -0.155 ns after repair (r10: -0.153),
+246 pins over the slew limit in the router's estimate (r10: 547), and a new miss: the reset
+ports' 2 ns bound is -1.20 ns, since hold repair delayed ing_rst_n for removal at the
+synchronizers (`runs/full-r9.rst`). Its detailed route was running when this commit was made, so
+it has no routed or sign-off figure.
 
 RTL freeze: declared at commit 3c74e4e. The first full sign-off run found no failure that needs
 an RTL change before the flow's own repair has run to the end (see Open). From here on, an RTL
