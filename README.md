@@ -181,7 +181,10 @@ Open (each failing sign-off item of r10 has a row in `signoff/pending`):
   cost of 746 buffers and 1,772 resizes; no routed database has these steps yet.
 - Clock insertion over the plan's caps at ss (core 5.598 ns, ing 5.165 ns) and core_clk skew
   1.456 ns at ss from the SRAM clock pins (r10, routed).
-- Global route leaves 17 overflows (r10).
+- Global route leaves 17 overflows (r10; 22 in r13's first route).
+- The reset ports' removal at the synchronizers against the tree's later clocks: in r13 hold
+  repair delayed ing_rst_n by 2.4 ns, which breaks the ports' 2 ns bound into the test-mode
+  bypass gates (-1.20 ns at global route). Both hold in r10 (+0.10 ns on the bound at sign-off).
 - SRAM input transitions (finding B1): 145 SRAM input pins over the macro's 0.040 ns in r10's
   sign-off, worst 0.565 ns; the port-1 registers are not placed beside their pin groups.
 - The lanes and the ingest FIFO are not held to their zones; placement regions failed.
