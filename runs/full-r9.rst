@@ -50,9 +50,11 @@ Tree and global route, 8 threads
 - A new miss: the reset ports' 2 ns bound into the synchronizers' bypass gates is -1.20 ns
   (r10: +0.04 ns). Hold repair put two dlygate4sd3 cells (1.2 ns each at ss) on ing_rst_n,
   which the tree stage's repair started on (removal at the synchronizers, whose clocks now
-  arrive later); the bound and
-  the removal then cannot both hold on that port's path. The reset ports' removal budget against
-  the later clock is the next thing to settle in the constraints.
+  arrive later). Both delay cells sit on the stem that the clear pins and the bypass gates'
+  inputs share (ing_rst_n, a delay cell, the input buffer input177, a delay cell, then buf_2
+  place108826 with 8 loads), so the bound's path carries the removal's delay as well. In r10 the
+  same repair started at -0.727 ns and left the bound +0.10 ns at sign-off. Read from the
+  path, not yet tried: the removal delay belongs on the branch to the clear pins alone.
 
 Detailed routing (14 threads), fill, the final report, GDS and sign-off were started after global
 route and had not ended when this record was written; it has no routed figure here. The ECO
