@@ -7,8 +7,11 @@ namespace eval rsmp_clock_fixes {
   # Clock leaves with a long wire: sign-off holds clock pins to 150 ps at tt. In run full-r8
   # (variant r10) eight register clock pins were over it, up to 200 ps (318 ps at ss), behind one
   # tap that drives a single far register and one leaf net that spans the ingest port registers.
-  # A buffer at the centre of the slow pins of each such net drives them.
-  proc leaf_buffers {slew_ns cell prefix} {
+  # The slow pins of each such net are grouped by place, each group within radius_um of its first
+  # pin, and a buffer at the centre of each group drives it. One buffer at the centre of all seven
+  # slow pins of ing_clk's leaf (run full-r9, r13) sat 400 um from two of them, which reached
+  # 270 ps at tt and broke ing_clk's skew.
+  proc leaf_buffers {slew_ns cell radius_um prefix} {
     set block [ord::get_db_block]
     set dbu [expr {double([$block getDbUnitsPerMicron])}]
     set slow_pins [dict create]
@@ -19,21 +22,45 @@ namespace eval rsmp_clock_fixes {
     }
     set index 0
     dict for {net_name pins} $slow_pins {
-      set xs 0.0
-      set ys 0.0
+      # groups: {x0 y0 pins} with the first pin's place in microns
+      set groups {}
       foreach pin $pins {
         # odb names escape the brackets of bus registers: convert, don't look up by name
         lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
-        set xs [expr {$xs + $x}]
-        set ys [expr {$ys + $y}]
+        set x [expr {$x / $dbu}]
+        set y [expr {$y / $dbu}]
+        set placed 0
+        for {set g 0} {$g < [llength $groups]} {incr g} {
+          lassign [lindex $groups $g] x0 y0 members
+          if {abs($x - $x0) + abs($y - $y0) <= $radius_um} {
+            lset groups $g [list $x0 $y0 [concat $members [list [list $pin $x $y]]]]
+            set placed 1
+            break
+          }
+        }
+        if {!$placed} {
+          lappend groups [list $x $y [list [list $pin $x $y]]]
+        }
       }
-      set x [expr {$xs / [llength $pins] / $dbu}]
-      set y [expr {$ys / [llength $pins] / $dbu}]
-      insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] \
-        -buffer_name ${prefix}_clock_leaf$index -net_name ${prefix}_clock_leaf${index}_net
-      utl::info FLW 988 [format "%s at (%.1f, %.1f) um drives %d clock pins of %s" \
-        $cell $x $y [llength $pins] $net_name]
-      incr index
+      foreach group $groups {
+        set members [lindex $group 2]
+        set xs 0.0
+        set ys 0.0
+        set group_pins {}
+        foreach member $members {
+          lassign $member pin x y
+          set xs [expr {$xs + $x}]
+          set ys [expr {$ys + $y}]
+          lappend group_pins $pin
+        }
+        set x [expr {$xs / [llength $members]}]
+        set y [expr {$ys / [llength $members]}]
+        insert_buffer -buffer_cell $cell -load_pins $group_pins -location [list $x $y] \
+          -buffer_name ${prefix}_clock_leaf$index -net_name ${prefix}_clock_leaf${index}_net
+        utl::info FLW 988 [format "%s at (%.1f, %.1f) um drives %d clock pins of %s" \
+          $cell $x $y [llength $group_pins] $net_name]
+        incr index
+      }
     }
     return $index
   }

@@ -127,20 +127,25 @@ read_spef -corner slow $::env(SPEF_SLOW)
 read_spef -corner fast $::env(SPEF_FAST)
 # The clock-leaf buffers and the SRAM clock delay cells (flow/clock_fixes.tcl), which the flow
 # also places after the tree (flow/post_cts.tcl); here on the extraction, for what is left.
-source $::env(FLOW_DIR_RSMP)/clock_fixes.tcl
-rsmp_clock_fixes::leaf_buffers 0.20 sky130_fd_sc_hd__clkbuf_8 eco
-rsmp_clock_fixes::sram_delays core_clk 0.45 sky130_fd_sc_hd__clkbuf_4 6 eco
+# ECO_REPAIRS=0 leaves out every repair: the stage then reroutes the router's marker spots and the
+# tap nets below and runs the antenna rounds.
+set repairs [expr {![info exists ::env(ECO_REPAIRS)] || $::env(ECO_REPAIRS) ne "0"}]
+if {$repairs} {
+  source $::env(FLOW_DIR_RSMP)/clock_fixes.tcl
+  rsmp_clock_fixes::leaf_buffers 0.20 sky130_fd_sc_hd__clkbuf_8 100.0 eco
+  rsmp_clock_fixes::sram_delays core_clk 0.45 sky130_fd_sc_hd__clkbuf_4 6 eco
 
-# Slew and capacitance: after routing, 4,924 pins were over 0.5 ns at ss in sign-off (run
-# full-r7, r8), on long nets that the antenna diodes load further. On run full-r8's r10 this
-# stage's repair found 679 violations (it counts nets) where sign-off counted 2,696 pins, most
-# of them just over (median 0.54 ns). Sign-off's extraction sets the cuts' resistance and this
-# stage's does not, so the margins leave room for the difference.
-set repair_slew_margin_pct 20
-set repair_cap_margin_pct 20
-repair_design -slew_margin $repair_slew_margin_pct -cap_margin $repair_cap_margin_pct -verbose
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -verbose
-repair_timing -hold -hold_margin $hold_margin -verbose
+  # Slew and capacitance: after routing, 4,924 pins were over 0.5 ns at ss in sign-off (run
+  # full-r7, r8), on long nets that the antenna diodes load further. On run full-r8's r10 this
+  # stage's repair found 679 violations (it counts nets) where sign-off counted 2,696 pins, most
+  # of them just over (median 0.54 ns). Sign-off's extraction sets the cuts' resistance and this
+  # stage's does not, so the margins leave room for the difference.
+  set repair_slew_margin_pct 20
+  set repair_cap_margin_pct 20
+  repair_design -slew_margin $repair_slew_margin_pct -cap_margin $repair_cap_margin_pct -verbose
+  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -verbose
+  repair_timing -hold -hold_margin $hold_margin -verbose
+}
 source $::env(FLOW_DIR_RSMP)/padding.tcl
 foreach inst $spot_cells {
   dpl::set_padding_inst $inst $spot_padding_sites $spot_padding_sites
@@ -186,6 +191,24 @@ dict for {name pins} [snapshot_nets $block] {
 foreach name $spot_nets {
   dict set changed $name 1
 }
+# The tree's non-default rules come off before any route: 'signoff help closing' (sky130hd at
+# size) reports the incremental router's GRT-0183 gone without them, and the nets between the
+# tap-matching cells and their taps carried the spines' double-width rule into the shorts that
+# the router left at core_clk's tap 4 (runs full-r8 and full-r9). The nets that those cells drive
+# are routed again.
+# The trunk's other wires keep their routed width; only a net routed again loses it.
+set ndr_nets 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL"} continue
+  $net setNonDefaultRule NULL
+  incr ndr_nets
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match clkmatch_* [[$iterm getInst] getName]]} {
+      dict set changed [$net getName] 1
+    }
+  }
+}
+utl::info FLW 989 "ECO: non-default rule taken off $ndr_nets nets"
 set destroyed 0
 foreach name [dict keys $changed] {
   set net [$block findNet $name]
@@ -201,18 +224,6 @@ detailed_route -output_drc $::env(OUT_DIR)/eco_route_drc.rpt -droute_end_iter $r
 
 # Antenna rounds on the routed database: the flow's one round after detailed routing left 18 nets
 # over the ratio in run full-r7 (variant r8), and rerouted nets can break the rule again.
-# In run full-r8 (variant r10) the flow's antenna round after detailed routing stopped twice
-# with GRT-0183 (heap underflow), right after the router had dropped the trunk rule on a spine
-# net (GRT-0273). 'signoff help closing' (sky130hd at size) reports GRT-0183 gone once the tree's
-# non-default rules were taken off. The trunk's wires keep their routed width; only a net routed again loses it.
-set ndr_nets 0
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
-    incr ndr_nets
-  }
-}
-utl::info FLW 989 "ECO: non-default rule taken off $ndr_nets nets before the antenna rounds"
 for {set round 1} {$round <= $antenna_rounds && [check_antennas]} {incr round} {
   utl::info FLW 993 "ECO: antenna round $round"
   if {![repair_antennas]} break

@@ -7,11 +7,15 @@ set ::clock_tree_built 1
 source $::env(RSMP_FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-# clock leaves over 0.2 ns at ss get a buffer, and the SRAM clock pins delay cells up to within
+# clock pins over 0.2 ns at ss get a buffer per 100 um group, and the SRAM clock pins delay cells up to within
 # 0.45 ns of the latest register (flow/clock_fixes.tcl); repair below sees the new arrivals
 source $::env(FLOW_DIR_RSMP)/clock_fixes.tcl
-rsmp_clock_fixes::leaf_buffers 0.20 sky130_fd_sc_hd__clkbuf_8 cts
+rsmp_clock_fixes::leaf_buffers 0.20 sky130_fd_sc_hd__clkbuf_8 100.0 cts
 rsmp_clock_fixes::sram_delays core_clk 0.45 sky130_fd_sc_hd__clkbuf_4 6 cts
+# the reset synchronizers' clear pins get their removal delay on a branch of their own
+# (flow/reset_branches.tcl), ahead of hold repair, which would put it on the shared stem
+source $::env(FLOW_DIR_RSMP)/reset_branches.tcl
+rsmp_reset_branches::delay 0.15 sky130_fd_sc_hd__clkdlybuf4s50_1 2 cts
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -71,7 +71,10 @@ namespace eval rsmp_match {
 
   # One delay cell right before the tap buffer's input, where it drives that input alone: behind the
   # tap it would drive the tree's roots and their wire, and one cell there took 0.5 ns at ss. The
-  # spine net is held from repair (dont_touch), so the hold is lifted for the insertion.
+  # spine net is held from repair (dont_touch), so the hold is lifted for the insertion. The new
+  # net between the cell and the tap is a few microns long and takes no double-width rule: with
+  # the spine's rule inherited, the router left shorts to the rails among these cells at tap 4
+  # of core_clk (runs full-r8 and full-r9).
   proc delay_tap {tap location name} {
     variable delay_cell
     set input [$tap findITerm A]
@@ -83,6 +86,7 @@ namespace eval rsmp_match {
     }
     insert_buffer -buffer_cell $delay_cell -net $net -load_pins [get_pins "[$tap getName]/A"] \
       -location $location -buffer_name $name
+    [[$tap findITerm A] getNet] setNonDefaultRule NULL
     if {$was_held} {
       set_dont_touch [get_nets $net]
     }

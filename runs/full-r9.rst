@@ -56,6 +56,127 @@ Tree and global route, 8 threads
   same repair started at -0.727 ns and left the bound +0.10 ns at sign-off. Read from the
   path, not yet tried: the removal delay belongs on the branch to the clear pins alone.
 
-Detailed routing (14 threads), fill, the final report, GDS and sign-off were started after global
-route and had not ended when this record was written; it has no routed figure here. The ECO
-stage (``make eco``) is for what is left after it, in a few hundred nets.
+Detailed route and sign-off of r13
+----------------------------------
+
+Detailed routing at 8 threads took 1 h 52 min and ended its 30th iteration with 7 violations
+(r10: 5): 6 met1 shorts and 1 met1 spacing. Five of them sit among the four tap-matching delay
+cells in front of core_clk's tap 4 at (2818 to 2822, 631 to 634) um, where r10 had its rail
+short too; the nets between those cells inherit the spines' double-width rule. The other two are
+in lane 3's rotator. ``signoff run -D variant=r13`` (without ``--record``, -j 4) against r10's
+sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - r10
+     - r13
+   * - setup at ss
+     - -0.066 ns, 7 endpoints (ing_clk)
+     - -1.118 ns: the reset ports' bound at the bypass gates; ing_clk -0.170 ns on 39 FIFO row
+       enables from u_ingest/clear_q; core_clk +0.077 ns
+   * - recovery at ss
+     - met
+     - -0.514 ns, 6 clear pins, the same bound
+   * - hold, every corner
+     - -0.002 ns at ff
+     - met, worst +0.022 ns at ff (ing_tdata[83])
+   * - slew at ss
+     - 2,840 pins
+     - 912 pins: 157 SRAM inputs (worst 0.482 ns), 481 antenna diode pins and 275 others
+       (median 0.549 ns, worst 0.796 ns)
+   * - capacitance
+     - 17 SRAM dout1 pins
+     - none
+   * - clock-pin slew at tt
+     - 8 pins, 199.8 ps
+     - 7 pins, 270.1 ps (u_ingest/tdata_q[1])
+   * - port skew
+     - 0.365 ns
+     - 0.559 ns at ing_clk (u_ingest/tdata_q[1] at 5.681 ns against a mean of 5.122 ns)
+   * - antenna
+     - 309 nets
+     - 262 nets, worst bank_data[152] at 652.58 against 400
+   * - drc rules
+     - 3 markers
+     - none
+   * - routing, lvs
+     - 5 violations, 2 shorts
+     - 5 shorts; lvs 2 shorts
+   * - IR drop
+     - 1.02%
+     - 1.02% (18.35 mV), 247.9 mW
+
+``make check-clock-tree`` on sign-off's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, corner
+     - r10 insertion / skew (ns)
+     - r13 insertion / skew (ns)
+   * - core_clk, ss
+     - 5.598 / 1.456
+     - 5.988 / 0.623
+   * - core_clk, tt
+     - 3.091 / 0.779
+     - 3.308 / 0.291
+   * - ing_clk, ss
+     - 5.165 / 0.425
+     - 5.681 / 0.747
+   * - ing_clk, tt
+     - 2.873 / 0.228
+     - 3.182 / 0.418
+
+The SRAM clock delay cells took core_clk's skew from 1.456 to 0.623 ns at ss and under the cap
+at tt. The leaf buffer for ing_clk's slow pins made that clock worse: the leaf net of tap 0 joins
+the ingest port registers tdata_q[0] and tdata_q[1] at the west edge (25.8, 613) um with five
+control registers 550 um east (clear_q, ovf_q, restart_ack and the restart synchronizer), and
+the one clkbuf_8 at their centre (415, 805) um left the two port registers behind 400 um of wire
+(270 ps at tt, 5.681 ns at ss). The same buffer adds about 0.5 ns to clear_q's clock, which
+starts the ing_clk misses above. ``flow/clock_fixes.tcl`` now groups the slow pins of a net by
+place (100 um) and gives each group its own buffer; on r10's tree it put three buffers on that
+net, at (25.8, 613.4), (549.2, 813.3) and (577.1, 896.9) um. No run has used it yet.
+
+The FIFO row enables end on registers clocked by ing_clk's tap 7, at the strip's east end. The
+ingest FIFO is not held to the west zone (x < 700 um): its 1,536 registers lie between x = 713
+and 4,443 um, median 1,671 um, so the enable crosses the strip through 10 buffers.
+
+Reset branches: variants r14 and r15
+------------------------------------
+
+The flow's SDC (``flow/rsmp_flow.sdc``) gives the reset ports a minimum arrival only, so the
+2 ns bound has no late arrival to time in the flow and hold repair cannot see it. The removal
+that it repairs is set at ff: there the synchronizers' clocks arrive 0.26 ns after the mean that
+the port's arrival counts from, removal takes 0.22 ns and the port's wire and buffers 0.20 ns.
+At ss the same figures are 0.70, 0.70 and 0.54 ns, and the bound is timed there. Both variants
+start from r13's placement and run the tree and global route again (7 threads) with
+``flow/reset_branches.tcl``, called from ``flow/post_cts.tcl`` before hold repair: delay cells on
+a branch of each synchronizer's own, one a round, until its removal slack reaches 0.15 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Branch cells
+     - What hold repair did after them
+     - Bound at global route (ss, func SDC)
+   * - r13
+     - none
+     - two dlygate4sd3 on the ing_rst_n stem
+     - -1.20 ns at the bypass gates, -0.64 ns at the clear pins
+   * - r14
+     - up to three dlygate4sd1; u_rst_sync_ing_core reached only +0.035 ns
+     - one dlygate4sd3 on the ing_rst_n port net, for the 0.05 ns hold margin
+     - bypass gates +0.14 ns, clear pins -0.67 ns (3.10 ns path: 1.11 ns stem cell, 1.38 ns
+       branch)
+   * - r15
+     - up to two clkdlybuf4s50, then every net from port to clear pin held from repair
+     - (see below)
+     - (see below)
+
+A dlygate4sd1 gives 0.11 ns at ff for 0.34 ns at ss; a clkdlybuf4s50 gives 0.30 ns for 0.76 ns,
+the lowest ratio among the kit's delay cells, so the same removal at ff costs less of the bound
+at ss. In r15 the branches took 12 cells and left removal slacks of 0.21 to 0.40 ns after the
+tree (placement estimate); hold repair then inserted 200 buffers elsewhere.
