@@ -105,4 +105,8 @@ export SKIP_INCREMENTAL_REPAIR = 0
 # route's rounds leave is for the ECO stage (flow/eco.mk). The router's pass ends at its 30th
 # iteration; in runs full-r5 and full-r7 it reached 0 violations by the 27th, in full-r8 5 were left.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+# Instead, up to three antenna rounds with the tree's non-default rules taken off first
+# (flow/drt_antennas.tcl).
+export POST_DETAIL_ROUTE_TCL = $(flow)/drt_antennas.tcl
+export RSMP_DRT_ANTENNA_ROUNDS = 3
 export DETAILED_ROUTE_END_ITERATION = 30

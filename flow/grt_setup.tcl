@@ -40,10 +40,11 @@ if {[info commands ::rsmp_repair_antennas] eq ""} {
     if {"-ratio_margin" ni $args} {
       lappend args -ratio_margin $::antenna_ratio_margin
     }
-    # The clock trunk's nets are held from timing repair (flow/clock_trunk.tcl), and a diode cannot
-    # join a held net (ODB-0373): the hold ends here, after the last repair of this stage.
+    # The clock trunk's nets (flow/clock_trunk.tcl) and the reset ports' paths to the synchronizers
+    # (flow/reset_branches.tcl) are held from timing repair, and a diode cannot join a held net
+    # (ODB-0373): the holds end here, after the last repair of the stage.
     foreach net [[ord::get_db_block] getNets] {
-      if {[$net isDoNotTouch] && [regexp {_(trunk[0-9]+|spine_[we][0-9]*)_net$} [$net getName]]} {
+      if {[$net isDoNotTouch]} {
         $net setDoNotTouch 0
       }
     }

@@ -172,11 +172,49 @@ a branch of each synchronizer's own, one a round, until its removal slack reache
      - bypass gates +0.14 ns, clear pins -0.67 ns (3.10 ns path: 1.11 ns stem cell, 1.38 ns
        branch)
    * - r15
-     - up to two clkdlybuf4s50, then every net from port to clear pin held from repair
-     - (see below)
-     - (see below)
+     - up to two clkdlybuf4s50 (12 in all), then every net from port to clear pin held from
+       repair
+     - nothing on the reset paths (200 hold buffers elsewhere after the tree, 10 at global route)
+     - met: worst +0.43 ns at u_rst_sync_cfg's clear pins
 
 A dlygate4sd1 gives 0.11 ns at ff for 0.34 ns at ss; a clkdlybuf4s50 gives 0.30 ns for 0.76 ns,
 the lowest ratio among the kit's delay cells, so the same removal at ff costs less of the bound
-at ss. In r15 the branches took 12 cells and left removal slacks of 0.21 to 0.40 ns after the
-tree (placement estimate); hold repair then inserted 200 buffers elsewhere.
+at ss (figures of the kit's ss_100C_1v60 and ff_n40C_1v95 tables at their second slew and load
+points). In r15 the branches took 12 cells and left removal slacks of 0.21 to 0.40 ns after the
+tree (placement estimate, worst of both corners). Everything else at global route matches r13:
+22 overflows, core_clk -0.28 ns and ing_clk +0.07 ns in ``scripts/grt_timing.tcl``.
+
+r15 runs with ``flow/reset_branches.tcl`` as committed in 9a17e87 and with the tap-matching and
+leaf-buffer code of 2b95062: the changes of 9a17e87 to those two came after its tree was built.
+
+ECO without repairs on r13: variant r16
+---------------------------------------
+
+``make eco ECO_FROM=r13 FLOW_VARIANT=r16 ECO_REPAIRS=0`` (4 threads, ECO_DRC = r13's router
+report) repairs nothing. It pads and frees the cells around the router's 7 markers, takes the
+tree's non-default rules off all 139 nets that carry one, routes again the nets that the
+tap-matching cells drive, and runs up to three antenna rounds (``flow/eco_timing.tcl``).
+
+- 211 nets were unrouted (FLW-0990): the marker nets, the tap nets, and those of the 256 cells
+  that legalization could move. The router's pass ended at 0 violations.
+- Antenna rounds, with no GRT-0183 this time:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Round
+       - Nets over the ratio before it
+       - Diodes inserted
+       - Router after it
+     * - 1
+       - 266
+       - 825
+       - 0 violations
+     * - 2
+       - 36
+       - 253
+       - 0 violations
+     * - 3
+       - 7
+       - 71
+       - (see below)

@@ -131,12 +131,45 @@ synthesized cell area without SRAMs.
 
    * - full-r9 (r13)
      - r10's placement; clock-leaf buffers and SRAM clock delay cells after the tree, repair at global route with 20% margins, antenna margin 30%, trunk runs of 1 mm and spines of 800 um (flow of 2b95062)
-     - global route; detailed route running
-     - -0.155 after repair at global route (flow estimate)
-     - -1.6
-     - +0.052 after repair at global route (flow estimate); reset-port bound -1.20
+     - GDS and sign-off (no record)
+     - -1.118 (sign-off, extracted): the reset ports' bound; ing_clk -0.170, core_clk +0.077
+     - -6.1
+     - +0.022 (sign-off, ff)
      - 22
-     - not yet
+     - 7 at the 30th iteration; 262 antenna nets
+     - 90,308
+     - 599,743
+
+   * - full-r9 (r14)
+     - r13's placement; reset synchronizer branches of dlygate4sd1 after the tree
+     - global route
+     - -0.155 after repair at global route (flow estimate); reset-port bound -0.67
+     - -1.6
+     - +0.052 after repair at global route (flow estimate)
+     - 22
+     - not run
+     - 90,308
+     - 599,743
+
+   * - full-r9 (r15)
+     - r13's placement; reset synchronizer branches of clkdlybuf4s50, held from repair (``flow/reset_branches.tcl`` of 9a17e87, the rest as 2b95062)
+     - global route; detailed route and sign-off (see ``full-r9.rst``)
+     - -0.155 after repair at global route (flow estimate); reset-port bound +0.43
+     - -1.6
+     - +0.052 after repair at global route (flow estimate)
+     - 22
+     - see ``full-r9.rst``
+     - 90,308
+     - 599,743
+
+   * - full-r9 (r16)
+     - ECO on r13's routed database without repairs (``make eco ECO_REPAIRS=0``, 4 threads): router marker spots, tap nets without the trunk rule, antenna rounds
+     - ECO routing and three antenna rounds; see ``full-r9.rst``
+     - as r13 (no repair)
+     - as r13
+     - as r13
+     - not run
+     - 0 after its pass; antenna nets 266, 36, 7 before rounds 1 to 3
      - 90,308
      - 599,743
 
@@ -162,5 +195,5 @@ synthesized cell area without SRAMs.
      - 90,308
      - 599,743
 
-Records: ``full-r9.rst`` (r13 to global route), ``full-r8.rst`` (r10 to sign-off, ECO r12), ``full-r7.rst``, ``full-r5.rst``, ``full-r3.rst``, ``place-ci2.rst``, ``place-base.rst``, ``cts-stock.rst``, ``place-ci.rst``, ``crossings-trial.rst`` (checks
+Records: ``full-r9.rst`` (r13 to sign-off, r14 to r16), ``full-r8.rst`` (r10 to sign-off, ECO r12), ``full-r7.rst``, ``full-r5.rst``, ``full-r3.rst``, ``place-ci2.rst``, ``place-base.rst``, ``cts-stock.rst``, ``place-ci.rst``, ``crossings-trial.rst`` (checks
 on the place-ci netlist, no flow stage).
