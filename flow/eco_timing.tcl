@@ -151,6 +151,11 @@ foreach inst $spot_cells {
   dpl::set_padding_inst $inst $spot_padding_sites $spot_padding_sites
 }
 detailed_placement
+# The spot padding only makes room in this legalization. Kept, it failed the final placement
+# check where an antenna round put a diode beside a padded cell (DPL-0033, variant r16).
+foreach inst $spot_cells {
+  dpl::set_padding_inst $inst 0 0
+}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
@@ -230,6 +235,8 @@ for {set round 1} {$round <= $antenna_rounds && [check_antennas]} {incr round} {
   detailed_route -output_drc $::env(OUT_DIR)/eco_route_drc_antenna$round.rpt -droute_end_iter $route_end_iteration -verbose 1
 }
 check_antennas -report_file $::env(OUT_DIR)/eco_antennas.log
+# the routed state before fill and the placement check, so that a failed check keeps the routes
+write_db $::env(OUT_DIR)/eco_routed.odb
 filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
 source $::env(FLOW_DIR_RSMP)/supplies.tcl
 check_placement -verbose

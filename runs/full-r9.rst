@@ -187,6 +187,74 @@ tree (placement estimate, worst of both corners). Everything else at global rout
 r15 runs with ``flow/reset_branches.tcl`` as committed in 9a17e87 and with the tap-matching and
 leaf-buffer code of 2b95062: the changes of 9a17e87 to those two came after its tree was built.
 
+Detailed route of r15
+---------------------
+
+11 threads, 1 h 43 min (``detailed_route_r15.txt``): 10 violations at the 30th iteration, 9 met1
+and met2 shorts and 1 spacing. Two are the rail shorts among core_clk tap 4's matching cells again,
+one a VDD short at (3443.7, 639.0) um on a net between two matching cells of ing_clk's tap 5, all
+three on nets that carry the spine's double-width rule, and seven in lane 3's rotator around (2653
+to 2664, 592 to 609) um, the spot of r10's and r13's other markers, beside the centre channel. 265
+nets were over the antenna ratio after the pass (r13: 262). 5,850,995 um of wire, 835,890 vias.
+
+.. image:: full-r9/routed_r15.png
+
+Routed layout of r15 (the flow's final picture, scaled).
+
+Sign-off of r15
+---------------
+
+``signoff run -D variant=r15 --record`` (-j 10), judged against the pending rows written from
+r13's failures (``signoff_r15.txt``, ``worst_paths_r15.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - r13
+     - r15
+   * - the reset ports' bound (setup and recovery at ss)
+     - -1.118 ns, -0.514 ns
+     - met
+   * - setup at ss, ing_clk
+     - -0.170 ns, 39 endpoints
+     - -0.247 ns, 43 endpoints, the same FIFO row enables from clear_q
+   * - removal in shift mode
+     - met
+     - -0.415 ns at ss, -0.229 ns at tt, -0.154 ns at ff; 20 endpoints
+   * - hold, capacitance, drc rules
+     - met
+     - met
+   * - slew at ss
+     - 912 pins
+     - 934 pins: 156 SRAM inputs, 467 diode pins, 311 others (median 0.541 ns)
+   * - clock-pin slew at tt, port skew
+     - 270.1 ps, 0.559 ns
+     - 276.97 ps, 0.579 ns
+   * - antenna
+     - 262 nets
+     - 265 nets
+   * - routing, lvs
+     - 5 shorts; 2 lvs shorts
+     - 10 router violations, 6 shorts; 5 lvs shorts
+
+``make check-clock-tree`` on r15's sign-off extraction (``clock_tree_r15.txt``): core_clk
+5.991 / 0.627 ns at ss, 3.310 / 0.295 ns at tt, 2.183 / 0.187 ns at ff (insertion / skew); ing_clk
+5.706 / 0.776, 3.197 / 0.435 and 2.123 / 0.281 ns; cfg_clk 1.706 / 0.174 ns at ss. IR maps from
+its voltages: ``ir_VDD_r15.png``, ``ir_VSS_r15.png`` (worst 18.34 mV on VSS, 1.02%).
+
+The removal miss is new. With test_mode high each reset port reaches every register of its
+domains through its synchronizer's bypass gate, and shift mode times removal there from the
+port. In r10 and r13 the delay that hold repair put on the reset stems also lay on those paths;
+``flow/reset_branches.tcl`` moved it onto the synchronizers' own branches, and the flow's SDC,
+which times func with test_mode low, does not see the bypass. The worst path, core_rst_n through
+the input buffer and u_rst_sync_core's two gates to u_traj/trj_ready beside the west edge, takes
+0.85 ns against a clock 0.55 ns after the mean and a removal time of 0.67 ns at ss. The ports'
+bound into the bypass gates leaves room for about 1 ns there, so a delay cell in front of each
+bypass gate would serve both. A trial on r15's tree (``flow/reset_branches.tcl`` with such a
+step, placement estimate, shift SDC) inserted 5 cells but left trj_ready's removal unchanged at
+-0.39 ns, so the step was not kept; the cause was not found before this record was written.
+
 ECO without repairs on r13: variant r16
 ---------------------------------------
 
@@ -217,4 +285,13 @@ tap-matching cells drive, and runs up to three antenna rounds (``flow/eco_timing
      * - 3
        - 7
        - 71
-       - (see below)
+       - 0 violations
+
+- 4 nets were over the ratio after round 3.
+- The stage then failed its final placement check (DPL-0033, padding check failed on 2 cells):
+  an antenna round had put a diode (ANTENNA_982) beside u_lane3/u_farrow_i/y2[0], one of the
+  cells that the stage pads around the router's markers, and the padding was still set. The
+  database was written only after that check, so r16 has none: no sign-off run. The stage now
+  clears the spot padding after its legalization and writes the routed state
+  (``eco_routed.odb``) before fill and the check. The stage took 2 h 15 min at 4 threads
+  beside r15's detailed route.

@@ -164,12 +164,12 @@ synthesized cell area without SRAMs.
 
    * - full-r9 (r16)
      - ECO on r13's routed database without repairs (``make eco ECO_REPAIRS=0``, 4 threads): router marker spots, tap nets without the trunk rule, antenna rounds
-     - ECO routing and three antenna rounds; see ``full-r9.rst``
+     - ECO routing and three antenna rounds, then failed its final placement check (padding beside a new diode); no database
      - as r13 (no repair)
      - as r13
      - as r13
      - not run
-     - 0 after its pass; antenna nets 266, 36, 7 before rounds 1 to 3
+     - 0 after each pass; antenna nets 266, 36, 7 before rounds 1 to 3 and 4 after
      - 90,308
      - 599,743
 

@@ -9,38 +9,39 @@ egress stream. A request/acknowledge register port on `cfg_clk` (25 MHz) holds c
 status. `ing_clk` and `core_clk` can be stopped on request. The block is a flat 4:1 strip of about
 5.0 x 1.25 mm.
 
-![routed layout](runs/full-r8/routed_r10.png)
+![routed layout](runs/full-r9/routed_r15.png)
 
-Routed layout of run full-r8 (variant r10): the eight SRAMs in two rows, control and ingest to the
+Routed layout of run full-r9 (variant r15): the eight SRAMs in two rows, control and ingest to the
 west, the lanes and crossbar to the east, egress registers along the east edge, the bank data
 buses and the clock trunk in the centre channel. Placement picture:
-`runs/full-r5/placement_r6.png`; congestion and IR maps: `runs/full-r8/`.
+`runs/full-r5/placement_r6.png`; congestion map: `runs/full-r8/`; IR maps: `runs/full-r9/`.
 
 ## Status
 
-Not signed off. The last full sign-off run is of run full-r8 (variant r10), which took the design
-to GDS: `signoff run -D variant=r10 --record` in both modes and all three corners ends SIGNOFF
-OPEN, and each failing item has a row in `signoff/pending`. Against the run before (full-r7,
-variant r8), setup at ss went from -1.152 to -0.066 ns and hold from -0.597 to -0.002 ns, and
-removal in shift mode, output setup, port skew and the clock port buffers now pass. Slew,
-antennas, clock-pin slew at 8 pins, 5 router violations (with the 3 drc markers and 2 lvs shorts
-at the same spots) and the clock insertion over the plan's caps are open. The figures are in
-`runs/signoff.csv`, which `signoff run --record` writes. The RTL of every flow figure is commit
-3c74e4e, which is also the RTL of this commit; r10's flow is that of commit 355e715 with the
-detailed-routing settings of commit 8c55102. Records: `runs/full-r8.rst`, `runs/full-r7.rst`,
-`runs/runs.rst`, `runs/full-r9.rst`. The bench, coverage and mutant figures are from this commit's bench.
+Not signed off. The recorded sign-off run is of run full-r9, variant r15 (`signoff run
+-D variant=r15 --record`, both modes, all three corners; figures in `runs/signoff.csv`). r15 is
+r13's flow (commit 2b95062, from r10's placement) with the reset synchronizers' removal delay on
+branches of their own (`flow/reset_branches.tcl` of commit 9a17e87). It ended SIGNOFF FAIL: the
+run was judged against rows written from r13's failures, and removal in shift mode, a new miss,
+had no row; `signoff/pending` now holds a row for every item that failed. Against run full-r8
+(r10), r15 meets hold at every corner, the reset ports' bound, capacitance and the drc rules,
+and has 934 pins over the slew limit instead of 2,840 and core_clk's skew at ss down from 1.456
+to 0.623 ns (r13, same tree). It misses ing_clk setup by 0.247 ns on the ingest FIFO's row
+enables, removal in shift mode by 0.415 ns at ss on 20 registers near the reset ports, ing_clk's
+port skew (0.579 ns) and clock-pin slew at 7 pins (277 ps at tt), and it has 265 antenna nets and
+10 router violations. The RTL of every flow figure is commit 3c74e4e, which is also the RTL of
+this commit. Records: `runs/full-r9.rst` (r13 to r16), `runs/full-r8.rst`, `runs/full-r7.rst`,
+`runs/runs.rst`. The bench, coverage and mutant figures are from this commit's bench.
 
-The ECO stage (`make eco`) on r10's routed database, variant r12, repaired to +0.004 ns of setup
-on its own extraction, but its incremental routes did not converge (53 violations after its
-pass, 105 after its first antenna round), and it was stopped in its second antenna round; it has
-no final database. Run full-r9 (variant r13, flow of commit 2b95062) moves those repairs ahead of
-detailed routing: from r10's placement, with clock-leaf buffers and SRAM clock delay cells after
-the tree, repair at global route with 20% margins, an antenna margin of 30%, and a shorter trunk
-and spine spacing. At global route it has core_clk at -0.155 ns after repair (r10: -0.153),
-246 pins over the slew limit in the router's estimate (r10: 547), and a new miss: the reset
-ports' 2 ns bound is -1.20 ns, since hold repair delayed ing_rst_n for removal at the
-synchronizers (`runs/full-r9.rst`). Its detailed route was running when this commit was made, so
-it has no routed or sign-off figure.
+The flow after r15 has three changes that no run has used yet: the nets between tap-matching
+cells and their taps without the trunk's double-width rule (the rail shorts of r10, r13 and r15
+sit among those cells), clock-leaf buffers per 100 um group of slow pins (one buffer for ing_clk's
+leaf caused the clock-pin slew and port-skew misses), and antenna rounds after detailed routing
+with the tree's rules taken off (`flow/drt_antennas.tcl`). The ECO stage without repairs
+(`make eco ECO_REPAIRS=0`) ran those rounds on r13 as variant r16: the router's marker spots
+and tap nets went to 0 violations and the antenna nets from 266 to 36, 7 and 4 with no
+GRT-0183, but the stage then failed its final placement check on its own padding and wrote no
+database; it now clears that padding.
 
 RTL freeze: declared at commit 3c74e4e. The first full sign-off run found no failure that needs
 an RTL change before the flow's own repair has run to the end (see Open). From here on, an RTL
@@ -52,25 +53,25 @@ change needs a reason from a report, a review or a failing test, named in its co
 | bench, 12 runs from the specification | 12 of 12 pass | `make bench` | met |
 | coverage 90% of lines and branches | 100% of 607 lines, 100% of 208 branches | `make coverage` | met |
 | mutants: 26 of 30, 14 of 20 in control | 29 of 30, 14 of 20 | `signoff --only mutants` | met |
-| core_clk 12.5 ns at ss_100C_1v60 | +0.070 ns at ss (u_xbar's lane_theta into lane 2's CORDIC); -1.152 ns in r8 | full-r8 (r10), sign-off | met |
-| ing_clk 10 ns, cfg_clk 40 ns at ss | ing -0.066 ns from u_ingest/clear_q to the FIFO's row enables (7 endpoints); the ing_tdata inputs meet; cfg met | full-r8 (r10), sign-off | ing open, cfg met |
-| hold at every corner | ss +0.080 ns, tt +0.020 ns, ff -0.002 ns (1 endpoint, ing_tdata[37]) | full-r8 (r10), sign-off | open at ff |
-| recovery and removal in func and shift | met in both modes at every corner | full-r8 (r10), sign-off | met |
-| core_clk insertion 3.5 ns, skew 0.6 ns at every corner | 5.598 / 1.456 ns at ss, 3.091 / 0.779 ns at tt, 2.012 / 0.505 ns at ff (r10, routed, sign-off's extraction); the skew is the SRAM clock pins, which arrive first (4.143 ns at ss) | full-r8 (r10), `make check-clock-tree` | open at ss and tt |
-| ing_clk, cfg_clk insertion 3.0 ns, skew 0.5 ns | ing 5.165 / 0.425 ns at ss, 2.873 / 0.228 ns at tt; cfg 1.686 / 0.176 ns at ss (r10, routed, extracted) | full-r8 (r10), same | ing open at ss, cfg met |
-| port skew (sign-off's clocks check) | 0.365 ns | full-r8 (r10), sign-off | met |
-| gated and free branches balanced (finding B2) | core means 5.234 / 5.085 ns at ss (0.149 ns apart), ing 4.933 / 4.939 ns (r10, routed, extracted); 0.55 ns apart in r8 | full-r8 (r10), `make check-clock-tree` | core within 0.15 ns, ing met |
-| scan: chains core 6, ing 1, cfg 1, stitched by placement | 8 chains, 8,378 registers; the flush test passes all 8 on the placed and the final netlist | `make scan-flush` (CI: placed); full-r8 (r10) final netlist | met |
+| core_clk 12.5 ns at ss_100C_1v60 | +0.096 ns at ss (u_cfg_cdc_core's shadow into u_traj's product); r10 +0.070 ns | full-r9 (r15), sign-off | met |
+| ing_clk 10 ns, cfg_clk 40 ns at ss | ing -0.247 ns from u_ingest/clear_q to the FIFO's row enables (43 endpoints; r10 -0.066 ns); the reset ports' 2 ns bound met (r13 -1.118 ns); cfg met | full-r9 (r15), sign-off | ing open, cfg met |
+| hold at every corner | ss +0.153 ns, tt +0.045 ns, ff +0.017 ns (ing_tdata[83]) in both modes | full-r9 (r15), sign-off | met |
+| recovery and removal in func and shift | func met; shift removal -0.415 ns at ss, -0.229 ns at tt, -0.154 ns at ff on 20 registers reached through the synchronizers' bypass (worst u_traj/trj_ready from core_rst_n) | full-r9 (r15), sign-off | open |
+| core_clk insertion 3.5 ns, skew 0.6 ns at every corner | 5.991 / 0.627 ns at ss, 3.310 / 0.295 ns at tt, 2.183 / 0.187 ns at ff; r10 5.598 / 1.456 ns at ss | full-r9 (r15), `make check-clock-tree` on sign-off's extraction | open at ss |
+| ing_clk, cfg_clk insertion 3.0 ns, skew 0.5 ns | ing 5.706 / 0.776 ns at ss, 3.197 / 0.435 ns at tt, 2.123 / 0.281 ns at ff; cfg 1.706 / 0.174 ns at ss | full-r9 (r15), same | ing open at ss and tt, cfg met |
+| port skew (sign-off's clocks check) | ing_clk 0.579 ns (u_ingest/tdata_q[0] and [1] behind a leaf buffer); r10 0.365 ns | full-r9 (r15), sign-off | open |
+| gated and free branches balanced (finding B2) | core means 5.568 / 5.708 ns at ss (0.140 ns apart), ing 5.126 / 5.168 ns (0.042 ns) | full-r9 (r15), `make check-clock-tree` | core within 0.15 ns, ing met |
+| scan: chains core 6, ing 1, cfg 1, stitched by placement | 8 chains, 8,378 registers; the flush test passes all 8 on the placed netlist and on r10's final netlist (not run on r15's) | `make scan-flush` (CI: placed); full-r8 (r10) final netlist | met |
 | read address to egress at most 14 core cycles, fixed | 12 from the SRAM's sampling edge (13 from the address register) | RTL assertion, every bench run | met |
-| starting utilization 46% | 46.09%; final 24.13% of the free area | full-r8 (r10), `make check-utilization` | met |
-| global route without overflow | 17 overflows | full-r8 (r10) | open |
-| detailed route without violations; drc, lvs | 5 router violations (3 spacing, 2 shorts), 3 drc spacing markers and 2 lvs shorts at the same spots; r8 had none | full-r8 (r10), sign-off | open |
-| antenna rules | 309 nets over, worst ratio 2,339.87 against 400 (no repair round after detailed routing) | full-r8 (r10), sign-off | open |
-| slew and capacitance limits | 2,840 pins over at ss: 145 SRAM inputs (B1) and 2,696 over 0.5 ns, median 0.54 ns; 17 SRAM dout1 pins over capacitance; clock pins: 8 over 150 ps at tt, worst 199.8 ps | full-r8 (r10), sign-off | open |
-| gate-level simulation, logic checks | gatesim (24 items: synthesized and final netlists), structure, equiv, rtl and crossings pass | full-r8 (r10), sign-off | met |
-| static IR drop 3% per rail (plan), 5% (sign-off) | 1.02% (18.39 mV on VSS) at 245.2 mW, fed at both ends of each met5 strap | full-r8 (r10), sign-off | met |
-| SRAM input transition 0.040 ns (finding B1) | 145 SRAM input pins over at ss in sign-off's slew check, worst 0.565 ns (bank 3's addr1[8]); 352 of 456 over in r8 | full-r8 (r10), sign-off | open |
-| about 40,000 placed cells | 90,308 synthesized; 120,444 after routing, at COEF_W 10 | full-r8 (r10) | off the plan's size; COEF_W is at its lowest accepted value |
+| starting utilization 46% | 46.09%; final 24.13% of the free area (r10; not run on r15) | full-r8 (r10), `make check-utilization` | met |
+| global route without overflow | 22 overflows (r10: 17) | full-r9 (r13, r15) | open |
+| detailed route without violations; drc, lvs | 10 router violations (6 shorts), 2 drc m1.2 markers and 5 lvs shorts, at core_clk tap 4's and ing_clk tap 5's matching cells and in lane 3's rotator | full-r9 (r15), sign-off | open |
+| antenna rules | 265 nets over, worst ratio 1,744.91 against 400 (no round after detailed routing in r15) | full-r9 (r15), sign-off | open |
+| slew and capacitance limits | 934 pins over at ss (r10: 2,840): 156 SRAM inputs (B1), 467 antenna diode pins, 311 others (median 0.541 ns); capacitance met; clock pins: 7 over 150 ps at tt, worst 277 ps | full-r9 (r15), sign-off | open |
+| gate-level simulation, logic checks | gatesim (24 items: synthesized and final netlists), structure, equiv, rtl and crossings pass | full-r9 (r15), sign-off | met |
+| static IR drop 3% per rail (plan), 5% (sign-off) | 1.02% (18.35 mV) at 247.9 mW, fed at both ends of each met5 strap | full-r9 (r15), sign-off | met |
+| SRAM input transition 0.040 ns (finding B1) | 156 SRAM input pins over at ss, worst 0.482 ns (bank 4's addr0[1]) | full-r9 (r15), sign-off | open |
+| about 40,000 placed cells | 90,308 synthesized; 122,311 placed after routing (sign-off's count), at COEF_W 10 | full-r9 (r15) | off the plan's size; COEF_W is at its lowest accepted value |
 
 ## Use
 
@@ -87,7 +88,8 @@ lock,design,bench,mutants`, the four-state check in Icarus, the flow through pla
 insertion and stitching), `signoff run --early` on the placed database, the floorplan check and
 the scan chain-flush test on the placed netlist. It passed in 54 minutes on commit b0d8bcd in a
 clean clone with an empty HOME, beside a clock-tree and global-route run. Later commits change
-only flow stages after placement (the tree, global route), which it does not run, and documents.
+flow stages after placement (the tree, global route, detailed routing, the ECO), which it does
+not run, two settings in `flow/config.mk` that only those stages read, and documents.
 
 | Target | What it does |
 |---|---|
@@ -103,7 +105,7 @@ only flow stages after placement (the tree, global route), which it does not run
 | `make check-utilization`, `make check-clock-tree`, `make ir-sources` | the project's own utilization, clock insertion and skew (per branch, ss/tt/ff), and IR feed-point checks on `CHECK_ODB`; `make check-cases` runs each on a bad input |
 | `make ir-map IR_DIR=...` | IR drop maps (PNG) of both supply nets from a sign-off run's `ir/` folder |
 | `make signoff` | builds to GDS, then the full sign-off run (`signoff run signoff/rsmp.toml -D variant=$(FLOW_VARIANT)`), the utilization and clock-tree checks, the chain-flush test on the final netlist and the hand-off views |
-| `make eco ECO_FROM=V FLOW_VARIANT=W` | ECO on variant V's routed database (`flow/eco_timing.tcl`): slew, capacitance, setup and hold repair on extracted parasitics, old cells locked, changed nets routed again, then antenna rounds; the final report and GDS of W follow. `ECO_DRC` names a router report whose markers get room. `make eco-plan` with the same arguments runs the repairs only and reports slack, slew and capacitance, without routing or writing a database |
+| `make eco ECO_FROM=V FLOW_VARIANT=W` | ECO on variant V's routed database (`flow/eco_timing.tcl`): slew, capacitance, setup and hold repair on extracted parasitics, old cells locked, changed nets routed again, then antenna rounds; the final report and GDS of W follow. `ECO_DRC` names a router report whose markers get room; `ECO_REPAIRS=0` leaves the repairs out (marker spots, tap nets and antenna rounds only). `make eco-plan` with the same arguments runs the repairs only and reports slack, slew and capacitance, without routing or writing a database |
 | `make handoff` | hand-off views in `build/handoff/`: GDS, abstract LEF, pin order, final netlist, SPEF at max and min RC, resolved SDC for func and shift, and timing abstracts at ss_100C_1v60 and ff_n40C_1v95 |
 
 ## Layout of the repository
@@ -157,39 +159,42 @@ Closed:
 - Run full-r8 (r10) to GDS and sign-off: core_clk setup met at ss (+0.070 ns), removal in shift
   mode, output setup, port skew (0.365 ns) and the clock port buffers pass; the gated and free
   branches lie 0.149 ns (core) and 0.006 ns (ing) apart at ss after routing.
+- Run full-r9 (r13, r15) to GDS and sign-off: hold met at every corner, no capacitance violation,
+  drc rules clean but for the router's spots, slew down from 2,840 to 934 pins at ss, core_clk
+  skew at ss down from 1.456 to 0.627 ns and within the cap at tt and ff (delay cells before the
+  SRAM clock pins), and the reset ports' 2 ns bound met with the removal delay on the
+  synchronizers' own branches (r15).
 
-Open (each failing sign-off item of r10 has a row in `signoff/pending`):
-- ing_clk setup -0.066 ns at ss (7 endpoints from u_ingest/clear_q to the FIFO's row enables) and
-  hold -0.002 ns at ff (ing_tdata[37]), full-r8 (r10), sign-off.
-- Slew: 2,696 pins over 0.5 ns at ss, most just over (median 0.54 ns), 714 of them antenna
-  diode pins; the clock trunk's spines reach 0.85 ns (one clkbuf_16 drives about 2.3 mm of met3
-  and four taps). Capacitance: 17 SRAM dout1 pins. Clock-pin slew: 8 pins over 150 ps at tt.
-- 309 nets over the antenna ratio: global route's rounds left none on the guides, and the flow's
-  round after detailed routing is skipped, since it stopped twice on GRT-0183.
-- 5 router violations in r10 (lane 3's rotator, and a short to VSS at core_gclk_tap4's input),
-  which sign-off's routing, drc and lvs checks all see.
-- The ECO stage: on r10 (variant r12) it repaired with 180 buffers, 387 resizes and 4 hold
-  buffers to +0.004 ns of setup on its own extraction, then routed the 1,502 unrouted nets to 53
-  violations at the end of its pass. Its first antenna round, with the trunk's non-default rule
-  taken off first (as 'signoff help closing' advises for GRT-0183), found 434 nets and inserted 832
-  diodes; its pass after that ended at 105 violations, and r12 was stopped in its second antenna
-  round (61 nets, 223 diodes) to free its cores for r13. After r12 started, the script gained steps
-  that buffer clock leaves whose pins are over 0.2 ns at ss, put delay cells in front of the SRAM
-  clock pins, and repair with 20% slew and capacitance margins. A trial of those steps
-  without routing (the script with ECO_PLAN_ONLY=1 on r10, as `make eco-plan` now runs it) added 2 clock-leaf buffers and 47 SRAM clock delay
-  cells, and left +0.056 ns of setup, +0.031 ns of hold and 162 pins over the slew limit, at the
-  cost of 746 buffers and 1,772 resizes; no routed database has these steps yet.
-- Clock insertion over the plan's caps at ss (core 5.598 ns, ing 5.165 ns) and core_clk skew
-  1.456 ns at ss from the SRAM clock pins (r10, routed).
-- Global route leaves 17 overflows (r10; 22 in r13's first route).
-- The reset ports' removal at the synchronizers against the tree's later clocks: in r13 hold
-  repair delayed ing_rst_n by 2.4 ns, which breaks the ports' 2 ns bound into the test-mode
-  bypass gates (-1.20 ns at global route). Both hold in r10 (+0.10 ns on the bound at sign-off).
-- SRAM input transitions (finding B1): 145 SRAM input pins over the macro's 0.040 ns in r10's
-  sign-off, worst 0.565 ns; the port-1 registers are not placed beside their pin groups.
+Open (each failing sign-off item of r15 has a row in `signoff/pending`):
+- ing_clk setup -0.247 ns at ss (43 endpoints from u_ingest/clear_q to the FIFO's row enables).
+  The FIFO's registers lie between x = 713 and 4,443 um, not in the west zone, and clear_q's
+  clock comes about 0.5 ns late from a clock-leaf buffer (r13 and r15).
+- Removal in shift mode: -0.415 ns at ss on 20 registers reached from the reset ports through the
+  synchronizers' bypass (r15). The flow's SDC times func only; the next step is delay in front of
+  the bypass gates, inside the ports' 2 ns bound. A first trial of that step, on r15's tree, did
+  not change the worst path and was not kept.
+- Clock-pin slew (7 pins, 277 ps at tt) and ing_clk's port skew (0.579 ns), both from the one
+  leaf buffer of ing_clk tap 0's leaf, which now is one buffer per 100 um group (no run yet).
+- Slew: 934 pins over at ss, 467 of them antenna diode pins and 311 other pins, median 0.541 ns.
+- 265 antenna nets after detailed routing (r15). The flow now runs up to three antenna rounds
+  after detailed routing with the tree's non-default rules off (`flow/drt_antennas.tcl`, no run
+  yet); on r13 the ECO stage's same rounds reached 4 nets.
+- 10 router violations in r15: rail shorts among the tap-matching cells of core_clk tap 4 and
+  ing_clk tap 5, whose nets carried the spine's double-width rule (now left off, no run yet), and
+  shorts and a spacing in lane 3's rotator beside the centre channel, the spot of r10's and r13's
+  markers too; sign-off's routing, drc and lvs checks see the same spots.
+- The ECO stage: without repairs (r16 on r13) it converged, but it failed its final placement
+  check and wrote no database (fixed in the script, not yet rerun). With repairs (r12 on r10)
+  its incremental routes did not converge at about 1,500 changed nets.
+- Clock insertion over the plan's caps at ss (core 5.991 ns, ing 5.706 ns; core at tt and ff
+  meets), core_clk skew 0.627 ns and ing_clk skew 0.776 ns at ss (r15).
+- Global route leaves 22 overflows (r13, r15).
+- SRAM input transitions (finding B1): 156 SRAM input pins over the macro's 0.040 ns at ss, worst
+  0.482 ns; the port-1 registers are not placed beside their pin groups.
 - The lanes and the ingest FIFO are not held to their zones; placement regions failed.
 - Hand-off views: `make handoff FLOW_VARIANT=r10` wrote all of them from r10's database (GDS, an
   abstract LEF with 369 pins, pin order, netlist, SPEF at max and min RC, resolved SDC for func and
   shift, Liberty at ss_100C_1v60 and ff_n40C_1v95, each from a session of its own, with 584
-  timing arcs each), but that database is not signed off, so they are not the hand-off yet.
+  timing arcs each). They were not rewritten from r15, and no database is signed off, so they are
+  not the hand-off yet.
 - Cell count off the plan's 40,000 (see the table).
