@@ -23,7 +23,8 @@ Not signed off. The recorded sign-off run is of run full-r9, variant r15 (`signo
 r13's flow (commit 2b95062, from r10's placement) with the reset synchronizers' removal delay on
 branches of their own (`flow/reset_branches.tcl` of commit 9a17e87). It ended SIGNOFF FAIL: the
 run was judged against rows written from r13's failures, and removal in shift mode, a new miss,
-had no row; `signoff/pending` now holds a row for every item that failed. Against run full-r8
+had no row; `signoff/pending` now holds a row for every item that failed (a later run of the
+slack and clocks groups alone on r15 ends OPEN under them). Against run full-r8
 (r10), r15 meets hold at every corner, the reset ports' bound, capacitance and the drc rules,
 and has 934 pins over the slew limit instead of 2,840 and core_clk's skew at ss down from 1.456
 to 0.623 ns (r13, same tree). It misses ing_clk setup by 0.247 ns on the ingest FIFO's row
