@@ -102,7 +102,12 @@ First review
      - placement run: slew at every SRAM input at ss
      - open: 352 of 456 SRAM inputs over 0.040 ns after placement (run place-base), and after
        routing with extraction at ss, worst 1.263 ns (run full-r7, r8); 145 SRAM inputs over
-       in sign-off's slew check at ss, worst 0.565 ns (run full-r8, r10)
+       in sign-off's slew check at ss, worst 0.565 ns (run full-r8, r10); 144 over 0.040 ns at
+       ss, worst 0.482 ns (run full-r9, r15). Those 144 are listed under [[timing.macro_pin]]
+       with their measured slew (``signoff/sram_pins.toml``, written by
+       ``scripts/sram_macro_pins.py``), so sign-off holds them to the SDC's 0.5 ns. The registers
+       and drivers beside each pin group are not built: the list is the plan's second step without
+       its first.
    * - B2
      - Flops that must run while a domain is stopped ran 3.5 ns ahead of the gated tree.
      - serious

@@ -57,6 +57,65 @@ namespace eval rsmp_reset_branches {
     return $total
   }
 
+  # Shift mode takes each register's clear from the port through the synchronizer's bypass gate
+  # (rst_in_n and test_mode into one nand), and times removal there from the port. The registers'
+  # clocks arrive up to 0.55 ns (ss) after the reference flop that the port's arrival counts from,
+  # and the port reached u_traj/trj_ready 0.85 ns after it (run full-r9, variant r15: removal
+  # -0.415 ns at ss, -0.154 ns at ff). One delay cell goes between the bypass gate and the output
+  # gate. That net carries only the shift path: in func test_mode holds the gate's output high, so
+  # neither the ports' 2 ns bound nor func recovery sees the cell, and shift recovery has a 40 ns
+  # period. The bypass gate is the one cell of the synchronizer with two or more inputs, none of
+  # them driven from inside it.
+  proc bypass {cell prefix} {
+    set syncs [lsort -unique [lmap pin [get_pins -hierarchical u_rst_sync_*/stage*/RESET_B] {
+      regsub {/.*$} [get_full_name $pin] {}
+    }]]
+    if {[llength $syncs] == 0} {
+      utl::error FLW 985 "no reset synchronizer found"
+    }
+    set block [ord::get_db_block]
+    foreach sync $syncs {
+      set gates {}
+      foreach inst [$block getInsts] {
+        if {[string first "$sync/" [$inst getName]] != 0} {
+          continue
+        }
+        set inputs 0
+        set inside 0
+        foreach term [$inst getITerms] {
+          if {![$term isInputSignal] || [$term getNet] eq "NULL"} {
+            continue
+          }
+          incr inputs
+          set driver [[$term getNet] getFirstOutput]
+          if {$driver ne "NULL" && [string first "$sync/" [[$driver getInst] getName]] == 0} {
+            incr inside
+          }
+        }
+        if {$inputs >= 2 && $inside == 0} {
+          lappend gates $inst
+        }
+      }
+      if {[llength $gates] != 1} {
+        utl::error FLW 986 "$sync: [llength $gates] bypass gates found, one expected"
+      }
+      set gate [lindex $gates 0]
+      set out [[$gate getFirstOutput] getNet]
+      set loads {}
+      foreach term [$out getITerms] {
+        if {[$term isInputSignal]} {
+          lappend loads [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+        }
+      }
+      lassign [$gate getLocation] x y
+      set dbu [expr {double([$block getDbUnitsPerMicron])}]
+      insert_buffer -buffer_cell $cell -load_pins $loads -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+        -buffer_name ${prefix}_${sync}_bypass_delay -net_name ${prefix}_${sync}_bypass_delay_net
+      utl::info FLW 987 "$sync: delay cell behind bypass gate [$gate getName]"
+    }
+    return [llength $syncs]
+  }
+
   # every net from the clear pin back through single-input cells to the port
   proc hold_path {iterm} {
     while {1} {
