@@ -50,6 +50,10 @@ check-cases: kit
 	ODB=$(CHECK_ODB) OUT=$(bad)/short_power_strap.odb openroad -no_splash -exit tests/cases/checks/shorten_power_strap.tcl
 	$(call expect_fail,ODB=$(bad)/short_power_strap.odb OUT=$(bad)/ir_sources.toml \
 	  openroad -no_splash -exit scripts/ir_sources.tcl,ir_sources_short_strap,end short of the die)
+	$(call expect_fail,python3 scripts/sram_macro_pins.py tests/cases/checks/max_slew_unreadable bad,\
+	  sram_pins_unreadable_line,cannot read line)
+	$(call expect_fail,python3 scripts/sram_macro_pins.py tests/cases/checks/max_slew_empty bad,\
+	  sram_pins_no_report,no max_slew.rpt)
 
 # Scan chain flush of a netlist written from FLUSH_ODB (default: the placed database), with the
 # chain file of the stitch step, then the bad inputs that must each fail it.
