@@ -54,9 +54,10 @@ if {[info commands ::rsmp_repair_antennas] eq ""} {
 
 # Repair at global route with margins: on r10, sign-off's extraction found 2,696 pins over the
 # 0.5 ns slew limit, median 0.54 ns, where repair had stopped at the limit on the router's
-# estimate. With 20% (run full-r9, variant r15) sign-off still found 311 cell pins over, median
-# 0.541 ns, and 467 antenna diode pins on nets that repair had left near the limit before the diodes
-# went in; 40% leaves room for both. The flow's repair_design_helper reads these; set here, they
-# leave placement's repair as it was.
-set ::env(SLEW_MARGIN) 40
+# estimate. The flow's repair_design_helper reads these; set here, they leave placement's repair
+# as it was. With 20% (run full-r9, variant r15) sign-off still found 311 cell pins over, median
+# 0.541 ns, and 467 antenna diode pins on such nets. A 40% margin stalled (variant r18, first two
+# attempts): after about 4,000 of 116,000 nets, each repeater re-levelled a deep timing cone, and
+# repair had not moved on after 25 minutes, at global route and on placement parasitics alike.
+set ::env(SLEW_MARGIN) 20
 set ::env(CAP_MARGIN) 20
