@@ -295,3 +295,72 @@ tap-matching cells drive, and runs up to three antenna rounds (``flow/eco_timing
   clears the spot padding after its legalization and writes the routed state
   (``eco_routed.odb``) before fill and the check. The stage took 2 h 15 min at 4 threads
   beside r15's detailed route.
+
+Variant r18: delay behind the bypass gates, leaf groups, tap nets, antenna rounds
+---------------------------------------------------------------------------------
+
+From r13's placement (its results up to ``3_place.odb`` copied), with the flow of commit 9e965a3.
+Against r15 it adds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - r15 figure that it answers
+   * - one dlygate4sd3 between each synchronizer's bypass gate and its output gate
+       (``rsmp_reset_branches::bypass`` in ``flow/reset_branches.tcl``); that net carries only
+       the shift path
+     - removal in shift mode -0.415 ns at ss, -0.154 ns at ff on 20 registers
+   * - a clkbuf_8 for each 100 um group of slow clock pins on a leaf net (one at the centre before)
+     - clock-pin slew 277 ps at tt on 7 pins; ing_clk port skew 0.579 ns; clear_q's clock 0.5 ns late
+   * - the nets between tap-matching cells and their taps without the trunk's double-width rule
+     - 3 rail shorts at core_clk tap 4's and ing_clk tap 5's matching cells
+   * - up to three antenna rounds after detailed routing, with the tree's rules taken off first
+       (``flow/drt_antennas.tcl``)
+     - 265 nets over the antenna ratio
+
+The bypass step was tried first on r15's routed database with sign-off's extraction and shift SDC
+(not kept as a result): the worst removal in shift mode went from -0.415 to +0.43 ns at ss and
+from -0.154 to +0.19 ns at ff, now at a synchronizer's own clear pin, and shift recovery kept
+12 ns. The earlier trial that left the worst path unchanged had put its cells on the port's stem,
+which func's bound and the synchronizers' clear pins share.
+
+Two attempts with a 40% slew margin (20% before) did not finish their repair and were stopped:
+at global route and then on placement parasitics before it, repair_design had reached about
+4,000 of 116,000 nets after 25 minutes, each new repeater re-levelling a deep timing cone (seen in
+a stack trace). The run went on at 20%.
+
+Tree (8 threads, 14 minutes): taps matched to 5.940 ns (core) and 5.469 ns (ing) at ss as in r13.
+The leaf of ing_clk tap 0 got three clkbuf_8, at (25.8, 613.4), (549.2, 813.3) and (577.1, 896.9)
+um, for groups of 2, 1 and 4 pins. The seven synchronizers' branches got 1 or 2 delay cells each
+(removal slack at their clear pins, worst corner of the placement estimate, from -0.92 to -0.34 ns
+before and +0.21 to +0.40 ns after), and the seven bypass gates their delay cell.
+
+Global route (8 threads, 63 minutes): 14 overflows on the first route (r15: 22). Repair found 3,841 slew and
+212 capacitance violations on the router's parasitics, resized 3,319 cells and inserted 2,210
+buffers (r15: 3,850, 211, 3,334, 2,206), then 138 setup and 14 hold buffers; antenna repair found 2,011 violations, put in 1,404 jumpers,
+then diodes in four rounds (894, 323, 163, 69), and left 11 nets on the guides. 122,285 cells
+after legalization. ``scripts/grt_timing.tcl`` (ss, global router's parasitics, func SDC;
+``grt_timing_r18.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - r18
+     - r15, same script
+   * - core_clk setup
+     - -0.14 ns (u_traj/product_high_s2[31])
+     - -0.28 ns
+   * - ing_clk setup
+     - +0.05 ns (u_ingest/u_fifo/mem_q[2][72] row enable)
+     - +0.07 ns (sign-off then found -0.247 ns)
+   * - cfg_clk setup
+     - +14.36 ns
+     - not kept in r15's excerpt
+   * - reset ports' 2 ns bound
+     - +0.42 ns
+     - +0.43 ns
+   * - hold, every group
+     - +0.35 ns or more
+     - not kept in r15's excerpt
