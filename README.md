@@ -87,10 +87,9 @@ The test command, which `.ci/run` calls:
 It runs the model's unit tests, the bench and mutants through `signoff run --only
 lock,design,bench,mutants`, the four-state check in Icarus, the flow through placement (with scan
 insertion and stitching), `signoff run --early` on the placed database, the floorplan check and
-the scan chain-flush test on the placed netlist. It passed in 54 minutes on commit b0d8bcd in a
-clean clone with an empty HOME, beside a clock-tree and global-route run. Later commits change
-flow stages after placement (the tree, global route, detailed routing, the ECO), which it does
-not run, two settings in `flow/config.mk` that only those stages read, and documents.
+the scan chain-flush test on the placed netlist. It passed in 72 minutes on commit f52a993 in a
+clean clone with an empty HOME, beside a global-route and an ECO run. Later commits change the
+global-route stage's slew margin, which it does not run, the project's check cases and records.
 
 | Target | What it does |
 |---|---|
