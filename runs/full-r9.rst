@@ -364,3 +364,39 @@ after legalization. ``scripts/grt_timing.tcl`` (ss, global router's parasitics, 
    * - hold, every group
      - +0.35 ns or more
      - not kept in r15's excerpt
+
+ECO without repairs on r15: variant r17
+---------------------------------------
+
+``make eco ECO_FROM=r15 FLOW_VARIANT=r17 ECO_REPAIRS=0 ECO_THREADS=4`` (ECO_DRC = r15's router
+report), beside r18's tree, global route and detailed route; 2 h 57 min to the routed database
+(11:40 to 14:37), GDS at 14:42. Log: FLW-0992 10 router markers, 59 cells padded, 421 free to
+move; FLW-0989 the non-default rule taken off 139 nets; FLW-0990 252 nets changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Router violations after it
+     - Nets over the antenna ratio after it (check_antennas)
+     - Diodes inserted
+   * - first route of the changed nets
+     - 0
+     - 268
+     - -
+   * - antenna round 1
+     - 0
+     - 46
+     - 868
+   * - antenna round 2
+     - 0
+     - 13
+     - 211
+   * - antenna round 3
+     - 0
+     - 7
+     - 77
+
+Both fixes of the stage held on r15: the spot padding was cleared and the database written. No
+sign-off run was made on r17: the cores went to r18's detailed route and a placement trial, and
+r18 carries the same changes in the flow.
