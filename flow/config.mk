@@ -70,8 +70,10 @@ export POST_FLOORPLAN_TCL = $(flow)/scan_replace.tcl
 export SCAN_CHAINS_FILE = $(RESULTS_DIR)/scan_chains.txt
 export FLOW_DIR_RSMP = $(flow)
 
-# output registers fixed beside their pins before global placement
+# output registers fixed beside their pins before global placement; with RSMP_SRAM_DRIVERS = 1 also
+# each SRAM input's own buf_16 and register (finding B1; placement trial b1 only so far)
 export PRE_GLOBAL_PLACE_TCL = $(flow)/port_registers.tcl
+export RSMP_SRAM_DRIVERS ?= 0
 
 # Clock trees: root gates beside their pins, a trunk for each branch of core_clk and ing_clk along the
 # centre channel with a tap per slab of the strip (flow/clock_trunk.tcl, which also gives the tree

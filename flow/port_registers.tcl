@@ -2,6 +2,13 @@
 # placer left the egr_tvalid register, whose clock is the free-running branch, beside the stop
 # controller 4.4 mm from its pin. Each register that drives an output port directly is fixed on a
 # legal site in the row of its pin, as near the pin as the taps allow (flow/port_sites.tcl).
+# With RSMP_SRAM_DRIVERS = 1, each SRAM input then gets a driver of its own and its register beside
+# the pin (flow/sram_registers.tcl, finding B1). It is off by default: only a placement trial
+# (variant b1) has run it.
 
 source $::env(FLOW_DIR_RSMP)/port_sites.tcl
 rsmp_ports::place_registers
+if {[info exists ::env(RSMP_SRAM_DRIVERS)] && $::env(RSMP_SRAM_DRIVERS)} {
+  source $::env(FLOW_DIR_RSMP)/sram_registers.tcl
+  rsmp_sram_registers::place
+}

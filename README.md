@@ -34,15 +34,28 @@ port skew (0.579 ns) and clock-pin slew at 7 pins (277 ps at tt), and it has 265
 this commit. Records: `runs/full-r9.rst` (r13 to r16), `runs/full-r8.rst`, `runs/full-r7.rst`,
 `runs/runs.rst`. The bench, coverage and mutant figures are from this commit's bench.
 
-The flow after r15 has three changes that no run has used yet: the nets between tap-matching
-cells and their taps without the trunk's double-width rule (the rail shorts of r10, r13 and r15
-sit among those cells), clock-leaf buffers per 100 um group of slow pins (one buffer for ing_clk's
-leaf caused the clock-pin slew and port-skew misses), and antenna rounds after detailed routing
-with the tree's rules taken off (`flow/drt_antennas.tcl`). The ECO stage without repairs
-(`make eco ECO_REPAIRS=0`) ran those rounds on r13 as variant r16: the router's marker spots
-and tap nets went to 0 violations and the antenna nets from 266 to 36, 7 and 4 with no
-GRT-0183, but the stage then failed its final placement check on its own padding and wrote no
-database; it now clears that padding.
+Since r15 the flow has the changes below. Run full-r9's variant r18 (flow of commit 9e965a3,
+from r13's placement) uses all of them; it was routed at this commit's landing, with its antenna
+rounds still running, and has no sign-off run yet. Its figures so far (`runs/full-r9.rst`):
+
+| Change | Answers (r15) | r18 so far |
+|---|---|---|
+| a dlygate4sd3 between each reset synchronizer's bypass gate and its output gate (`flow/reset_branches.tcl`) | removal in shift mode -0.415 ns at ss | on r15's extraction with the shift SDC: +0.43 ns at ss, +0.19 ns at ff; all 7 cells placed in r18 |
+| a clkbuf_8 per 100 um group of slow clock pins on a leaf net (`flow/clock_fixes.tcl`) | clock-pin slew 277 ps at tt, ing_clk port skew 0.579 ns | ing_clk tap 0's leaf got 3 buffers for groups of 2, 1 and 4 pins |
+| tap nets without the trunk's double-width rule (`flow/trunk_match.tcl`) | rail shorts at two taps' matching cells | 2 router violations after the 30th iteration (r15: 10) |
+| up to three antenna rounds after detailed routing (`flow/drt_antennas.tcl`) | 265 antenna nets | 272 nets before round 1; rounds running |
+| SRAM inputs over the macro's 0.040 ns listed under [[timing.macro_pin]] with their measured slew (`signoff/sram_pins.toml`, written by `scripts/sram_macro_pins.py`) | 144 of the 934 slew pins | on r15, `--only electrical`: 790 pins over at ss, the 144 held to the SDC's 0.5 ns |
+
+At global route r18 has core_clk at -0.14 ns and ing_clk at +0.05 ns on the router's parasitics
+(r15: -0.28 and +0.07 ns; r15's sign-off then found ing_clk at -0.247 ns). A 40% slew margin at
+global route (20% kept) stalled twice and was withdrawn. The ECO stage without repairs ran on r15
+(variant r17): every router pass ended at 0 violations and the antenna nets fell from 268 to 7;
+no sign-off run was made on it.
+
+Finding B1's register and driver placement (`flow/sram_registers.tcl`) is in the flow but off
+(`RSMP_SRAM_DRIVERS = 0`); only a placement trial (variant b1) has run it. Registers beside their
+pins alone left the SRAM inputs at 0.30 ns (a flop's own output at ss), so each input now gets a
+buf_16 of its own as well.
 
 RTL freeze: declared at commit 3c74e4e. The first full sign-off run found no failure that needs
 an RTL change before the flow's own repair has run to the end (see Open). From here on, an RTL
@@ -71,7 +84,7 @@ change needs a reason from a report, a review or a failing test, named in its co
 | slew and capacitance limits | 934 pins over at ss (r10: 2,840): 156 SRAM inputs (B1), 467 antenna diode pins, 311 others (median 0.541 ns); capacitance met; clock pins: 7 over 150 ps at tt, worst 277 ps | full-r9 (r15), sign-off | open |
 | gate-level simulation, logic checks | gatesim (24 items: synthesized and final netlists), structure, equiv, rtl and crossings pass | full-r9 (r15), sign-off | met |
 | static IR drop 3% per rail (plan), 5% (sign-off) | 1.02% (18.35 mV) at 247.9 mW, fed at both ends of each met5 strap | full-r9 (r15), sign-off | met |
-| SRAM input transition 0.040 ns (finding B1) | 156 SRAM input pins over at ss, worst 0.482 ns (bank 4's addr0[1]) | full-r9 (r15), sign-off | open |
+| SRAM input transition 0.040 ns (finding B1) | 144 SRAM input pins over 0.040 ns at ss, worst 0.482 ns (bank 4's addr0[1]); now listed under [[timing.macro_pin]] with their measured slew; 12 din0 pins of bank 7 over the SDC's 0.5 ns | full-r9 (r15), sign-off | open: the drivers beside the pins are not in the flow yet |
 | about 40,000 placed cells | 90,308 synthesized; 122,311 placed after routing (sign-off's count), at COEF_W 10 | full-r9 (r15) | off the plan's size; COEF_W is at its lowest accepted value |
 
 ## Use
@@ -170,27 +183,37 @@ Open (each failing sign-off item of r15 has a row in `signoff/pending`):
   The FIFO's registers lie between x = 713 and 4,443 um, not in the west zone, and clear_q's
   clock comes about 0.5 ns late from a clock-leaf buffer (r13 and r15).
 - Removal in shift mode: -0.415 ns at ss on 20 registers reached from the reset ports through the
-  synchronizers' bypass (r15). The flow's SDC times func only; the next step is delay in front of
-  the bypass gates, inside the ports' 2 ns bound. A first trial of that step, on r15's tree, did
-  not change the worst path and was not kept.
+  synchronizers' bypass (r15). The flow's SDC times func only. The flow now puts a delay cell
+  behind each bypass gate, on a net that only shift mode times; on r15's extraction that gave
+  +0.43 ns at ss and +0.19 ns at ff. r18 carries it; no sign-off run has judged it yet.
 - Clock-pin slew (7 pins, 277 ps at tt) and ing_clk's port skew (0.579 ns), both from the one
   leaf buffer of ing_clk tap 0's leaf, which now is one buffer per 100 um group (no run yet).
-- Slew: 934 pins over at ss, 467 of them antenna diode pins and 311 other pins, median 0.541 ns.
+- Slew: 934 pins over at ss, 467 of them antenna diode pins and 311 other pins, median 0.541 ns
+  (r15). Two causes read from r15's extraction: a weak gate on a 180 um net (u_traj/_25044_,
+  a31oi_2, 0.77 ns), and long nets that antenna rounds loaded with diodes (a bank 4 read-data net
+  of 1 mm with 47 diodes, 0.78 ns). A 40% slew margin at global route stalled; the ECO stage's
+  repair on the extracted design is the next step. 144 SRAM inputs are now held to the SDC's
+  limit (finding B1).
 - 265 antenna nets after detailed routing (r15). The flow now runs up to three antenna rounds
-  after detailed routing with the tree's non-default rules off (`flow/drt_antennas.tcl`, no run
-  yet); on r13 the ECO stage's same rounds reached 4 nets.
+  after detailed routing with the tree's non-default rules off (`flow/drt_antennas.tcl`); r18
+  runs them (272 nets before the first). On r13 the ECO stage's same rounds reached 4 nets, on r15
+  (r17) 7.
 - 10 router violations in r15: rail shorts among the tap-matching cells of core_clk tap 4 and
-  ing_clk tap 5, whose nets carried the spine's double-width rule (now left off, no run yet), and
+  ing_clk tap 5, whose nets carried the spine's double-width rule (now left off; r18's router
+  ended at 2 violations before its antenna rounds), and
   shorts and a spacing in lane 3's rotator beside the centre channel, the spot of r10's and r13's
   markers too; sign-off's routing, drc and lvs checks see the same spots.
-- The ECO stage: without repairs (r16 on r13) it converged, but it failed its final placement
-  check and wrote no database (fixed in the script, not yet rerun). With repairs (r12 on r10)
+- The ECO stage: without repairs it converged on r13 (r16, which then failed its final placement
+  check, since fixed) and on r15 (r17: database and GDS written, every router pass at 0
+  violations, 7 antenna nets left; no sign-off run). With repairs (r12 on r10)
   its incremental routes did not converge at about 1,500 changed nets.
 - Clock insertion over the plan's caps at ss (core 5.991 ns, ing 5.706 ns; core at tt and ff
   meets), core_clk skew 0.627 ns and ing_clk skew 0.776 ns at ss (r15).
-- Global route leaves 22 overflows (r13, r15).
-- SRAM input transitions (finding B1): 156 SRAM input pins over the macro's 0.040 ns at ss, worst
-  0.482 ns; the port-1 registers are not placed beside their pin groups.
+- Global route leaves 22 overflows (r13, r15), 14 in r18's first route.
+- SRAM input transitions (finding B1): 144 SRAM input pins over the macro's 0.040 ns at ss, worst
+  0.482 ns (r15), now listed under [[timing.macro_pin]]. The step that gives each input a buf_16
+  and puts its register beside the pin (`flow/sram_registers.tcl`) is off in the flow; only a
+  placement trial has run it.
 - The lanes and the ingest FIFO are not held to their zones; placement regions failed.
 - Hand-off views: `make handoff FLOW_VARIANT=r10` wrote all of them from r10's database (GDS, an
   abstract LEF with 369 pins, pin order, netlist, SPEF at max and min RC, resolved SDC for func and
