@@ -8,9 +8,9 @@
 # a buf_16 of its own, which drives the pin alone (the plan's strong driver; 44 to 46 ps at ss by
 # the plan's review), and that buffer, then the cell that drove the pin (an inverter for csb0 and
 # csb1, which are active low, or the register), then the register behind an inverter, are fixed
-# (FIRM) on the free sites nearest the pin. The buffers are held (dont_touch) so that repair does
-# not size them down or remove them. A register that drives more than one SRAM stays where the
-# placer puts it. Clocks, and inputs tied to a constant, are left out.
+# (FIRM) on the free sites nearest the pin. The buffers are not held: held, their input pins stopped
+# placement's repair_design when it buffered the register's other loads (RSZ-3006, trial b1). A
+# register that drives more than one SRAM stays where the placer puts it. Clocks, and inputs tied to a constant, are left out.
 
 namespace eval rsmp_sram_registers {
   variable sram_master sky130_sram_2kbyte_1rw1r_32x512_8
@@ -112,7 +112,7 @@ namespace eval rsmp_sram_registers {
     return $best
   }
 
-  # a buffer between the pin's driver and the pin, held; returns its instance
+  # a buffer between the pin's driver and the pin; returns its instance
   proc pin_buffer {iterm x y index} {
     variable pin_buffer
     set block [ord::get_db_block]
@@ -131,7 +131,6 @@ namespace eval rsmp_sram_registers {
     if {$buffer eq "NULL" || [[$buffer getMaster] getName] ne $pin_buffer} {
       utl::error FLW 999 "no buffer inserted before $name"
     }
-    $buffer setDoNotTouch 1
     return $buffer
   }
 
