@@ -12,7 +12,7 @@ RSZ-3006 when it buffered a register's other load (the scan input of the next re
 held buffer's input. A script then took the hold off the 352 buffers in ``3_3_place_gp.odb``, and
 the stages from ``3_4_place_resized`` on ran again; the step no longer holds them. A first trial
 on r13's floorplan, without the buffers (registers beside the pins only), was read with the same
-script: every register-driven input stayed between 0.2 and 0.6 ns, since a flop's own output at ss
+script: every register-driven input stayed between 0.1 and 0.6 ns, since a flop's own output at ss
 gave 0.30 ns into 12 fF and the csb inverter (inv_1) 0.42 ns.
 
 .. list-table:: SRAM signal inputs at ss_100C_1v60, placement parasitics (``sram_slew.txt``)
@@ -30,7 +30,7 @@ gave 0.30 ns into 12 fF and the csb inverter (inv_1) 0.42 ns.
 
 No cell meets 0.040 ns there: the plan's review gives a buf_16 alone 44 to 46 ps, and the buffers
 here see their register's slow edge and a few um of wire. The 352 would stay under
-[[timing.macro_pin]], at about a seventh of their slew in r15.
+[[timing.macro_pin]]. These are placement estimates; no routed run has measured the step.
 
 .. list-table:: Worst setup slack at ss, placement parasitics, ideal clocks (``place_timing.txt``)
    :header-rows: 1
