@@ -162,6 +162,39 @@ synthesized cell area without SRAMs.
      - 90,308
      - 599,743
 
+   * - full-r9 (r18)
+     - r13's placement; flow of 9e965a3: delay cell behind each reset bypass gate, clock-leaf buffers by 100 um group, tap nets without the trunk rule, antenna rounds after detailed routing
+     - global route; detailed route at 2 violations, antenna rounds still running when this row was written (see ``full-r9.rst``)
+     - -0.14 at global route (``scripts/grt_timing.tcl``); ing_clk +0.05; reset-port bound +0.42
+     - not read
+     - not read at ff (+0.35 or more at ss, global route)
+     - 14 (first route)
+     - not run
+     - 90,308
+     - 599,743
+
+   * - full-r9 (r17)
+     - ECO on r15's routed database without repairs (``make eco ECO_REPAIRS=0``, 4 threads)
+     - ECO routing, three antenna rounds, GDS; no sign-off run
+     - as r15 (no repair)
+     - as r15
+     - as r15
+     - not run
+     - 0 after each pass; antenna nets 268, 46, 13 before rounds 1 to 3 and 7 after
+     - 90,308
+     - 599,743
+
+   * - place-b1
+     - r13's floorplan; flow with ``flow/sram_registers.tcl`` on (SRAM inputs with a buf_16 each, registers beside the pins)
+     - detailed placement
+     - -0.45 (placement estimate, ideal clocks)
+     - not read
+     - not run
+     - not run
+     - not run
+     - 90,308
+     - 599,743
+
    * - full-r9 (r16)
      - ECO on r13's routed database without repairs (``make eco ECO_REPAIRS=0``, 4 threads): router marker spots, tap nets without the trunk rule, antenna rounds
      - ECO routing and three antenna rounds, then failed its final placement check (padding beside a new diode); no database
@@ -195,5 +228,5 @@ synthesized cell area without SRAMs.
      - 90,308
      - 599,743
 
-Records: ``full-r9.rst`` (r13 to sign-off, r14 to r16), ``full-r8.rst`` (r10 to sign-off, ECO r12), ``full-r7.rst``, ``full-r5.rst``, ``full-r3.rst``, ``place-ci2.rst``, ``place-base.rst``, ``cts-stock.rst``, ``place-ci.rst``, ``crossings-trial.rst`` (checks
+Records: ``full-r9.rst`` (r13 to sign-off, r14 to r18), ``place-b1.rst``, ``full-r8.rst`` (r10 to sign-off, ECO r12), ``full-r7.rst``, ``full-r5.rst``, ``full-r3.rst``, ``place-ci2.rst``, ``place-base.rst``, ``cts-stock.rst``, ``place-ci.rst``, ``crossings-trial.rst`` (checks
 on the place-ci netlist, no flow stage).

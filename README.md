@@ -31,8 +31,8 @@ to 0.623 ns (r13, same tree). It misses ing_clk setup by 0.247 ns on the ingest 
 enables, removal in shift mode by 0.415 ns at ss on 20 registers near the reset ports, ing_clk's
 port skew (0.579 ns) and clock-pin slew at 7 pins (277 ps at tt), and it has 265 antenna nets and
 10 router violations. The RTL of every flow figure is commit 3c74e4e, which is also the RTL of
-this commit. Records: `runs/full-r9.rst` (r13 to r16), `runs/full-r8.rst`, `runs/full-r7.rst`,
-`runs/runs.rst`. The bench, coverage and mutant figures are from this commit's bench.
+this commit. Records: `runs/full-r9.rst` (r13 to r18), `runs/place-b1.rst`, `runs/full-r8.rst`,
+`runs/full-r7.rst`, `runs/runs.rst`. The bench, coverage and mutant figures are from this commit's bench.
 
 Since r15 the flow has the changes below. Run full-r9's variant r18 (flow of commit 9e965a3,
 from r13's placement) uses all of them; it was routed at this commit's landing, with its antenna
@@ -53,9 +53,11 @@ global route (20% kept) stalled twice and was withdrawn. The ECO stage without r
 no sign-off run was made on it.
 
 Finding B1's register and driver placement (`flow/sram_registers.tcl`) is in the flow but off
-(`RSMP_SRAM_DRIVERS = 0`); only a placement trial (variant b1) has run it. Registers beside their
-pins alone left the SRAM inputs at 0.30 ns (a flop's own output at ss), so each input now gets a
-buf_16 of its own as well.
+(`RSMP_SRAM_DRIVERS = 0`); only a placement trial (variant b1, `runs/place-b1.rst`) has run it.
+Registers beside their pins alone left the SRAM inputs between 0.1 and 0.6 ns at ss (a flop's own
+output is slow there), so each input gets a buf_16 of its own as well. With both, the 352
+register-driven inputs lay between 0.06 and 0.08 ns at ss on placement parasitics (r13's
+placement: up to 0.62 ns), and core_clk's placed slack was -0.45 ns (r13: -0.68 ns).
 
 RTL freeze: declared at commit 3c74e4e. The first full sign-off run found no failure that needs
 an RTL change before the flow's own repair has run to the end (see Open). From here on, an RTL
@@ -212,8 +214,9 @@ Open (each failing sign-off item of r15 has a row in `signoff/pending`):
 - Global route leaves 22 overflows (r13, r15), 14 in r18's first route.
 - SRAM input transitions (finding B1): 144 SRAM input pins over the macro's 0.040 ns at ss, worst
   0.482 ns (r15), now listed under [[timing.macro_pin]]. The step that gives each input a buf_16
-  and puts its register beside the pin (`flow/sram_registers.tcl`) is off in the flow; only a
-  placement trial has run it.
+  and puts its register beside the pin (`flow/sram_registers.tcl`) is off in the flow; a
+  placement trial gave 0.06 to 0.08 ns at ss, still over 0.040 ns, as the plan's review
+  expects of any cell.
 - The lanes and the ingest FIFO are not held to their zones; placement regions failed.
 - Hand-off views: `make handoff FLOW_VARIANT=r10` wrote all of them from r10's database (GDS, an
   abstract LEF with 369 pins, pin order, netlist, SPEF at max and min RC, resolved SDC for func and
