@@ -400,3 +400,9 @@ move; FLW-0989 the non-default rule taken off 139 nets; FLW-0990 252 nets change
 Both fixes of the stage held on r15: the spot padding was cleared and the database written. No
 sign-off run was made on r17: the cores went to r18's detailed route and a placement trial, and
 r18 carries the same changes in the flow.
+
+Detailed route (11 threads, from 13:46): 2 violations after the 30th iteration (r15: 10). The
+first antenna round after it (``flow/drt_antennas.tcl``) took the tree's rule off 79 nets, found
+272 nets over the ratio, put in 903 diodes, and its router pass ended at 10 violations with 34 nets
+over; it took about an hour. Rounds 2 and 3, finish, GDS and sign-off were still running when
+this record was written.

@@ -164,7 +164,7 @@ synthesized cell area without SRAMs.
 
    * - full-r9 (r18)
      - r13's placement; flow of 9e965a3: delay cell behind each reset bypass gate, clock-leaf buffers by 100 um group, tap nets without the trunk rule, antenna rounds after detailed routing
-     - global route; detailed route at 2 violations, antenna rounds still running when this row was written (see ``full-r9.rst``)
+     - global route; detailed route at 2 violations; antenna round 1 (272 nets, 903 diodes) left 34 nets and 10 router violations; rounds 2 and 3 still running when this row was written
      - -0.14 at global route (``scripts/grt_timing.tcl``); ing_clk +0.05; reset-port bound +0.42
      - not read
      - not read at ff (+0.35 or more at ss, global route)

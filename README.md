@@ -43,7 +43,7 @@ rounds still running, and has no sign-off run yet. Its figures so far (`runs/ful
 | a dlygate4sd3 between each reset synchronizer's bypass gate and its output gate (`flow/reset_branches.tcl`) | removal in shift mode -0.415 ns at ss | on r15's extraction with the shift SDC: +0.43 ns at ss, +0.19 ns at ff; all 7 cells placed in r18 |
 | a clkbuf_8 per 100 um group of slow clock pins on a leaf net (`flow/clock_fixes.tcl`) | clock-pin slew 277 ps at tt, ing_clk port skew 0.579 ns | ing_clk tap 0's leaf got 3 buffers for groups of 2, 1 and 4 pins |
 | tap nets without the trunk's double-width rule (`flow/trunk_match.tcl`) | rail shorts at two taps' matching cells | 2 router violations after the 30th iteration (r15: 10) |
-| up to three antenna rounds after detailed routing (`flow/drt_antennas.tcl`) | 265 antenna nets | 272 nets before round 1; rounds running |
+| up to three antenna rounds after detailed routing (`flow/drt_antennas.tcl`) | 265 antenna nets | 272 nets before round 1, 34 after it (its router pass ended at 10 violations); rounds 2 and 3 running |
 | SRAM inputs over the macro's 0.040 ns listed under [[timing.macro_pin]] with their measured slew (`signoff/sram_pins.toml`, written by `scripts/sram_macro_pins.py`) | 144 of the 934 slew pins | on r15, `--only electrical`: 790 pins over at ss, the 144 held to the SDC's 0.5 ns |
 
 At global route r18 has core_clk at -0.14 ns and ing_clk at +0.05 ns on the router's parasitics
