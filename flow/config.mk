@@ -74,6 +74,8 @@ export FLOW_DIR_RSMP = $(flow)
 # each SRAM input's own buf_16 and register (finding B1; placement trial b1 only so far)
 export PRE_GLOBAL_PLACE_TCL = $(flow)/port_registers.tcl
 export RSMP_SRAM_DRIVERS ?= 0
+# with RSMP_INGEST_ZONE = 1 the ingest FIFO is held west of the first SRAM (flow/ingest_zone.tcl)
+export RSMP_INGEST_ZONE ?= 0
 
 # Clock trees: root gates beside their pins, a trunk for each branch of core_clk and ing_clk along the
 # centre channel with a tap per slab of the strip (flow/clock_trunk.tcl, which also gives the tree
@@ -107,8 +109,8 @@ export SKIP_INCREMENTAL_REPAIR = 0
 # route's rounds leave is for the ECO stage (flow/eco.mk). The router's pass ends at its 30th
 # iteration; in runs full-r5 and full-r7 it reached 0 violations by the 27th, in full-r8 5 were left.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
-# Instead, up to three antenna rounds with the tree's non-default rules taken off first
-# (flow/drt_antennas.tcl).
+# Instead, up to three antenna rounds, with the tree's non-default rules off only for each round's
+# repair and incremental global route (flow/drt_antennas.tcl).
 export POST_DETAIL_ROUTE_TCL = $(flow)/drt_antennas.tcl
 export RSMP_DRT_ANTENNA_ROUNDS = 3
 export DETAILED_ROUTE_END_ITERATION = 30

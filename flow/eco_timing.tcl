@@ -196,24 +196,23 @@ dict for {name pins} [snapshot_nets $block] {
 foreach name $spot_nets {
   dict set changed $name 1
 }
-# The tree's non-default rules come off before any route: 'signoff help closing' (sky130hd at
-# size) reports the incremental router's GRT-0183 gone without them, and the nets between the
-# tap-matching cells and their taps carried the spines' double-width rule into the shorts that
-# the router left at core_clk's tap 4 (runs full-r8 and full-r9). The nets that those cells drive
-# are routed again.
-# The trunk's other wires keep their routed width; only a net routed again loses it.
-set ndr_nets 0
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] eq "NULL"} continue
-  $net setNonDefaultRule NULL
-  incr ndr_nets
+# The tree's non-default rules come off for the incremental global routes ('signoff help closing',
+# sky130hd at size: GRT-0183 on a clock net went away without them) and go back on before the
+# detailed router runs (rsmp_ndr in flow/grt_setup.tcl): left off, the router broke the trunk's
+# wide wires (variant r17: 12 trunk and spine nets open). The nets between the tap-matching cells
+# and their taps carried the spines' double-width rule into the shorts that the router left at
+# core_clk's tap 4 (runs full-r8 and full-r9): they stay without it and are routed again.
+set ndr_off [rsmp_ndr::take_off]
+set ndr_keep_off [dict create]
+foreach {net rule} $::rsmp_ndr::saved {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal] && [string match clkmatch_* [[$iterm getInst] getName]]} {
       dict set changed [$net getName] 1
+      dict set ndr_keep_off [$net getName] 1
     }
   }
 }
-utl::info FLW 989 "ECO: non-default rule taken off $ndr_nets nets"
+utl::info FLW 989 "ECO: non-default rule taken off $ndr_off nets for global routing"
 set destroyed 0
 foreach name [dict keys $changed] {
   set net [$block findNet $name]
@@ -225,13 +224,17 @@ foreach name [dict keys $changed] {
 utl::info FLW 990 "ECO: [dict size $changed] nets changed, $destroyed routed ones unrouted"
 
 global_route -end_incremental
+utl::info FLW 979 "ECO: non-default rule put back on [rsmp_ndr::put_back $ndr_keep_off] nets"
 detailed_route -output_drc $::env(OUT_DIR)/eco_route_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
 
 # Antenna rounds on the routed database: the flow's one round after detailed routing left 18 nets
 # over the ratio in run full-r7 (variant r8), and rerouted nets can break the rule again.
 for {set round 1} {$round <= $antenna_rounds && [check_antennas]} {incr round} {
   utl::info FLW 993 "ECO: antenna round $round"
-  if {![repair_antennas]} break
+  rsmp_ndr::take_off
+  set repaired [repair_antennas]
+  rsmp_ndr::put_back
+  if {!$repaired} break
   detailed_route -output_drc $::env(OUT_DIR)/eco_route_drc_antenna$round.rpt -droute_end_iter $route_end_iteration -verbose 1
 }
 check_antennas -report_file $::env(OUT_DIR)/eco_antennas.log

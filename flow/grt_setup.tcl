@@ -61,3 +61,34 @@ if {[info commands ::rsmp_repair_antennas] eq ""} {
 # repair had not moved on after 25 minutes, at global route and on placement parasitics alike.
 set ::env(SLEW_MARGIN) 20
 set ::env(CAP_MARGIN) 20
+
+# The clock tree's non-default rules come off for each incremental global route on a routed
+# database ('signoff help closing', sky130hd at size: GRT-0183 on a clock net went away without
+# them) and go back on before the detailed router runs. Left off, the router treated the trunk's
+# wide wires as a default net's: after the ECO without repairs on r15 (variant r17), sign-off found
+# 12 trunk and spine nets open at their drivers and 8 met3 and met4 min-area markers on them.
+namespace eval rsmp_ndr {
+  proc take_off {} {
+    variable saved
+    set saved {}
+    foreach net [[ord::get_db_block] getNets] {
+      set rule [$net getNonDefaultRule]
+      if {$rule eq "NULL"} continue
+      lappend saved $net $rule
+      $net setNonDefaultRule NULL
+    }
+    return [expr {[llength $saved] / 2}]
+  }
+  # except: a dict whose keys name the nets that stay without their rule
+  proc put_back {{except {}}} {
+    variable saved
+    set count 0
+    foreach {net rule} $saved {
+      if {[dict exists $except [$net getName]]} continue
+      $net setNonDefaultRule $rule
+      incr count
+    }
+    set saved {}
+    return $count
+  }
+}

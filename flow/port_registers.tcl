@@ -4,11 +4,16 @@
 # legal site in the row of its pin, as near the pin as the taps allow (flow/port_sites.tcl).
 # With RSMP_SRAM_DRIVERS = 1, each SRAM input then gets a driver of its own and its register beside
 # the pin (flow/sram_registers.tcl, finding B1). It is off by default: only a placement trial
-# (variant b1) has run it.
+# (variant b1) has run it. With RSMP_INGEST_ZONE = 1, the ingest FIFO is held to the west zone
+# (flow/ingest_zone.tcl); off by default until a placement trial has judged it.
 
 source $::env(FLOW_DIR_RSMP)/port_sites.tcl
 rsmp_ports::place_registers
 if {[info exists ::env(RSMP_SRAM_DRIVERS)] && $::env(RSMP_SRAM_DRIVERS)} {
   source $::env(FLOW_DIR_RSMP)/sram_registers.tcl
   rsmp_sram_registers::place
+}
+if {[info exists ::env(RSMP_INGEST_ZONE)] && $::env(RSMP_INGEST_ZONE)} {
+  source $::env(FLOW_DIR_RSMP)/ingest_zone.tcl
+  rsmp_ingest_zone::create
 }

@@ -6,6 +6,11 @@ foreach lib $::env(LIBS) {
   read_liberty $lib
 }
 read_spef $::env(SPEF)
+# The ports' driving cells stay out of the view: write_timing_model counts the clock port's driving
+# cell into every arc (the sign-off notes, 'signoff help closing': 25 ps on another kit), and the
+# top drives the ports with its own cells. The SDC is read with set_driving_cell as a no-op.
+rename ::set_driving_cell ""
+proc ::set_driving_cell {args} {}
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
