@@ -365,6 +365,18 @@ after legalization. ``scripts/grt_timing.tcl`` (ss, global router's parasitics, 
      - +0.35 ns or more
      - not kept in r15's excerpt
 
+Detailed route, first attempt (11 threads, from 13:46): 2 violations after the 30th iteration
+(r15: 10). The first antenna round after it (``flow/drt_antennas.tcl`` of commit 9e965a3) took the
+tree's rule off 79 nets, found 272 nets over the ratio, put in 903 diodes, and its router pass
+ended at 10 violations with 34 nets over; it took about an hour. The second round put in 208
+diodes; its router pass started at 7,076 violations and was at 1,264 after the 9th iteration
+when the run stopped. Nothing after the first route was kept.
+
+Detailed route, second attempt (10 threads, ``RSMP_DRT_ANTENNA_ROUNDS = 0``, 1 h 44 min): the
+router's count was the same as the first attempt's after every iteration, down to 2 violations
+after the 30th. No antenna round ran (the rounds' cost and the rules' fault, see r17 below, sent
+them to the ECO stage); fill, the final database and the GDS followed.
+
 ECO without repairs on r15: variant r17
 ---------------------------------------
 
@@ -397,12 +409,46 @@ move; FLW-0989 the non-default rule taken off 139 nets; FLW-0990 252 nets change
      - 7
      - 77
 
-Both fixes of the stage held on r15: the spot padding was cleared and the database written. No
-sign-off run was made on r17: the cores went to r18's detailed route and a placement trial, and
-r18 carries the same changes in the flow.
+Both fixes of the stage held on r15: the spot padding was cleared and the database written.
 
-Detailed route (11 threads, from 13:46): 2 violations after the 30th iteration (r15: 10). The
-first antenna round after it (``flow/drt_antennas.tcl``) took the tree's rule off 79 nets, found
-272 nets over the ratio, put in 903 diodes, and its router pass ended at 10 violations with 34 nets
-over; it took about an hour. Rounds 2 and 3, finish, GDS and sign-off were still running when
-this record was written.
+Sign-off of r17 (``signoff run -D variant=r17 -j 4``, both modes, all corners; summary in
+``runs/full-r9/signoff_r17.txt``) ended SIGNOFF FAIL. Against r15:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - r15
+     - r17
+   * - router shorts, lvs shorts, drc m1.2
+     - 6, 5, 2 markers
+     - none
+   * - nets over the antenna ratio
+     - 265
+     - 7 (worst 872.71 against 400)
+   * - nets open (routing and lvs)
+     - none
+     - 12, all of them trunk and spine nets of the clock tree
+   * - met3 and met4 minimum area (drc m3.6, m4.4a)
+     - none
+     - 4 and 4, on the same nets
+   * - slew at ss
+     - 934 pins over
+     - 985 pins over, worst 2.522 ns on u_lane3/u_rotator/_11380_/A
+   * - hold at tt and ff
+     - met
+     - -0.094 ns at worst (4 endpoints at ff, ing_clk's stop controller)
+   * - removal in shift mode at ss
+     - -0.415 ns
+     - -0.341 ns (r17 has no bypass delay cells)
+
+The opens are the stage's own fault. It took the tree's non-default rule off 139 nets before the
+router ran, and kept the routed wires of those it did not route again. The router then treated
+the trunk's double-width wires as a default net's: each open lies between a trunk or spine
+buffer's output on li1 and the next buffer, and the minimum-area markers sit at the same spots.
+With those nets unextracted (sign-off's parasitics check: 12 nets without parasitics), the hold
+and slew figures of ing_clk's gated branch are not meaningful. The flow now takes the rules off
+only for the incremental global routes and puts them back before the router runs (``rsmp_ndr`` in
+``flow/grt_setup.tcl``, used by the ECO stage and ``flow/drt_antennas.tcl``); on r15's database the
+procedures took the rule off 139 nets and put it back on 138 of them when told to leave one off.
+The r17 figures did not go into ``runs/signoff.csv``.
