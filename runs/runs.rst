@@ -162,25 +162,36 @@ synthesized cell area without SRAMs.
      - 90,308
      - 599,743
 
-   * - full-r9 (r18)
-     - r13's placement; flow of 9e965a3: delay cell behind each reset bypass gate, clock-leaf buffers by 100 um group, tap nets without the trunk rule, antenna rounds after detailed routing
-     - global route; detailed route at 2 violations; antenna round 1 (272 nets, 903 diodes) left 34 nets and 10 router violations; rounds 2 and 3 still running when this row was written
-     - -0.14 at global route (``scripts/grt_timing.tcl``); ing_clk +0.05; reset-port bound +0.42
-     - not read
-     - not read at ff (+0.35 or more at ss, global route)
-     - 14 (first route)
+   * - place-b2
+     - r13's floorplan; SRAM drivers on, and the ingest FIFO in a placement region of the west zone (``flow/ingest_zone.tcl``), two region sizes
+     - failed: detailed placement (528 cells without a legal site), then global placement divergence (GPL-0307)
+     - not reached
+     - not reached
      - not run
+     - not run
+     - not run
+     - 90,308
+     - 599,743
+
+   * - full-r9 (r18)
+     - r13's placement; flow of 9e965a3 to global route (delay cell behind each reset bypass gate, clock-leaf buffers by 100 um group, tap nets without the trunk rule), detailed route again with no antenna round (flow of 62f4ded, 10 threads)
+     - GDS and sign-off (recorded): SIGNOFF FAIL; drc clean, 2 router and lvs shorts, 272 antenna nets, 850 slew pins at ss
+     - -0.168 (ing_clk, FIFO row enables); core_clk +0.118; recovery -0.011 at u_rst_sync_core
+     - -0.584
+     - +0.019
+     - 14 (first route)
+     - 0 (sign-off drc); router 2
      - 90,308
      - 599,743
 
    * - full-r9 (r17)
      - ECO on r15's routed database without repairs (``make eco ECO_REPAIRS=0``, 4 threads)
-     - ECO routing, three antenna rounds, GDS; no sign-off run
-     - as r15 (no repair)
-     - as r15
-     - as r15
+     - ECO routing, three antenna rounds, GDS, sign-off (not recorded): SIGNOFF FAIL with 12 trunk nets open, the ECO's removal of the tree's rules before routing
+     - -0.814 (lane 3, with trunk nets unextracted)
+     - not read
+     - -0.094 (ing_clk stop controller, trunk nets unextracted)
      - not run
-     - 0 after each pass; antenna nets 268, 46, 13 before rounds 1 to 3 and 7 after
+     - 8 minimum-area markers on the open trunk nets; router 0 after each pass; antenna nets 268, 46, 13 before rounds 1 to 3 and 7 after
      - 90,308
      - 599,743
 
@@ -228,5 +239,5 @@ synthesized cell area without SRAMs.
      - 90,308
      - 599,743
 
-Records: ``full-r9.rst`` (r13 to sign-off, r14 to r18), ``place-b1.rst``, ``full-r8.rst`` (r10 to sign-off, ECO r12), ``full-r7.rst``, ``full-r5.rst``, ``full-r3.rst``, ``place-ci2.rst``, ``place-base.rst``, ``cts-stock.rst``, ``place-ci.rst``, ``crossings-trial.rst`` (checks
+Records: ``full-r9.rst`` (r13 to sign-off, r14 to r19), ``place-b1.rst``, ``place-b2.rst``, ``full-r8.rst`` (r10 to sign-off, ECO r12), ``full-r7.rst``, ``full-r5.rst``, ``full-r3.rst``, ``place-ci2.rst``, ``place-base.rst``, ``cts-stock.rst``, ``place-ci.rst``, ``crossings-trial.rst`` (checks
 on the place-ci netlist, no flow stage).
