@@ -107,7 +107,8 @@ First review
        with their measured slew (``signoff/sram_pins.toml``, written by
        ``scripts/sram_macro_pins.py``), so sign-off holds them to the SDC's 0.5 ns. The registers
        and drivers beside each pin group are not built: the list is the plan's second step without
-       its first.
+       its first. r18 (run full-r9) has the same 144 pins over, worst 0.626 ns, and 14 of them
+       over the SDC's 0.5 ns; the list is now written from r18's reports.
    * - B2
      - Flops that must run while a domain is stopped ran 3.5 ns ahead of the gated tree.
      - serious
@@ -122,8 +123,11 @@ First review
        the taps are matched; the branch means are 0.076 ns (core) and 0.007 ns (ing) apart at
        ss after the tree (placement estimate); after routing, with sign-off's extraction at
        ss, 0.149 ns (core: 5.234 against 5.085 ns) and 0.006 ns (ing), and recovery and removal
-       pass in both modes at every corner (sign-off). Open while core_clk's skew over both
-       branches is 1.456 ns at ss, which the SRAM clock pins set (B3)
+       pass in both modes at every corner (sign-off). Run full-r9 (r18), after routing with
+       sign-off's extraction at ss: branch means 0.081 ns (core: 5.593 against 5.674 ns) and
+       0.053 ns (ing) apart, core_clk skew over both branches 0.569 ns, within the 0.6 ns cap at
+       every corner; removal passes in both modes at every corner; func recovery misses by
+       0.011 ns at ss at u_rst_sync_core (sign-off). Open while that miss stands
    * - B3
      - core_clk insertion over 5.5 mm from a west root: 3.9 ns in a hand-built best case.
      - serious
@@ -137,7 +141,9 @@ First review
        estimate); the trunk takes 3.15 ns at ss and the tool's tree below each tap four or five
        levels (1.8 ns), so the 3.5 ns cap is still missed at ss. After routing, with sign-off's
        extraction: 5.598 ns at ss, 3.091 ns at tt, 2.012 ns at ff; skew 1.456 ns at ss, from
-       the SRAM clock pins, which arrive first (run full-r8, r10)
+       the SRAM clock pins, which arrive first (run full-r8, r10). Run full-r9 (r18): 5.955 ns
+       at ss, 3.285 ns at tt, 2.167 ns at ff (core), 5.642, 3.155 and 2.091 ns (ing); the cap is
+       still missed at ss
    * - B4
      - Taps would add 45,000 cells; the 4:1 outline fits the SRAM stack only above 0.39 mm2 of
        cells.
@@ -147,7 +153,8 @@ First review
      - run place-base: 90,643 cells after synthesis at COEF_W 10, outline 4,997 x 1,249 um, centre channel 287 um;
        run full-r3: 90,308 after synthesis, 109,488 placed without taps; run full-r5 (r6):
        113,469 placed without taps; run full-r7 (r8): 120,616 after routing without fill,
-       decap or tap; run full-r8 (r10): 120,444; off the planned size
+       decap or tap; run full-r8 (r10): 120,444; run full-r9 (r18): 122,477 after routing
+       (sign-off's count); off the planned size
 
 Second review
 -------------

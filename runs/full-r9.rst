@@ -377,6 +377,60 @@ router's count was the same as the first attempt's after every iteration, down t
 after the 30th. No antenna round ran (the rounds' cost and the rules' fault, see r17 below, sent
 them to the ECO stage); fill, the final database and the GDS followed.
 
+Sign-off of r18
+---------------
+
+``signoff run signoff/rsmp.toml -D variant=r18 --record -j 6``, both modes, all three corners,
+with the SRAM pin list of r15; 33 minutes; SIGNOFF FAIL (summary ``signoff_r18.txt``, worst paths
+``worst_paths_r18.txt``, router ``detailed_route_r18.txt``, clock tree ``clock_tree_r18.txt``,
+IR maps ``ir_VDD_r18.png`` and ``ir_VSS_r18.png``, layout ``routed_r18.png``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - r15
+     - r18
+   * - removal in shift mode
+     - -0.415 ns at ss, 20 endpoints
+     - +0.432 ns at ss, +0.188 ns at ff
+   * - clock-pin slew at tt; port skew
+     - 277 ps on 7 pins; ing_clk 0.579 ns
+     - met; 0.463 ns
+   * - router violations; lvs shorts; drc
+     - 10; 5; 2 m1.2 markers
+     - 2; 2; clean
+   * - setup at ss
+     - ing_clk -0.247 ns (43 endpoints), core_clk +0.096 ns
+     - ing_clk -0.168 ns (5 endpoints, TNS -0.584 ns), core_clk +0.118 ns
+   * - recovery in func at ss
+     - met
+     - -0.011 ns, core_rst_n to u_rst_sync_core's two stages
+   * - hold at ss, tt, ff
+     - +0.153, +0.045, +0.017 ns
+     - +0.160, +0.054, +0.019 ns
+   * - slew at ss
+     - 934 pins
+     - 850 pins: 563 diode pins, 273 others (median 0.548 ns, worst 0.789 ns), 14 listed SRAM inputs over 0.5 ns
+   * - capacitance
+     - met
+     - bank 7's dout1[4] at 28.35 fF against 27.56 fF (ss), 28.09 fF (tt)
+   * - antenna nets
+     - 265
+     - 272, worst 3,362.22 against 400 on a core_clk leaf net
+   * - IR drop, power
+     - 1.02%, 247.9 mW
+     - 1.02% (VSS 18.35 mV, VDD 18.10 mV), 248.0 mW
+
+The project's checks on r18: ``make check-clock-tree`` on sign-off's extraction (table above in
+the README; core 5.955 / 0.569 ns and ing 5.642 / 0.604 ns at ss), ``make check-utilization``
+(46.09% starting, 24.81% final), and ``make scan-flush`` on the final netlist (all 8 chains pass,
+each of the five broken netlists fails). ``make handoff`` wrote every view from r18.
+
+The recovery miss is new. The synchronizers' branch delay cells (``flow/reset_branches.tcl``) are
+sized for removal at ff, and at ss they lengthen the path from core_rst_n into u_rst_sync_core's
+stages by about three times as much; the port's arrival leaves 11 ps too little there.
+
 ECO without repairs on r15: variant r17
 ---------------------------------------
 
