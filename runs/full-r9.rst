@@ -339,7 +339,7 @@ before and +0.21 to +0.40 ns after), and the seven bypass gates their delay cell
 Global route (8 threads, 63 minutes): 14 overflows on the first route (r15: 22). Repair found 3,841 slew and
 212 capacitance violations on the router's parasitics, resized 3,319 cells and inserted 2,210
 buffers (r15: 3,850, 211, 3,334, 2,206), then 138 setup and 14 hold buffers; antenna repair found 2,011 violations, put in 1,404 jumpers,
-then diodes in four rounds (894, 323, 163, 69), and left 11 nets on the guides. 122,285 cells
+then diodes in five rounds (3,150, 894, 323, 163, 69), and left 11 nets on the guides. 122,285 cells
 after legalization. ``scripts/grt_timing.tcl`` (ss, global router's parasitics, func SDC;
 ``grt_timing_r18.txt``):
 

@@ -50,5 +50,35 @@ here see their register's slow edge and a few um of wire. The 352 would stay und
 
 The ingest input registers are moved beside their pins before the tree (``flow/input_registers.tcl``),
 so the ing_clk figure of this stage is not the routed one. b1 has 113,167 cells after detailed
-placement. It went no further than placement; the step stays off in the flow until a full run
-has used it.
+placement.
+
+Tree and global route
+---------------------
+
+b1 then went on from its placement with the flow of commit 8c883b6 (4 threads): taps matched to
+5.910 ns (core) and 5.053 ns (ing) at ss. Global route against r18 (same floorplan and flow, r13's
+placement without the step):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - b1
+     - r18
+   * - overflow after the first route's congestion rounds
+     - 340 (met1 83, met2 73, met3 159, met4 25)
+     - 14
+   * - routing demand; wire length
+     - 897,458; 7,927,099 um
+     - 822,726; 7,329,117 um
+   * - antenna violations before repair; diodes
+     - 2,243; about 7,100 in five rounds
+     - 2,011; about 4,600 in five rounds
+   * - setup at ss, global router's parasitics (``scripts/grt_timing.tcl``)
+     - core_clk -0.25 ns, ing_clk -0.29 ns, the reset ports' bound -0.26 ns (u_rst_sync_core)
+     - core_clk -0.14 ns, ing_clk +0.05 ns, bound +0.42 ns
+
+With its registers beside the SRAM pins, every net into a register (data, enable, scan and the
+tree's leaf) crosses to the SRAM edge instead of the one net from the register to the pin: demand
+rose by 9% and the router overflowed at 340 places. No detailed route was started on b1, since
+it overflows and misses timing. The step stays off in the flow.
