@@ -55,7 +55,7 @@ placement.
 Tree and global route
 ---------------------
 
-b1 then went on from its placement with the flow of commit 8c883b6 (4 threads): taps matched to
+b1 then went on from its placement with the flow of commit 62f4ded (4 threads): taps matched to
 5.910 ns (core) and 5.053 ns (ing) at ss. Global route against r18 (same floorplan and flow, r13's
 placement without the step):
 

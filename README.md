@@ -58,8 +58,10 @@ rules now come off only for the incremental global routes (`rsmp_ndr` in `flow/g
 Finding B1's register and driver placement (`flow/sram_registers.tcl`) is in the flow but off
 (`RSMP_SRAM_DRIVERS = 0`). In placement trial b1 the 352 register-driven inputs lay between 0.06
 and 0.08 ns at ss on placement parasitics (r13's placement: up to 0.62 ns). b1 went on to the
-tree and global route at this commit; no figure of those stages is in the records yet. A
-placement region for the ingest FIFO failed twice (`runs/place-b2.rst`).
+tree and global route: 340 overflows (r18: 14), routing demand up 9%, and core_clk -0.25 ns at
+global route (r18: -0.14 ns), since every net into a moved register now crosses to the SRAM edge
+(`runs/place-b1.rst`). It was not routed further. A placement region for the ingest FIFO failed
+twice (`runs/place-b2.rst`).
 
 RTL freeze: declared at commit 3c74e4e. The first full sign-off run found no failure that needs
 an RTL change before the flow's own repair has run to the end (see Open). From here on, an RTL
@@ -210,7 +212,7 @@ Open (each failing sign-off item of r18 has a row in `signoff/pending`):
   0.626 ns (r18), listed under [[timing.macro_pin]]. The step that gives each input a buf_16
   and puts its register beside the pin (`flow/sram_registers.tcl`) is off in the flow; a
   placement trial gave 0.06 to 0.08 ns at ss, still over 0.040 ns, as the plan's review
-  expects of any cell. That trial (b1) went on to the tree and global route at this commit.
+  expects of any cell. That trial (b1) overflowed at global route (340) and was not routed.
 - The lanes and the ingest FIFO are not held to their zones; placement regions failed.
 - Hand-off views: `make handoff FLOW_VARIANT=r18` wrote all of them from r18's database (GDS, an
   abstract LEF with 369 pins, pin order, netlist, SPEF at max and min RC, resolved SDC for func and
