@@ -46,8 +46,12 @@ namespace eval rsmp_reset_branches {
           -buffer_name ${prefix}_${sync}_reset_delay$added -net_name ${prefix}_${sync}_reset_delay${added}_net
         incr added
       }
-      utl::info FLW 983 [format "%s: %d delay cells, removal slack %.3f -> %.3f ns" \
-        $sync $added $first [worst $pins slack_min]]
+      set trimmed ""
+      if {$added > 0} {
+        set trimmed [trim $pins $margin_ns]
+      }
+      utl::info FLW 983 [format "%s: %d delay cells%s, removal slack %.3f -> %.3f ns" \
+        $sync $added $trimmed $first [worst $pins slack_min]]
       incr total $added
     }
     # held only once every branch is in, since the synchronizers of one port share its stem
@@ -136,6 +140,33 @@ namespace eval rsmp_reset_branches {
       }
       set iterm [lindex $inputs 0]
     }
+  }
+
+  # The last delay cell of a branch overshoots: in r18, u_rst_sync_core's second clkdlybuf4s50 took
+  # removal from -0.801 to +0.371 ns against a margin of 0.15 ns (placement estimate), and at ss the
+  # same cells left func recovery from core_rst_n 0.011 ns short (sign-off). The cell nearest the
+  # clear pins is swapped for the weakest of the same family that still keeps the margin; the
+  # family shares one footprint. Returns a note for the log, empty when nothing was swapped.
+  variable trim_cells {sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s18_1 sky130_fd_sc_hd__clkdlybuf4s15_1}
+  proc trim {pins margin_ns} {
+    variable trim_cells
+    set net [get_nets -of_objects [lindex $pins 0]]
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    set original [[$inst getMaster] getName]
+    set kept $original
+    foreach cell $trim_cells {
+      replace_cell [$inst getName] $cell
+      if {[worst $pins slack_min] < $margin_ns} {
+        replace_cell [$inst getName] $kept
+        break
+      }
+      set kept $cell
+    }
+    if {$kept eq $original} {
+      return ""
+    }
+    return ", the last one $kept"
   }
 
   proc worst {pins property} {
