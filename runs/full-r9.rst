@@ -430,6 +430,13 @@ each of the five broken netlists fails). ``make handoff`` wrote every view from 
 The recovery miss is new. The synchronizers' branch delay cells (``flow/reset_branches.tcl``) are
 sized for removal at ff, and at ss they lengthen the path from core_rst_n into u_rst_sync_core's
 stages by about three times as much; the port's arrival leaves 11 ps too little there.
+The second delay cell of u_rst_sync_core's branch had overshot the removal margin (+0.371 ns
+against 0.15 ns in the tree step's log). ``rsmp_reset_branches::trim`` now swaps the last cell of
+each branch for the weakest of its family (clkdlybuf4s50, 25, 18, 15, one footprint) that keeps the
+margin. Run alone on r18's tree with the flow's SDC and placement parasitics, it took
+u_rst_sync_core from 0.359 to 0.161 ns and u_rst_sync_cfg from 0.416 to 0.214 ns, each with a
+clkdlybuf4s15, and left u_rst_sync_core_cfg's one cell as it was. The flow's SDC does not time the
+ports' bound, so the gain at ss is not measured there; no routed run has the step yet.
 
 ECO without repairs on r15: variant r17
 ---------------------------------------
