@@ -140,6 +140,12 @@ if {$repairs} {
   # stage's repair found 679 violations (it counts nets) where sign-off counted 2,696 pins, most
   # of them just over (median 0.54 ns). Sign-off's extraction sets the cuts' resistance and this
   # stage's does not, so the margins leave room for the difference.
+  # The reset branches' last delay cells trimmed to the removal margin (flow/reset_branches.tcl):
+  # r18's second cell on u_rst_sync_core overshot it and func recovery at ss missed by 0.011 ns.
+  source $::env(FLOW_DIR_RSMP)/reset_branches.tcl
+  set reset_removal_margin 0.15
+  utl::info FLW 969 "ECO: [rsmp_reset_branches::trim_all $reset_removal_margin] reset branch delay cells trimmed"
+
   set repair_slew_margin_pct 20
   set repair_cap_margin_pct 20
   repair_design -slew_margin $repair_slew_margin_pct -cap_margin $repair_cap_margin_pct -verbose

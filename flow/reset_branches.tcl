@@ -154,6 +154,10 @@ namespace eval rsmp_reset_branches {
     set driver [get_pins -of_objects $net -filter "direction == output"]
     set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
     set original [[$inst getMaster] getName]
+    if {![string match sky130_fd_sc_hd__clkdlybuf4s*_1 $original]} {
+      # no delay cell of the family drives the clear pins (none was needed)
+      return ""
+    }
     set kept $original
     foreach cell $trim_cells {
       replace_cell [$inst getName] $cell
@@ -167,6 +171,32 @@ namespace eval rsmp_reset_branches {
       return ""
     }
     return ", the last one $kept"
+  }
+
+  # The same trim on a routed database (flow/eco_timing.tcl), for each synchronizer whose clear
+  # pins a delay cell of the family drives. Returns the number of cells swapped.
+  proc trim_all {margin_ns} {
+    set groups [dict create]
+    foreach pin [get_pins -hierarchical u_rst_sync_*/stage*/RESET_B] {
+      regexp {^(u_rst_sync_[A-Za-z_]+)/} [get_full_name $pin] -> sync
+      dict lappend groups $sync $pin
+    }
+    set swapped 0
+    dict for {sync pins} $groups {
+      set first [worst $pins slack_min]
+      set note [trim $pins $margin_ns]
+      if {$note ne ""} {
+        incr swapped
+      }
+      utl::info FLW 980 [format "%s: removal slack %.3f -> %.3f ns%s" $sync $first [worst $pins slack_min] $note]
+    }
+    # the branches share their port's stem, so a later swap can move an earlier branch's slack
+    dict for {sync pins} $groups {
+      if {[worst $pins slack_min] < $margin_ns} {
+        utl::warn FLW 968 [format "%s: removal slack %.3f ns below the margin after the trims" $sync [worst $pins slack_min]]
+      }
+    }
+    return $swapped
   }
 
   proc worst {pins property} {
