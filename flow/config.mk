@@ -73,6 +73,7 @@ export FLOW_DIR_RSMP = $(flow)
 # output registers fixed beside their pins before global placement; with RSMP_SRAM_DRIVERS = 1 also
 # each SRAM input's own buf_16 and register (finding B1; placement trial b1 only so far)
 export PRE_GLOBAL_PLACE_TCL = $(flow)/port_registers.tcl
+# (2: the buffers alone, registers left to the placer)
 export RSMP_SRAM_DRIVERS ?= 0
 # with RSMP_INGEST_ZONE = 1 the ingest FIFO is held west of the first SRAM (flow/ingest_zone.tcl)
 export RSMP_INGEST_ZONE ?= 0

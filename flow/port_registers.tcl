@@ -11,7 +11,8 @@ source $::env(FLOW_DIR_RSMP)/port_sites.tcl
 rsmp_ports::place_registers
 if {[info exists ::env(RSMP_SRAM_DRIVERS)] && $::env(RSMP_SRAM_DRIVERS)} {
   source $::env(FLOW_DIR_RSMP)/sram_registers.tcl
-  rsmp_sram_registers::place
+  # 2: the buffers alone beside the pins, the registers where the placer puts them
+  rsmp_sram_registers::place [expr {$::env(RSMP_SRAM_DRIVERS) == 2}]
 }
 if {[info exists ::env(RSMP_INGEST_ZONE)] && $::env(RSMP_INGEST_ZONE)} {
   source $::env(FLOW_DIR_RSMP)/ingest_zone.tcl

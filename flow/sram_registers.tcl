@@ -11,6 +11,10 @@
 # (FIRM) on the free sites nearest the pin. The buffers are not held: held, their input pins stopped
 # placement's repair_design when it buffered the register's other loads (RSZ-3006, trial b1). A
 # register that drives more than one SRAM stays where the placer puts it. Clocks, and inputs tied to a constant, are left out.
+# With buffers_only (RSMP_SRAM_DRIVERS = 2), only the buffers are fixed beside the pins and the
+# registers stay where the placer puts them: with the registers moved (trial b1), every net into a
+# register crossed to the SRAM edge, routing demand rose by 9% and global route overflowed at 340
+# places (r18: 14).
 
 namespace eval rsmp_sram_registers {
   variable sram_master sky130_sram_2kbyte_1rw1r_32x512_8
@@ -134,7 +138,7 @@ namespace eval rsmp_sram_registers {
     return $buffer
   }
 
-  proc place {} {
+  proc place {{buffers_only 0}} {
     variable sram_master
     set block [ord::get_db_block]
     set fixed [rsmp_ports::fixed_boxes]
@@ -154,7 +158,7 @@ namespace eval rsmp_sram_registers {
         if {[llength $chain] == 0} {
           continue
         }
-        if {[llength [srams_reached [lindex $chain end]]] > 1 && [llength $chain] == 1} {
+        if {!$buffers_only && [llength [srams_reached [lindex $chain end]]] > 1 && [llength $chain] == 1} {
           incr shared
           continue
         }
@@ -162,7 +166,12 @@ namespace eval rsmp_sram_registers {
         if {!$ok} {
           utl::error FLW 995 "no shape for [$inst getName]/[[$iterm getMTerm] getName]"
         }
-        set chain [linsert $chain 0 [pin_buffer $iterm $x $y [incr buffers]]]
+        set buffer [pin_buffer $iterm $x $y [incr buffers]]
+        if {$buffers_only} {
+          set chain [list $buffer]
+        } else {
+          set chain [linsert $chain 0 $buffer]
+        }
         foreach cell $chain {
           if {[$cell getName] in $done} {
             continue
