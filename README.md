@@ -106,9 +106,10 @@ The test command, which `.ci/run` calls:
 It runs the model's unit tests, the bench and mutants through `signoff run --only
 lock,design,bench,mutants`, the four-state check in Icarus, the flow through placement (with scan
 insertion and stitching), `signoff run --early` on the placed database, the floorplan check and
-the scan chain-flush test on the placed netlist. It passed in 51 minutes on commit 62f4ded in a
-clean clone with an empty HOME, beside a detailed-route and a placement run. Later commits change
-the SRAM pin list that sign-off reads, the ingest-zone step (off, so not run in CI) and records.
+the scan chain-flush test on the placed netlist. It passed in 56 minutes on commit 8c883b6 in a
+clean clone with an empty HOME, beside an ECO and a global-route run. Later commits change the
+tree step's reset branches and the ECO stage, which CI does not run, a setting of the SRAM driver
+step that is off in CI, and records.
 
 | Target | What it does |
 |---|---|
