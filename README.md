@@ -50,6 +50,12 @@ threads). On r18's own extraction its repair took the slew violations from 594 t
 from -0.166 to +0.065 ns before routing (`build/flow/eco/r19/eco_timing.log`); its routing and
 antenna rounds were still running at this commit, with no sign-off figure.
 
+The recovery miss comes from the second delay cell on u_rst_sync_core's branch, which overshot
+the removal margin (+0.371 against 0.15 ns in the tree step). The tree step and the ECO stage now
+swap the last cell of each branch for the weakest of its family that keeps the margin
+(`rsmp_reset_branches::trim`); on r18's tree that gave 0.161 ns at u_rst_sync_core with a
+clkdlybuf4s15. No routed run has it yet.
+
 Fault found and fixed since r15: the ECO stage took the tree's non-default rules off every net
 before routing and kept the routed trunk wires. On r15 (variant r17) the router then left 12
 trunk and spine nets open and 8 minimum-area markers on them (sign-off of r17, not recorded). The
