@@ -438,6 +438,39 @@ u_rst_sync_core from 0.359 to 0.161 ns and u_rst_sync_cfg from 0.416 to 0.214 ns
 clkdlybuf4s15, and left u_rst_sync_core_cfg's one cell as it was. The flow's SDC does not time the
 ports' bound, so the gain at ss is not measured there; no routed run has the step yet.
 
+ECO with repairs on r18: variant r19
+------------------------------------
+
+``make eco ECO_FROM=r18 FLOW_VARIANT=r19 ECO_REPAIRS=1 ECO_THREADS=8`` with the flow of commit
+62f4ded (the tree's rules back on before each router pass), from r18's own extraction
+(``build/flow/eco/r19/eco_timing.log``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Figure
+   * - before the ECO (r18's extraction, flow SDC)
+     - setup -0.166 ns (TNS -0.575 ns), hold +0.051 ns
+   * - repair_design at 20% slew and capacitance margins
+     - 594 slew and 8 capacitance violations found; 292 cells resized, 277 buffers in 321 nets
+   * - setup and hold repair
+     - no setup or hold violation left to repair
+   * - after the repairs (extraction, placement estimate on changed nets)
+     - setup +0.065 ns, hold +0.051 ns, 39 pins over the slew limit, none over capacitance
+   * - routing of the changed nets
+     - 1,710 nets changed, 1,431 routed ones unrouted; the rules taken off 79 nets for global
+       routing and put back on all 79; 30 router violations after the 30th iteration
+   * - antenna round 1
+     - 297 nets over the ratio, 954 diodes; router 70 violations after its last iteration, 30 nets over
+   * - antenna round 2
+     - 181 diodes; still running when this record was written
+
+The router's violations after the first route and round 1 are met1 and mcon shorts and spacing
+between pairs of nets that r18 already had (u_lane2/u_farrow_i/net100198 and _0473_, and others
+in lanes 0 and 2), spread over x = 61 to 4,813 um. Their cause is not read yet. r17, with no
+repairs, ended every pass at 0.
+
 ECO without repairs on r15: variant r17
 ---------------------------------------
 
