@@ -35,7 +35,7 @@ placement (b1: 113,167).
 The buffers alone give the SRAM pins the same transitions as in b1: the buffer's output slew
 does not depend on where its register sits. The worst core_clk path shows the cost: the
 read_enable register of bank 7 was pulled towards its buffer, and the path from the trajectory
-unit's position crosses the strip through 10 wire buffers (about 3.3 ns). Placement trial
+unit's position crosses the strip through 13 buffers (about 3.6 ns). Placement trial
 place-base read the same kind of path (position to read_enable[2]) and named the fix: compute
 each bank's enable beside its bank. The tree and global route of b3 were started after these
 figures; none of their figures is in the records.

@@ -162,6 +162,17 @@ synthesized cell area without SRAMs.
      - 90,308
      - 599,743
 
+   * - place-b3
+     - r13's floorplan; ``RSMP_SRAM_DRIVERS = 2``: a buf_16 fixed beside each SRAM input, registers left to the placer
+     - detailed placement (tree and global route started)
+     - -1.03 (placement estimate, ideal clocks; u_traj to bank 7's read_enable)
+     - not read
+     - not run
+     - not run
+     - not run
+     - 90,308
+     - 599,743
+
    * - place-b2
      - r13's floorplan; SRAM drivers on, and the ingest FIFO in a placement region of the west zone (``flow/ingest_zone.tcl``), two region sizes
      - failed: detailed placement (528 cells without a legal site), then global placement divergence (GPL-0307)
@@ -239,5 +250,5 @@ synthesized cell area without SRAMs.
      - 90,308
      - 599,743
 
-Records: ``full-r9.rst`` (r13 to sign-off, r14 to r19), ``place-b1.rst``, ``place-b2.rst``, ``full-r8.rst`` (r10 to sign-off, ECO r12), ``full-r7.rst``, ``full-r5.rst``, ``full-r3.rst``, ``place-ci2.rst``, ``place-base.rst``, ``cts-stock.rst``, ``place-ci.rst``, ``crossings-trial.rst`` (checks
+Records: ``full-r9.rst`` (r13 to sign-off, r14 to r19), ``place-b1.rst``, ``place-b2.rst``, ``place-b3.rst``, ``full-r8.rst`` (r10 to sign-off, ECO r12), ``full-r7.rst``, ``full-r5.rst``, ``full-r3.rst``, ``place-ci2.rst``, ``place-base.rst``, ``cts-stock.rst``, ``place-ci.rst``, ``crossings-trial.rst`` (checks
 on the place-ci netlist, no flow stage).

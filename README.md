@@ -25,7 +25,7 @@ the flow of commit 9e965a3 from r13's placement (tree and global route again), r
 the flow of commit 62f4ded without antenna rounds after the router. It ended SIGNOFF FAIL, and
 every failing item has a row in `signoff/pending` (a run of the slack and clocks groups alone
 then ends OPEN under them). The RTL of every flow figure is commit 3c74e4e, which is also the RTL
-of this commit. Records: `runs/full-r9.rst` (r13 to r19), `runs/place-b1.rst`, `runs/place-b2.rst`,
+of this commit. Records: `runs/full-r9.rst` (r13 to r19), `runs/place-b1.rst`, `runs/place-b2.rst`, `runs/place-b3.rst`,
 `runs/full-r8.rst`, `runs/full-r7.rst`, `runs/runs.rst`. The bench, coverage and mutant figures
 are from this commit's bench.
 
@@ -66,8 +66,11 @@ Finding B1's register and driver placement (`flow/sram_registers.tcl`) is in the
 and 0.08 ns at ss on placement parasitics (r13's placement: up to 0.62 ns). b1 went on to the
 tree and global route: 340 overflows (r18: 14), routing demand up 9%, and core_clk -0.25 ns at
 global route (r18: -0.14 ns), since every net into a moved register now crosses to the SRAM edge
-(`runs/place-b1.rst`). It was not routed further. A placement region for the ingest FIFO failed
-twice (`runs/place-b2.rst`).
+(`runs/place-b1.rst`). It was not routed further. Trial b3 fixes only the buffers beside the
+pins (`RSMP_SRAM_DRIVERS = 2`): the same 0.06 to 0.08 ns at the SRAM inputs after placement, but
+core_clk at -1.03 ns there, since bank 7's read_enable register followed its buffer east
+(`runs/place-b3.rst`); its tree and global route had not finished at this commit. A placement
+region for the ingest FIFO failed twice (`runs/place-b2.rst`).
 
 RTL freeze: declared at commit 3c74e4e. The first full sign-off run found no failure that needs
 an RTL change before the flow's own repair has run to the end (see Open). From here on, an RTL
