@@ -118,7 +118,7 @@ insertion and stitching), `signoff run --early` on the placed database, the floo
 the scan chain-flush test on the placed netlist. It passed in 56 minutes on commit 8c883b6 in a
 clean clone with an empty HOME, beside an ECO and a global-route run. Later commits change the
 tree step's reset branches and the ECO stage, which CI does not run, a setting of the SRAM driver
-step that is off in CI, and records.
+step that is off in CI (the placement hook was run on a floorplan with it off), and records.
 
 | Target | What it does |
 |---|---|
