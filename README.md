@@ -47,8 +47,10 @@ Against r15, the previous recorded run:
 
 The ECO stage with repairs runs on r18 as variant r19 (`make eco ECO_FROM=r18 ECO_REPAIRS=1`, 8
 threads). On r18's own extraction its repair took the slew violations from 594 to 39 and setup
-from -0.166 to +0.065 ns before routing (`build/flow/eco/r19/eco_timing.log`); its routing and
-antenna rounds were still running at this commit, with no sign-off figure.
+from -0.166 to +0.065 ns before routing (`runs/full-r9.rst`). Its router left 30 violations after
+the first route and 70 after the first antenna round (met1 and mcon, between nets that r18
+already had; cause not read yet); the later rounds were still running at this commit, with no
+sign-off figure.
 
 The recovery miss comes from the second delay cell on u_rst_sync_core's branch, which overshot
 the removal margin (+0.371 against 0.15 ns in the tree step). The tree step and the ECO stage now
