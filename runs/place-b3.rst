@@ -37,5 +37,25 @@ does not depend on where its register sits. The worst core_clk path shows the co
 read_enable register of bank 7 was pulled towards its buffer, and the path from the trajectory
 unit's position crosses the strip through 13 buffers (about 3.6 ns). Placement trial
 place-base read the same kind of path (position to read_enable[2]) and named the fix: compute
-each bank's enable beside its bank. The tree and global route of b3 were started after these
-figures; none of their figures is in the records.
+each bank's enable beside its bank. The tree and global route of b3 followed (5 threads, flow of commit aae6b99): taps matched to
+5.960 ns (core) at ss. Global route's first route, against b1 and r18 on the same floorplan:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - b3
+     - b1
+     - r18
+   * - overflow after the first route's congestion rounds
+     - 23 (met2 7, met3 13, met4 3)
+     - 340
+     - 14
+   * - routing demand; wire length
+     - 763,280; 6,844,234 um
+     - 897,458; 7,927,099 um
+     - 822,726; 7,329,117 um
+
+With the registers left to the placer, the buffers cost no routing: demand is 7% below r18's.
+Global route's repair was still running when this record was written (its timing repair at
+-0.43 ns, u_traj's products), so there is no timing figure of the stage yet.

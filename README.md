@@ -71,7 +71,8 @@ global route (r18: -0.14 ns), since every net into a moved register now crosses 
 (`runs/place-b1.rst`). It was not routed further. Trial b3 fixes only the buffers beside the
 pins (`RSMP_SRAM_DRIVERS = 2`): the same 0.06 to 0.08 ns at the SRAM inputs after placement, but
 core_clk at -1.03 ns there, since bank 7's read_enable register followed its buffer east
-(`runs/place-b3.rst`); its tree and global route had not finished at this commit. A placement
+(`runs/place-b3.rst`). Its global route's first route overflowed at 23 places with 7% less
+demand than r18's; its repair had not finished at this commit. A placement
 region for the ingest FIFO failed twice (`runs/place-b2.rst`).
 
 RTL freeze: declared at commit 3c74e4e. The first full sign-off run found no failure that needs
