@@ -117,6 +117,19 @@ foreach inst [$block getInsts] {
 
 # The flow's global-route setup: its layer adjustments, -allow_congestion on incremental routes,
 # and antenna repair with a margin that first lifts the hold on the clock trunk's nets (ODB-0373).
+# ECO_REPAIRS=0 leaves out every repair: the stage then reroutes the router's marker spots and the
+# tap nets below and runs the antenna rounds.
+set repairs [expr {![info exists ::env(ECO_REPAIRS)] || $::env(ECO_REPAIRS) ne "0"}]
+# The reset branches' last delay cells trimmed to the removal margin (flow/reset_branches.tcl):
+# r18's second cell on u_rst_sync_core overshot it and func recovery at ss missed by 0.011 ns.
+# It runs on the extraction alone, before the placement estimate below: a cell swapped after it
+# stopped the repair with EST-0104 (inconsistent parasitics state, variant r19's second attempt).
+if {$repairs} {
+  source $::env(FLOW_DIR_RSMP)/reset_branches.tcl
+  set reset_removal_margin 0.15
+  utl::info FLW 969 "ECO: [rsmp_reset_branches::trim_all $reset_removal_margin] reset branch delay cells trimmed"
+}
+
 source $::env(FLOW_DIR_RSMP)/grt_setup.tcl
 global_route -start_incremental
 # The resizer estimates the nets that it changes from placement: the guides in the database miss
@@ -127,9 +140,6 @@ read_spef -corner slow $::env(SPEF_SLOW)
 read_spef -corner fast $::env(SPEF_FAST)
 # The clock-leaf buffers and the SRAM clock delay cells (flow/clock_fixes.tcl), which the flow
 # also places after the tree (flow/post_cts.tcl); here on the extraction, for what is left.
-# ECO_REPAIRS=0 leaves out every repair: the stage then reroutes the router's marker spots and the
-# tap nets below and runs the antenna rounds.
-set repairs [expr {![info exists ::env(ECO_REPAIRS)] || $::env(ECO_REPAIRS) ne "0"}]
 if {$repairs} {
   source $::env(FLOW_DIR_RSMP)/clock_fixes.tcl
   rsmp_clock_fixes::leaf_buffers 0.20 sky130_fd_sc_hd__clkbuf_8 100.0 eco
@@ -140,18 +150,25 @@ if {$repairs} {
   # stage's repair found 679 violations (it counts nets) where sign-off counted 2,696 pins, most
   # of them just over (median 0.54 ns). Sign-off's extraction sets the cuts' resistance and this
   # stage's does not, so the margins leave room for the difference.
-  # The reset branches' last delay cells trimmed to the removal margin (flow/reset_branches.tcl):
-  # r18's second cell on u_rst_sync_core overshot it and func recovery at ss missed by 0.011 ns.
-  source $::env(FLOW_DIR_RSMP)/reset_branches.tcl
-  set reset_removal_margin 0.15
-  utl::info FLW 969 "ECO: [rsmp_reset_branches::trim_all $reset_removal_margin] reset branch delay cells trimmed"
-
   set repair_slew_margin_pct 20
   set repair_cap_margin_pct 20
   repair_design -slew_margin $repair_slew_margin_pct -cap_margin $repair_cap_margin_pct -verbose
   repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -verbose
   repair_timing -hold -hold_margin $hold_margin -verbose
 }
+# A resized cell keeps its origin: left locked, the larger ones overlapped their neighbours and
+# the row's tap cells (146 overlaps in variant r19's first attempt, found by the final placement
+# check after three hours of routing). They are free to move in the legalization.
+set resized_free 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $insts_before $name]
+      && [lindex [dict get $insts_before $name] 0] ne [[$inst getMaster] getName]} {
+    $inst setPlacementStatus PLACED
+    incr resized_free
+  }
+}
+utl::info FLW 965 "ECO: $resized_free resized cells free to move in legalization"
 source $::env(FLOW_DIR_RSMP)/padding.tcl
 foreach inst $spot_cells {
   dpl::set_padding_inst $inst $spot_padding_sites $spot_padding_sites
@@ -167,6 +184,8 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus PLACED
   }
 }
+# the legal placement is checked here, before the long routing step, not only after the fill
+check_placement -verbose
 source $::env(FLOW_DIR_RSMP)/supplies.tcl
 puts "after the repairs, on the extraction and the placement estimate of changed nets"
 report_worst_slack -max -digits 3
