@@ -201,4 +201,11 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 # the tree builder gets the tap nets and cfg_clk, which has no root gate and stays as it was
 set ::env(CTS_ARGS) "-sink_clustering_enable -root_buf sky130_fd_sc_hd__clkbuf_16 -clk_nets {$::rsmp_trunk::tap_nets cfg_clk}"
+# the clusters' size and diameter, when set (flow/config.mk)
+if {[info exists ::env(RSMP_CTS_CLUSTER_SIZE)] && $::env(RSMP_CTS_CLUSTER_SIZE) > 0} {
+  append ::env(CTS_ARGS) " -sink_clustering_size $::env(RSMP_CTS_CLUSTER_SIZE)"
+}
+if {[info exists ::env(RSMP_CTS_CLUSTER_UM)] && $::env(RSMP_CTS_CLUSTER_UM) > 0} {
+  append ::env(CTS_ARGS) " -sink_clustering_max_diameter $::env(RSMP_CTS_CLUSTER_UM)"
+}
 utl::info FLW 945 "clock tree nets: [llength $::rsmp_trunk::tap_nets] taps and cfg_clk"

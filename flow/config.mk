@@ -83,6 +83,14 @@ export RSMP_INGEST_ZONE ?= 0
 # builder its nets: the taps and cfg_clk), the taps matched to one arrival after the tree, then the
 # SDC again and timing repair (flow/post_cts.tcl).
 export PRE_CTS_TCL = $(flow)/cts_start.tcl
+# The tree below each tap: sink clusters of at most RSMP_CTS_CLUSTER_SIZE registers within
+# RSMP_CTS_CLUSTER_UM um (0: the tree builder's own search, which chose 30 and 50 um in run full-r9
+# and built four to five levels below a tap). RSMP_SRAM_CLOCK_LATE = 1 keeps the SRAM clock pins off
+# the tap nets while the tree is built (the builder otherwise gives the registers a tree of their
+# own behind one more buffer) and puts them back on the taps after the taps are matched.
+export RSMP_CTS_CLUSTER_SIZE ?= 0
+export RSMP_CTS_CLUSTER_UM ?= 0
+export RSMP_SRAM_CLOCK_LATE ?= 0
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(flow)/post_cts.tcl
 export RSMP_FLOW_SDC = $(flow)/rsmp_flow.sdc

@@ -3,6 +3,10 @@
 # mean register arrival), then timing repair and legalization.
 set_propagated_clock [all_clocks]
 source $::env(FLOW_DIR_RSMP)/trunk_match.tcl
+# the SRAM clock pins back on their taps once the taps are matched (flow/sram_clock_pins.tcl)
+if {[info exists ::env(RSMP_SRAM_CLOCK_LATE)] && $::env(RSMP_SRAM_CLOCK_LATE) eq "1"} {
+  rsmp_sram_clock::put_back
+}
 set ::clock_tree_built 1
 source $::env(RSMP_FLOW_SDC)
 set_propagated_clock [all_clocks]

@@ -162,6 +162,17 @@ synthesized cell area without SRAMs.
      - 90,308
      - 599,743
 
+   * - clock-c1
+     - r18's placement; clusters of 30 registers within 150 um below each tap, SRAM clock pins off the taps during the tree (``RSMP_CTS_CLUSTER_SIZE``, ``RSMP_CTS_CLUSTER_UM``, ``RSMP_SRAM_CLOCK_LATE``)
+     - clock tree; core_clk insertion 7.273 ns at ss (r18 at the same step: 6.328 ns), not carried on (``clock-c1.rst``)
+     - not read
+     - not read
+     - not run
+     - not run
+     - not run
+     - 90,308
+     - 599,743
+
    * - place-b3
      - r13's floorplan; ``RSMP_SRAM_DRIVERS = 2``: a buf_16 fixed beside each SRAM input, registers left to the placer
      - detailed placement (tree and global route started)
@@ -250,5 +261,5 @@ synthesized cell area without SRAMs.
      - 90,308
      - 599,743
 
-Records: ``full-r9.rst`` (r13 to sign-off, r14 to r19), ``place-b1.rst``, ``place-b2.rst``, ``place-b3.rst``, ``full-r8.rst`` (r10 to sign-off, ECO r12), ``full-r7.rst``, ``full-r5.rst``, ``full-r3.rst``, ``place-ci2.rst``, ``place-base.rst``, ``cts-stock.rst``, ``place-ci.rst``, ``crossings-trial.rst`` (checks
+Records: ``full-r9.rst`` (r13 to sign-off, r14 to r19), ``place-b1.rst``, ``place-b2.rst``, ``place-b3.rst``, ``clock-c1.rst``, ``full-r8.rst`` (r10 to sign-off, ECO r12), ``full-r7.rst``, ``full-r5.rst``, ``full-r3.rst``, ``place-ci2.rst``, ``place-base.rst``, ``cts-stock.rst``, ``place-ci.rst``, ``crossings-trial.rst`` (checks
 on the place-ci netlist, no flow stage).
