@@ -143,7 +143,12 @@ First review
        extraction: 5.598 ns at ss, 3.091 ns at tt, 2.012 ns at ff; skew 1.456 ns at ss, from
        the SRAM clock pins, which arrive first (run full-r8, r10). Run full-r9 (r18): 5.955 ns
        at ss, 3.285 ns at tt, 2.167 ns at ff (core), 5.642, 3.155 and 2.091 ns (ing); the cap is
-       still missed at ss
+       still missed at ss. Trial c1 (r18's placement, tree step): larger sink clusters below the
+       taps and the SRAM clock pins off the taps during the tree gave 7.273 ns at ss (r18 at the
+       same step: 6.328 ns), so it was not carried on (runs, clock-c1). Three attempts have
+       missed the cap at ss; what limits it is the trunk, about 3.1 ns at ss from the root gate
+       to a far tap through six repeaters over about 4.7 mm of wire, against the plan's 2.2 ns.
+       Open, pending with r18's figure
    * - B4
      - Taps would add 45,000 cells; the 4:1 outline fits the SRAM stack only above 0.39 mm2 of
        cells.
