@@ -145,7 +145,7 @@ First review
        at ss, 3.285 ns at tt, 2.167 ns at ff (core), 5.642, 3.155 and 2.091 ns (ing); the cap is
        still missed at ss. Trial c1 (r18's placement, tree step): larger sink clusters below the
        taps and the SRAM clock pins off the taps during the tree gave 7.273 ns at ss (r18 at the
-       same step: 6.328 ns), so it was not carried on (runs, clock-c1). Three attempts have
+       same step: 6.328 ns), so it was not carried on (run clock-c1). Three attempts have
        missed the cap at ss; what limits it is the trunk, about 3.1 ns at ss from the root gate
        to a far tap through six repeaters over about 4.7 mm of wire, against the plan's 2.2 ns.
        Open, pending with r18's figure
