@@ -118,10 +118,8 @@ The test command, which `.ci/run` calls:
 It runs the model's unit tests, the bench and mutants through `signoff run --only
 lock,design,bench,mutants`, the four-state check in Icarus, the flow through placement (with scan
 insertion and stitching), `signoff run --early` on the placed database, the floorplan check and
-the scan chain-flush test on the placed netlist. It passed in 56 minutes on commit 8c883b6 in a
-clean clone with an empty HOME, beside an ECO and a global-route run. Later commits change the
-tree step's reset branches and the ECO stage, which CI does not run, a setting of the SRAM driver
-step that is off in CI (the placement hook was run on a floorplan with it off), and records.
+the scan chain-flush test on the placed netlist. It passed in about an hour on commit d125a0c in
+a clean clone with an empty HOME, beside an ECO run at 10 threads.
 
 | Target | What it does |
 |---|---|
