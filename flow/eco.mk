@@ -42,3 +42,17 @@ eco-plan: kit
 	mkdir -p $(eco_work)
 	$(eco_extract)
 	set -o pipefail; ECO_PLAN_ONLY=1 $(eco_run) 2>&1 | tee $(eco_work)/eco_plan.log
+
+# Reroute from scratch the nets listed in ECO_NETS (one name a line) on ECO_FROM's routed
+# database (flow/eco_reroute.tcl); the final report and GDS of FLOW_VARIANT follow.
+ECO_NETS ?=
+.PHONY: eco-reroute
+eco-reroute: kit
+	test -s "$(ECO_NETS)"
+	mkdir -p $(flow_results) $(eco_work)
+	cp $(eco_from)/1_2_yosys.v $(eco_from)/1_synth.odb $(eco_from)/1_synth.sdc $(eco_from)/scan_chains.txt $(flow_results)/
+	cp $(eco_from)/6_1_fill.sdc $(flow_results)/6_1_fill.sdc
+	set -o pipefail; ODB=$(eco_from)/6_final.odb OUT=$(flow_results)/6_1_fill.odb OUT_DIR=$(eco_work) NETS=$(ECO_NETS) \
+	  FLOW_DIR_RSMP=$(CURDIR)/flow NUM_CORES=$(ECO_THREADS) \
+	  openroad -no_splash -threads $(ECO_THREADS) -exit flow/eco_reroute.tcl 2>&1 | tee $(eco_work)/eco_reroute.log
+	$(orfs) do-6_report do-gds
