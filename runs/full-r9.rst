@@ -441,35 +441,96 @@ ports' bound, so the gain at ss is not measured there; no routed run has the ste
 ECO with repairs on r18: variant r19
 ------------------------------------
 
-``make eco ECO_FROM=r18 FLOW_VARIANT=r19 ECO_REPAIRS=1 ECO_THREADS=8`` with the flow of commit
-62f4ded (the tree's rules back on before each router pass), from r18's own extraction
-(``build/flow/eco/r19/eco_timing.log``):
+``make eco ECO_FROM=r18 FLOW_VARIANT=r19 ECO_REPAIRS=1`` with ``ECO_DRC`` set to r18's router
+report (2 markers, 41 cells padded, 250 free to move), from r18's own extraction
+(``build/flow/eco/r19/eco_timing.log``). Three attempts:
 
-.. list-table::
+- First (flow of commit 62f4ded, 8 threads): the repair resized cells that stayed locked at their
+  origin, so 146 of them overlapped neighbours and tap cells. The router left 30 violations after
+  the first route and 154 after the third antenna round, around those cells; the final placement
+  check then failed (DPL-0033) and no database was written. Antenna nets: 297, 30, 9, 1.
+- Second: the reset branch trim (``rsmp_reset_branches::trim_all``) swapped cells after the
+  placement estimate, and repair_design stopped on EST-0104 (inconsistent parasitics state).
+- Third (flow of commit e2409ef, 10 threads, 01:25 to 03:31): the trim runs on the extraction
+  before the estimate, resized cells are free to move in the legalization, and the placement is
+  checked before routing.
+
+.. list-table:: Third attempt
    :header-rows: 1
 
    * - Step
      - Figure
    * - before the ECO (r18's extraction, flow SDC)
      - setup -0.166 ns (TNS -0.575 ns), hold +0.051 ns
+   * - reset branch trim at a 0.15 ns removal margin
+     - 5 of 7 last delay cells swapped to clkdlybuf4s15_1; u_rst_sync_core 0.402 to 0.213 ns
    * - repair_design at 20% slew and capacitance margins
      - 594 slew and 8 capacitance violations found; 292 cells resized, 277 buffers in 321 nets
    * - setup and hold repair
      - no setup or hold violation left to repair
+   * - legalization
+     - 297 resized cells free to move; placement check passed
    * - after the repairs (extraction, placement estimate on changed nets)
      - setup +0.065 ns, hold +0.051 ns, 39 pins over the slew limit, none over capacitance
    * - routing of the changed nets
-     - 1,710 nets changed, 1,431 routed ones unrouted; the rules taken off 79 nets for global
-       routing and put back on all 79; 30 router violations after the 30th iteration
-   * - antenna round 1
-     - 297 nets over the ratio, 954 diodes; router 70 violations after its last iteration, 30 nets over
-   * - antenna round 2
-     - 181 diodes; still running when this record was written
+     - 1,720 nets changed, 1,441 routed ones unrouted; the rules taken off 79 nets for global
+       routing and put back on all 79; router 0 violations
+   * - antenna rounds 1 to 3 (check_antennas before each, diodes, router after)
+     - 298 nets, 953 diodes, router 0; 36 nets, 194 diodes, router 0; 11 nets, 67 diodes,
+       router 0; 5 nets left
+   * - final placement check, fill, GDS
+     - passed
 
-The router's violations after the first route and round 1 are met1 and mcon shorts and spacing
-between pairs of nets that r18 already had (u_lane2/u_farrow_i/net100198 and _0473_, and others
-in lanes 0 and 2), spread over x = 61 to 4,813 um. Their cause is not read yet. r17, with no
-repairs, ended every pass at 0.
+The 30 router violations of the first attempt were the overlaps: with the resized cells free to
+move, the same repair routed with none.
+
+Sign-off of r19 (``signoff run signoff/rsmp.toml -D variant=r19 --record``, 10 jobs): SIGNOFF
+FAIL. The ECO broke 15 of the clock trees' trunk and spine nets: each is in two pieces, open at or
+near its driver (routing and lvs: 15 opens; parasitics: 15 nets with partial parasitics at every
+corner; drc: 9 m3.2 spacing, 9 m3.6 and 12 m4.4a minimum-area markers, all on those nets). Every
+router pass had ended at 0 violations. The timing figures below are read through those open
+clock nets and do not stand for the design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - r18
+     - r19
+   * - routing, lvs
+     - 2 shorts
+     - no short; 15 opens on trunk and spine nets
+   * - drc
+     - clean
+     - 30 markers, all on the open trunk nets
+   * - antenna nets
+     - 272
+     - 5 (worst net107413 on met3 at bank 1's read_data[17] register, 4,230.89 against 3,469.40)
+   * - recovery in func at ss
+     - -0.011 ns
+     - met (the trimmed branch cells)
+   * - setup at ss
+     - -0.168 ns (ing_clk)
+     - -1.758 ns, 36 endpoints, on the open clock nets (u_xbar/lane_theta[93] to u_lane2's CORDIC)
+   * - output setup at ss; hold at ff
+     - met; +0.019 ns
+     - -1.345 ns (egr_tdata[24]); -0.034 ns, 12 endpoints
+   * - slew at ss
+     - 850 pins
+     - 693 pins, worst 4.583 ns at place103308/A
+   * - capacitance
+     - bank 7's dout1[4] 28.35 fF
+     - the same pin, 28.35 fF
+   * - placed cells; power; IR
+     - 122,477; 248.0 mW; 1.02%
+     - 123,968; 248.9 mW; 1.03%
+
+The 15 nets are listed in ``full-r9/r19_split_nets.txt``, written by ``scripts/spef_split_nets.py``
+from sign-off's ss extraction (r18's: 0 nets split). The same symptom ended the ECO on r15
+(r17), which kept the rules off through routing; r19 put them back before each router pass. What
+both runs share is that every net with a tree rule loses it for the incremental global routes and
+gets it back afterwards; every trunk net of r19 has a wire different from r18's, so the router
+rebuilt them all, and 15 came out split. The chain-flush test passes on r19's final netlist.
 
 ECO without repairs on r15: variant r17
 ---------------------------------------
