@@ -22,6 +22,16 @@ if {[llength $names] == 0} {
   utl::error FLW 939 "no net named in $::env(NETS)"
 }
 
+# Every net of the trunk's rule (flow/clock_trunk.tcl) is routed again too. The 15 nets that r20
+# rerouted came out whole, and the other 17 trunk nets, whole in r19, came out split: a router
+# pass on a routed database breaks the trunk nets that it does not route itself.
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [$rule getName] eq "rsmp_trunk" && [$net getName] ni $names} {
+    lappend names [$net getName]
+  }
+}
+
 remove_fillers
 source $::env(FLOW_DIR_RSMP)/grt_setup.tcl
 global_route -start_incremental
