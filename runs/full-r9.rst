@@ -532,6 +532,24 @@ both runs share is that every net with a tree rule loses it for the incremental 
 gets it back afterwards; every trunk net of r19 has a wire different from r18's, so the router
 rebuilt them all, and 15 came out split. The chain-flush test passes on r19's final netlist.
 
+Reroute of the split nets: variant r20
+--------------------------------------
+
+``make eco-reroute ECO_FROM=r19 FLOW_VARIANT=r20 ECO_NETS=runs/full-r9/r19_split_nets.txt``,
+8 threads (``flow/eco_reroute.tcl`` of commit 924d5eb): the 15 nets lost all their wires and were
+routed again, with every net's rule left on. Global route took the rules (no GRT-0183); the
+router ended at 0 violations; check_antennas found 9 nets over.
+
+Sign-off of r20 was stopped after its parasitics, slack and electrical groups, since they
+answered the question. ``scripts/spef_split_nets.py`` on its ss extraction: 17 nets split, none of
+them among the 15 rerouted ones, and all 17 whole in r19. The trunk's rule has 32 nets: the 15 that
+the router routed from scratch came out whole, and the 17 that it found already routed came out
+split. So a router pass on a routed database breaks the trunk nets that it does not route
+itself; taking the rules off and on again is not the cause. The other figures of r20 (from the
+groups that ran): antenna 9 nets (4 of them trunk nets, worst ing_gclk_trunk2_net at 643.19
+against 400 on met3); output setup -1.039 ns and hold at ff -0.005 ns, 1 endpoint, both read
+through the split clock nets.
+
 ECO without repairs on r15: variant r17
 ---------------------------------------
 
