@@ -11,6 +11,9 @@ for {set round 1} {$round <= $::env(RSMP_DRT_ANTENNA_ROUNDS) && [check_antennas]
   utl::info FLW 981 "antenna round $round after detailed routing"
   utl::info FLW 982 "non-default rule taken off [rsmp_ndr::take_off] nets for the repair"
   set repaired [repair_antennas]
+  if {$repaired} {
+    utl::info FLW 936 "trunk nets unrouted for the router: [rsmp_ndr::unroute_trunk]"
+  }
   utl::info FLW 978 "non-default rule put back on [rsmp_ndr::put_back] nets"
   if {!$repaired} {
     break

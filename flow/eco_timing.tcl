@@ -238,6 +238,10 @@ foreach {net rule} $::rsmp_ndr::saved {
   }
 }
 utl::info FLW 989 "ECO: non-default rule taken off $ndr_off nets for global routing"
+# every net of the trunk's rule is routed again whole (rsmp_ndr::unroute_trunk in flow/grt_setup.tcl)
+foreach net [rsmp_ndr::trunk_nets] {
+  dict set changed [$net getName] 1
+}
 set destroyed 0
 foreach name [dict keys $changed] {
   set net [$block findNet $name]
@@ -258,6 +262,9 @@ for {set round 1} {$round <= $antenna_rounds && [check_antennas]} {incr round} {
   utl::info FLW 993 "ECO: antenna round $round"
   rsmp_ndr::take_off
   set repaired [repair_antennas]
+  if {$repaired} {
+    utl::info FLW 936 "ECO: trunk nets unrouted for the router: [rsmp_ndr::unroute_trunk]"
+  }
   rsmp_ndr::put_back
   if {!$repaired} break
   detailed_route -output_drc $::env(OUT_DIR)/eco_route_drc_antenna$round.rpt -droute_end_iter $route_end_iteration -verbose 1

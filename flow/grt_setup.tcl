@@ -79,6 +79,35 @@ namespace eval rsmp_ndr {
     }
     return [expr {[llength $saved] / 2}]
   }
+  # The nets of the clock trunk's rule (flow/clock_trunk.tcl), whether their rule is on or taken off.
+  proc trunk_nets {} {
+    variable saved
+    set nets {}
+    foreach {net rule} $saved {
+      if {[$rule getName] eq "rsmp_trunk"} { lappend nets $net }
+    }
+    foreach net [[ord::get_db_block] getNets] {
+      set rule [$net getNonDefaultRule]
+      if {$rule ne "NULL" && [$rule getName] eq "rsmp_trunk"} { lappend nets $net }
+    }
+    return $nets
+  }
+  # A router pass on a routed database breaks the trunk nets that it finds routed and does not
+  # route itself (variant r19: 15 of the 32 split in two; r20, with those 15 routed again from
+  # scratch: the other 17 split). Before each such pass every trunk net loses its wires and gets
+  # new guides, so that the router routes it whole. Returns the number of nets unrouted.
+  proc unroute_trunk {} {
+    global_route -start_incremental
+    set count 0
+    foreach net [trunk_nets] {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr count
+      }
+    }
+    global_route -end_incremental
+    return $count
+  }
   # except: a dict whose keys name the nets that stay without their rule
   proc put_back {{except {}}} {
     variable saved
