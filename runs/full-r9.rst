@@ -550,6 +550,69 @@ groups that ran): antenna 9 nets (4 of them trunk nets, worst ing_gclk_trunk2_ne
 against 400 on met3); output setup -1.039 ns and hold at ff -0.005 ns, 1 endpoint, both read
 through the split clock nets.
 
+Every trunk net routed again whole: variant r21
+-----------------------------------------------
+
+``make eco-reroute ECO_FROM=r20 FLOW_VARIANT=r21 ECO_NETS=runs/full-r9/r19_split_nets.txt``,
+14 threads (commit e40cd9a's ``flow/eco_reroute.tcl``, which adds every net of the trunk's rule):
+33 nets lost their wires and were routed again with the rules on; router 0 violations;
+check_antennas 11 nets (``full-r9/reroute_r21.txt``).
+
+Sign-off of r21 (``signoff run signoff/rsmp.toml -D variant=r21 --record``, 14 jobs, 04:47 to
+05:30): SIGNOFF FAIL. ``scripts/spef_split_nets.py`` on its ss extraction: 0 nets split.
+Excerpts: ``full-r9/signoff_r21.txt``, ``worst_paths_r21.txt``, ``clock_tree_r21.txt``,
+``routed_r21.png``, ``ir_VDD_r21.png``, ``ir_VSS_r21.png``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - r18
+     - r21
+   * - routing, lvs, drc, parasitics
+     - 2 shorts (router and lvs); drc clean
+     - all clean (the failures that sign-off printed were pending rows with nothing under them)
+   * - setup at ss
+     - core +0.118 ns, ing -0.168 ns (5 endpoints)
+     - core -1.484 ns (38 endpoints), ing met
+   * - worst setup path
+     - u_xbar/lane_theta[93] to u_lane2's CORDIC
+     - the same path; wire114760, a buf_16 of the ECO's repair (r19), drives 0.231 pF in 1.614 ns
+   * - output setup at ss
+     - +0.661 ns
+     - -1.200 ns on egr_tdata[24]
+   * - hold at ff
+     - +0.019 ns
+     - -0.006 ns, ing_tdata[92] to u_ingest/tdata_q[92]
+   * - recovery in func at ss; removal in shift at ss
+     - -0.011 ns; +0.432 ns
+     - +0.482 ns; +0.318 ns
+   * - port skew (worst clock)
+     - 0.463 ns
+     - 0.468 ns (ing_clk 0.441 ns at ss)
+   * - antenna nets
+     - 272
+     - 11 (6 trunk nets routed again after the last round, 5 left by r19's rounds)
+   * - slew at ss, tt, ff
+     - 850, 10, -
+     - 693, 226, 223 (worst 4.58 ns at ss on a net that r19's repair split)
+   * - capacitance
+     - bank 7's dout1[4] 28.35 fF
+     - the same
+   * - placed cells; cell area; power; IR
+     - 122,477; 983,502 um2; 248.0 mW; 1.02%
+     - 123,968; 992,564 um2; 249.5 mW; 1.03%
+
+Project checks on r21: clock tree at ss (sign-off's extraction) core 6.047 / 0.570 ns, ing 5.720 /
+0.616 ns, cfg 1.717 / 0.181 ns; at tt ing 3.198 ns over its 3.0 ns cap, the rest within; final
+utilization 25.04%; the chain flush passes all 8 chains on the final netlist and fails on each
+of the five broken ones. Hand-off views written from r21 (``make handoff FLOW_VARIANT=r21``).
+
+The repairs of r19 judged the nets they made on placement estimates, and some of the new long
+nets came out slower once routed (wire114760, wire114851). A second ECO with repairs, now on
+r21's own extraction and with the trunk nets rerouted whole in each pass (variant r22), was
+started at 05:00 and had not finished when this record was written.
+
 ECO without repairs on r15: variant r17
 ---------------------------------------
 
