@@ -9,9 +9,9 @@ egress stream. A request/acknowledge register port on `cfg_clk` (25 MHz) holds c
 status. `ing_clk` and `core_clk` can be stopped on request. The block is a flat 4:1 strip of about
 5.0 x 1.25 mm.
 
-![routed layout](runs/full-r9/routed_r18.png)
+![routed layout](runs/full-r9/routed_r21.png)
 
-Routed layout of run full-r9 (variant r18): the eight SRAMs in two rows, control and ingest to the
+Routed layout of run full-r9 (variant r21): the eight SRAMs in two rows, control and ingest to the
 west, the lanes and crossbar to the east, egress registers along the east edge, the bank data
 buses and the clock trunk in the centre channel. Placement picture:
 `runs/full-r5/placement_r6.png`; congestion map: `runs/full-r8/`; IR maps and excerpts (worst
@@ -19,61 +19,53 @@ paths, clock tree, router, sign-off summary): `runs/full-r9/`.
 
 ## Status
 
-Not signed off. The recorded sign-off run is of run full-r9, variant r18 (`signoff run
--D variant=r18 --record`, both modes, all three corners; figures in `runs/signoff.csv`). r18 is
-the flow of commit 9e965a3 from r13's placement (tree and global route again), routed again by
-the flow of commit 62f4ded without antenna rounds after the router. It ended SIGNOFF FAIL, and
-every failing item has a row in `signoff/pending` (a run of the slack and clocks groups alone
-then ends OPEN under them). The RTL of every flow figure is commit 3c74e4e, which is also the RTL
-of this commit. Records: `runs/full-r9.rst` (r13 to r19), `runs/place-b1.rst`, `runs/place-b2.rst`, `runs/place-b3.rst`,
-`runs/full-r8.rst`, `runs/full-r7.rst`, `runs/runs.rst`. The bench, coverage and mutant figures
-are from this commit's bench.
+Not signed off. The recorded sign-off run is of run full-r9, variant r21 (`signoff run
+-D variant=r21 --record`, both modes, all three corners; figures in `runs/signoff.csv`). r21 is
+r18 (the flow of commit 9e965a3 from r13's placement, routed by the flow of 62f4ded) with two
+ECO stages on top: r19, the repair ECO of commit e2409ef (`make eco ECO_FROM=r18 ECO_REPAIRS=1`),
+and r21, the reroute stage of commit e40cd9a that routes every clock trunk net again whole
+(`make eco-reroute`, by way of r20). It ended SIGNOFF FAIL; every failing item now has a row in
+`signoff/pending`. The RTL of every flow figure is commit 3c74e4e, which is also the RTL of this
+commit. Records: `runs/full-r9.rst` (r13 to r21), `runs/clock-c1.rst`, `runs/place-b1.rst`,
+`runs/place-b2.rst`, `runs/place-b3.rst`, `runs/full-r8.rst`, `runs/full-r7.rst`,
+`runs/runs.rst`. The bench, coverage and mutant figures are from this commit's bench.
 
-Against r15, the previous recorded run:
+Against r18, the previous recorded run:
 
-| Item | r15 | r18 | What changed |
+| Item | r18 | r21 | What changed |
 |---|---|---|---|
-| removal in shift mode at ss | -0.415 ns, 20 endpoints | met, +0.432 ns | a dlygate4sd3 behind each reset synchronizer's bypass gate (`flow/reset_branches.tcl`) |
-| clock-pin slew at tt | 277 ps on 7 pins | met | a clkbuf_8 per 100 um group of slow clock pins on a leaf (`flow/clock_fixes.tcl`) |
-| ing_clk port skew | 0.579 ns | met | the same leaf buffers |
-| router violations, lvs shorts, drc | 10, 5 shorts, 2 m1.2 markers | 2, 2 shorts, drc clean | tap nets without the trunk's double-width rule (`flow/trunk_match.tcl`) |
-| ing_clk setup at ss | -0.247 ns, 43 endpoints | -0.168 ns, 5 endpoints | the leaf buffers; the FIFO's spread remains |
-| core_clk setup at ss | +0.096 ns | +0.118 ns | |
-| hold, worst corner (ff) | +0.017 ns | +0.019 ns | |
-| recovery in func at ss | met | -0.011 ns, 2 endpoints (core_rst_n to u_rst_sync_core) | the synchronizers' branch delay cells for removal at ff |
-| slew at ss | 934 pins | 850 pins: 563 antenna diode pins, 273 others (median 0.548 ns), 14 SRAM inputs over 0.5 ns | |
-| capacitance | met | 1 pin: bank 7's dout1[4], 28.35 fF against 27.56 fF at ss | |
-| antenna nets | 265 | 272 (no round after the router) | rounds moved to the ECO stage |
+| router, lvs shorts; drc | 2, 2 shorts; clean | 0, none; clean | the ECO's repairs and reroute (r19) |
+| antenna nets | 272 | 11 | three antenna rounds in the ECO (r19); 6 of the 11 are trunk nets routed again after the last round (r21) |
+| recovery in func at ss | -0.011 ns | met, +0.482 ns | the reset branches' last delay cells trimmed (`rsmp_reset_branches::trim_all`) |
+| ing_clk setup at ss | -0.168 ns, 5 endpoints | met | the ECO's repair on r18's extraction |
+| core_clk setup at ss | +0.118 ns | -1.484 ns, 38 endpoints | buffers of the ECO's repair whose routed nets came out slow (wire114760: 0.231 pF in 1.614 ns) |
+| output setup at ss | +0.661 ns | -1.200 ns on egr_tdata[24] | appeared with the ECO (r19); path not read yet |
+| hold at ff | +0.019 ns | -0.006 ns, 1 endpoint (ing_tdata[92]) | |
+| slew at ss | 850 pins | 693 pins | the ECO's repair; the worst (4.58 ns) on a net that it split |
+| capacitance | bank 7's dout1[4] 28.35 fF | the same | |
 
-The ECO stage with repairs runs on r18 as variant r19 (`make eco ECO_FROM=r18 ECO_REPAIRS=1`, 8
-threads). On r18's own extraction its repair took the slew violations from 594 to 39 and setup
-from -0.166 to +0.065 ns before routing (`runs/full-r9.rst`). Its router left 30 violations after
-the first route and 70 after the first antenna round (met1 and mcon, between nets that r18
-already had; cause not read yet); the later rounds were still running at this commit, with no
-sign-off figure.
-
-The recovery miss comes from the second delay cell on u_rst_sync_core's branch, which overshot
-the removal margin (+0.371 against 0.15 ns in the tree step). The tree step and the ECO stage now
-swap the last cell of each branch for the weakest of its family that keeps the margin
-(`rsmp_reset_branches::trim`); on r18's tree that gave 0.161 ns at u_rst_sync_core with a
-clkdlybuf4s15. No routed run has it yet.
-
-Fault found and fixed since r15: the ECO stage took the tree's non-default rules off every net
-before routing and kept the routed trunk wires. On r15 (variant r17) the router then left 12
-trunk and spine nets open and 8 minimum-area markers on them (sign-off of r17, not recorded). The
-rules now come off only for the incremental global routes (`rsmp_ndr` in `flow/grt_setup.tcl`).
+Faults found and fixed in the ECO stage this round, each in its own commit with its evidence:
+resized cells stayed locked at their origin (146 overlaps, r19's first attempt); the reset trim
+ran after the placement estimate (EST-0104, second attempt); and a router pass on a routed
+database breaks the clock trunk nets that it does not route itself (r19: 15 of 32 split, sign-off
+found 15 opens; r20, with those 15 routed again: the other 17 split; r21, all of them routed
+again: none). The ECO stage and the flow's antenna rounds now route every trunk net again whole
+before each router pass (`rsmp_ndr::unroute_trunk`); no ECO has run to its end with that yet.
+A second ECO with repairs, on r21's own extraction (variant r22, 8 threads), was running at this
+commit, with no figure in the records.
 
 Finding B1's register and driver placement (`flow/sram_registers.tcl`) is in the flow but off
 (`RSMP_SRAM_DRIVERS = 0`). In placement trial b1 the 352 register-driven inputs lay between 0.06
-and 0.08 ns at ss on placement parasitics (r13's placement: up to 0.62 ns). b1 went on to the
-tree and global route: 340 overflows (r18: 14), routing demand up 9%, and core_clk -0.25 ns at
-global route (r18: -0.14 ns), since every net into a moved register now crosses to the SRAM edge
-(`runs/place-b1.rst`). It was not routed further. Trial b3 fixes only the buffers beside the
-pins (`RSMP_SRAM_DRIVERS = 2`): the same 0.06 to 0.08 ns at the SRAM inputs after placement, but
-core_clk at -1.03 ns there, since bank 7's read_enable register followed its buffer east
-(`runs/place-b3.rst`). Its global route's first route overflowed at 23 places with 7% less
-demand than r18's; its repair had not finished at this commit. A placement
-region for the ingest FIFO failed twice (`runs/place-b2.rst`).
+and 0.08 ns at ss on placement parasitics (r13's placement: up to 0.62 ns); b1 overflowed at
+global route (340) and was not routed (`runs/place-b1.rst`). Trial b3 fixes only the buffers
+beside the pins (`RSMP_SRAM_DRIVERS = 2`): the same 0.06 to 0.08 ns, but core_clk at -1.03 ns
+after placement, since bank 7's read_enable register followed its buffer east
+(`runs/place-b3.rst`). A placement region for the ingest FIFO failed twice (`runs/place-b2.rst`).
+
+Clock insertion: trial c1 (larger sink clusters below the taps, SRAM clock pins off the taps
+during the tree) made core_clk's insertion worse at the tree step (7.273 against 6.328 ns at ss)
+and was not carried on (`runs/clock-c1.rst`). It is the third attempt at the plan's caps; the
+trunk alone takes about 3.1 ns at ss from the root gate to a far tap, against the plan's 2.2 ns.
 
 RTL freeze: declared at commit 3c74e4e. The first full sign-off run found no failure that needs
 an RTL change before the flow's own repair has run to the end (see Open). From here on, an RTL
@@ -85,25 +77,25 @@ change needs a reason from a report, a review or a failing test, named in its co
 | bench, 12 runs from the specification | 12 of 12 pass | `make bench` | met |
 | coverage 90% of lines and branches | 100% of 607 lines, 100% of 208 branches | `make coverage` | met |
 | mutants: 26 of 30, 14 of 20 in control | 29 of 30, 14 of 20 | `signoff --only mutants` | met |
-| core_clk 12.5 ns at ss_100C_1v60 | +0.118 ns at ss (u_xbar/lane_theta[93] into u_lane2's CORDIC); r15 +0.096 ns | full-r9 (r18), sign-off | met |
-| ing_clk 10 ns, cfg_clk 40 ns at ss | ing -0.168 ns from u_ingest/clear_q to the FIFO's row enables (5 endpoints; r15 -0.247 ns, 43); the reset ports' 2 ns bound met; cfg met | full-r9 (r18), sign-off | ing open, cfg met |
-| hold at every corner | ss +0.160 ns, tt +0.054 ns, ff +0.019 ns (ing_tdata[68]) in both modes | full-r9 (r18), sign-off | met |
-| recovery and removal in func and shift | shift met (removal +0.432 ns at ss, +0.188 ns at ff; r15 -0.415 ns at ss); func removal met; func recovery -0.011 ns at ss on 2 endpoints (core_rst_n to u_rst_sync_core's stages) | full-r9 (r18), sign-off | open (func recovery) |
-| core_clk insertion 3.5 ns, skew 0.6 ns at every corner | 5.955 / 0.569 ns at ss, 3.285 / 0.258 ns at tt, 2.167 / 0.166 ns at ff; r15 5.991 / 0.627 ns at ss | full-r9 (r18), `make check-clock-tree` on sign-off's extraction | insertion open at ss, skew met |
-| ing_clk, cfg_clk insertion 3.0 ns, skew 0.5 ns | ing 5.642 / 0.604 ns at ss, 3.155 / 0.322 ns at tt, 2.091 / 0.207 ns at ff; cfg 1.711 / 0.175 ns at ss | full-r9 (r18), same | ing open at ss (insertion, skew) and tt (insertion), cfg met |
-| port skew (sign-off's clocks check) | 0.463 ns, worst of the three clocks (r15: ing_clk 0.579 ns) | full-r9 (r18), sign-off | met |
-| gated and free branches balanced (finding B2) | core means 5.593 / 5.674 ns at ss (0.081 ns apart), ing 5.181 / 5.128 ns (0.053 ns) | full-r9 (r18), `make check-clock-tree` | met |
-| scan: chains core 6, ing 1, cfg 1, stitched by placement | 8 chains, 8,378 registers; the flush test passes all 8 on the placed netlist and on r18's final netlist, and fails on each of its five broken netlists | `make scan-flush` (CI: placed); full-r9 (r18) final netlist | met |
+| core_clk 12.5 ns at ss_100C_1v60 | -1.484 ns at ss, 38 endpoints (u_xbar/lane_theta[93] into u_lane2's CORDIC, through a buffer of the ECO's repair); r18 +0.118 ns | full-r9 (r21), sign-off | open |
+| ing_clk 10 ns, cfg_clk 40 ns at ss | ing met (r18: -0.168 ns); the reset ports' 2 ns bound met; cfg met; output setup -1.200 ns on egr_tdata[24] (core_clk) | full-r9 (r21), sign-off | ing and cfg met; egr_tdata[24] open |
+| hold at every corner | ss +0.134 ns, tt +0.036 ns, ff -0.006 ns on one endpoint (ing_tdata[92]) in both modes; r18 met at every corner | full-r9 (r21), sign-off | open (ff, 6 ps) |
+| recovery and removal in func and shift | func recovery +0.482 ns at ss (r18 -0.011 ns); func removal +0.106 ns at ff; shift removal +0.318 ns at ss, +0.143 ns at ff | full-r9 (r21), sign-off | met |
+| core_clk insertion 3.5 ns, skew 0.6 ns at every corner | 6.047 / 0.570 ns at ss, 3.351 / 0.267 ns at tt, 2.206 / 0.170 ns at ff; r18 5.955 / 0.569 ns at ss; three attempts (runs full-r7, full-r9, clock-c1) missed the cap at ss, limited by the trunk (about 3.1 ns at ss to a far tap) | full-r9 (r21), `make check-clock-tree` on sign-off's extraction | insertion open at ss, skew met |
+| ing_clk, cfg_clk insertion 3.0 ns, skew 0.5 ns | ing 5.720 / 0.616 ns at ss, 3.198 / 0.331 ns at tt, 2.115 / 0.212 ns at ff; cfg 1.717 / 0.181 ns at ss | full-r9 (r21), same | ing open at ss (insertion, skew) and tt (insertion), cfg met |
+| port skew (sign-off's clocks check) | 0.468 ns, worst of the three clocks (r18: 0.463 ns) | full-r9 (r21), sign-off | met |
+| gated and free branches balanced (finding B2) | core means 5.699 / 5.729 ns at ss (0.030 ns apart), ing 5.255 / 5.153 ns (0.102 ns) | full-r9 (r21), `make check-clock-tree` | met |
+| scan: chains core 6, ing 1, cfg 1, stitched by placement | 8 chains, 8,378 registers; the flush test passes all 8 on the placed netlist and on r21's final netlist, and fails on each of its five broken netlists | `make scan-flush` (CI: placed); full-r9 (r21) final netlist | met |
 | read address to egress at most 14 core cycles, fixed | 12 from the SRAM's sampling edge (13 from the address register) | RTL assertion, every bench run | met |
-| starting utilization 46% | 46.09%; final 24.81% of the free area | full-r9 (r18), `make check-utilization` | met |
+| starting utilization 46% | 46.09%; final 25.04% of the free area | full-r9 (r21), `make check-utilization` | met |
 | global route without overflow | 14 overflows on the first route, left to the detailed router (r15: 22) | full-r9 (r18) | open |
-| detailed route without violations; drc, lvs | 2 router violations, both shorts (met1 VSS to a lane 0 Farrow net; met2 in lane 3's rotator beside the centre channel), the same 2 lvs shorts; drc clean (r15: 10, 5 and 2 markers) | full-r9 (r18), sign-off | open |
-| antenna rules | 272 nets over, worst 3,362.22 against 400 (no round after detailed routing in r18; the ECO stage's rounds on r15 left 7) | full-r9 (r18), sign-off | open |
-| slew and capacitance limits | 850 pins over at ss (r15: 934): 563 antenna diode pins, 273 others (median 0.548 ns, worst 0.789 ns), 14 listed SRAM inputs over 0.5 ns; capacitance: bank 7's dout1[4] at 28.35 fF against 27.56 fF at ss | full-r9 (r18), sign-off | open |
-| gate-level simulation, logic checks | gatesim (24 items: synthesized and final netlists), structure, equiv, rtl and crossings pass | full-r9 (r18), sign-off | met |
-| static IR drop 3% per rail (plan), 5% (sign-off) | 1.02% (18.35 mV, VSS; VDD 18.10 mV) at 248.0 mW, fed at both ends of each met5 strap | full-r9 (r18), sign-off | met |
-| SRAM input transition 0.040 ns (finding B1) | 144 SRAM input pins over 0.040 ns at ss, worst 0.626 ns; listed under [[timing.macro_pin]] with their measured slew (`signoff/sram_pins.toml`, now from r18's reports) | full-r9 (r18), sign-off | open: the drivers beside the pins are not in the flow yet |
-| about 40,000 placed cells | 90,308 synthesized; 122,477 placed after routing (sign-off's count), at COEF_W 10 | full-r9 (r18) | off the plan's size; COEF_W is at its lowest accepted value |
+| detailed route without violations; drc, lvs | router 0 violations; sign-off's routing, drc and lvs clean (r18: 2 shorts) | full-r9 (r21), sign-off | met |
+| antenna rules | 11 nets over (r18: 272): 6 trunk nets routed again after the last round, worst core_fclk_spine_w2_net at 4,131.68 against 2,773.88; 5 left by the ECO's rounds | full-r9 (r21), sign-off | open |
+| slew and capacitance limits | 693 pins over at ss, 226 at tt, 223 at ff (r18: 850, 10, 0); worst 4.58 ns at ss on a net that the ECO's repair split; 16 listed SRAM inputs over 0.5 ns (worst 0.606 ns); capacitance: bank 7's dout1[4] at 28.35 fF against 27.56 fF at ss | full-r9 (r21), sign-off | open |
+| gate-level simulation, logic checks | gatesim (24 items: synthesized and final netlists), structure, equiv, rtl and crossings pass | full-r9 (r21), sign-off | met |
+| static IR drop 3% per rail (plan), 5% (sign-off) | 1.03% (18.6 mV, VSS; VDD 18.3 mV) at 249.5 mW, fed at both ends of each met5 strap | full-r9 (r21), sign-off | met |
+| SRAM input transition 0.040 ns (finding B1) | 144 SRAM input pins over 0.040 ns at ss, 16 of them over 0.5 ns (worst 0.606 ns); listed under [[timing.macro_pin]] with their measured slew (`signoff/sram_pins.toml`, now from r21's reports) | full-r9 (r21), sign-off | open: the drivers beside the pins are not in the flow |
+| about 40,000 placed cells | 90,308 synthesized; 123,968 placed after routing (sign-off's count), at COEF_W 10 | full-r9 (r21) | off the plan's size; COEF_W is at its lowest accepted value |
 
 ## Use
 
@@ -198,38 +190,39 @@ Closed:
   (a delay cell behind each reset bypass gate), clock-pin slew and port skew met (leaf buffers by
   group), drc clean, the gated and free branches within 0.081 ns at ss, and core_clk skew within
   the cap at every corner.
+- Run full-r9 (r21, the ECO and reroute stages on r18) to GDS and sign-off (recorded): router,
+  routing, drc, lvs and parasitics clean, ing_clk setup met, func recovery met (trimmed reset
+  branch cells), antenna nets from 272 to 11.
 
-Open (each failing sign-off item of r18 has a row in `signoff/pending`):
-- ing_clk setup -0.168 ns at ss (5 endpoints from u_ingest/clear_q to the FIFO's row enables,
-  r18). The FIFO's registers lie between x = 713 and 4,443 um, not in the west zone. Two placement
-  regions for the FIFO failed (trial b2: the legalizer could not move other cells out of a region
-  over the whole zone; a narrower one made global placement diverge). The ECO stage's repair
-  reports +0.065 ns on r18's extraction before its routing (r19, running).
-- Recovery in func mode: -0.011 ns at ss from core_rst_n into u_rst_sync_core's two stages (r18).
-  The delay cells that the flow puts on the synchronizers' branches for removal at ff cost it.
-- Slew: 850 pins over at ss (r18), 563 of them antenna diode pins and 273 other pins, median
-  0.548 ns; 14 of the listed SRAM inputs are over 0.5 ns. Causes read from r15: a weak gate on a
-  180 um net, and long nets loaded with diodes. The ECO stage's repair took the count on r18's
-  extraction from 594 to 39 before routing (r19).
-- Capacitance: bank 7's dout1[4], 28.35 fF against 27.56 fF at ss (r18).
-- 272 antenna nets (r18, no round after the router). The rounds after the router cost about an
-  hour each in the flow; the ECO stage runs them (on r15: 268 nets to 7).
-- 2 router shorts, and the same 2 in lvs (r18): met1 VSS to a lane 0 Farrow net, met2 in lane 3's
-  rotator beside the centre channel, the spot of r10's to r15's markers.
-- Clock insertion over the plan's caps at ss (core 5.955 ns, ing 5.642 ns) and ing_clk at tt
-  (3.155 ns); ing_clk skew 0.604 ns at ss (r18).
-- Global route leaves 14 overflows on its first route (r18).
-- SRAM input transitions (finding B1): 144 SRAM input pins over the macro's 0.040 ns at ss, worst
-  0.626 ns (r18), listed under [[timing.macro_pin]]. The step that gives each input a buf_16
-  and puts its register beside the pin (`flow/sram_registers.tcl`) is off in the flow; a
-  placement trial gave 0.06 to 0.08 ns at ss, still over 0.040 ns, as the plan's review
-  expects of any cell. That trial (b1) overflowed at global route (340) and was not routed.
+Open (each failing sign-off item of r21 has a row in `signoff/pending`):
+- core_clk setup -1.484 ns at ss (38 endpoints) and output setup -1.200 ns on egr_tdata[24]
+  (r21; r18: +0.118 and +0.661 ns). The worst path runs through wire114760, a buf_16 that the
+  ECO's repair (r19) added, which drives 0.231 pF in 1.614 ns at ss: the repair judged the nets
+  it made on placement estimates. The output path has not been read. A second ECO with repairs
+  on r21's own extraction (variant r22) was running at this commit.
+- Hold at ff: -0.006 ns on one endpoint, ing_tdata[92] to u_ingest/tdata_q[92] (r21).
+- Slew: 693 pins over at ss, 226 at tt, 223 at ff (r21); the worst, 4.58 ns at ss, on net114850,
+  which the ECO's repair split; 16 of the listed SRAM inputs over 0.5 ns.
+- Capacitance: bank 7's dout1[4], 28.35 fF against 27.56 fF at ss (r18 and r21); the ECO's repair
+  reported none left on r18's extraction.
+- 11 antenna nets (r21): 6 trunk nets routed again after the last antenna round, 5 left by the
+  ECO's three rounds.
+- The ECO stage's fix for the trunk nets (every trunk net routed again whole before each router
+  pass, in the ECO and in the flow's antenna rounds) has not run to the end of an ECO yet.
+- Clock insertion over the plan's caps at ss (core 6.047 ns, ing 5.720 ns) and ing_clk at tt
+  (3.198 ns); ing_clk skew 0.616 ns at ss (r21). Three attempts have missed the caps at ss
+  (design review, finding B3); the trunk from the root gate to a far tap takes about 3.1 ns at
+  ss against the plan's 2.2 ns.
+- Global route leaves 14 overflows on its first route (r18), at the top edge of the lower SRAM
+  row (y = 489.9 to 496.8 um); the detailed router clears them.
+- SRAM input transitions (finding B1): 144 SRAM input pins over the macro's 0.040 ns at ss, 16 of
+  them over 0.5 ns (r21), listed under [[timing.macro_pin]]. The step that gives each input a
+  buf_16 and puts its register beside the pin (`flow/sram_registers.tcl`) is off in the flow; a
+  placement trial gave 0.06 to 0.08 ns at ss, still over 0.040 ns, as the plan's review expects
+  of any cell. That trial (b1) overflowed at global route (340) and was not routed.
 - The lanes and the ingest FIFO are not held to their zones; placement regions failed.
-- Hand-off views: `make handoff FLOW_VARIANT=r18` wrote all of them from r18's database (GDS, an
-  abstract LEF with 369 pins, pin order, netlist, SPEF at max and min RC, resolved SDC for func and
-  shift, Liberty at ss_100C_1v60 and ff_n40C_1v95 with 584 timing arcs each, each corner from a
-  session of its own). The Liberty views
-  are now written without the ports' driving cells: with them, cfg_clk's clock-tree arc at ss
-  read 1.710 ns (max, rise) instead of 1.237 ns. No database is signed off, so they are not the
-  hand-off yet.
+- Hand-off views: `make handoff FLOW_VARIANT=r21` wrote all of them from r21's database (GDS, an abstract LEF with 369 pins,
+  pin order, netlist, SPEF at max and min RC, resolved SDC for func and shift,
+  Liberty at ss_100C_1v60 and ff_n40C_1v95 with 584 timing arcs each, each corner from a session of its own, without the
+  ports' driving cells). No database is signed off, so they are not the hand-off yet.
 - Cell count off the plan's 40,000 (see the table).
