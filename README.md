@@ -111,7 +111,9 @@ It runs the model's unit tests, the bench and mutants through `signoff run --onl
 lock,design,bench,mutants`, the four-state check in Icarus, the flow through placement (with scan
 insertion and stitching), `signoff run --early` on the placed database, the floorplan check and
 the scan chain-flush test on the placed netlist. It passed in about an hour on commit d125a0c in
-a clean clone with an empty HOME, beside an ECO run at 10 threads.
+a clean clone with an empty HOME, beside an ECO run at 10 threads. Later commits change only
+stages after placement (global-route and antenna hooks, the ECO stages), the pending rows, the
+SRAM pin list's measured values (the same 144 pins) and records; `make -n ci` parses on them.
 
 | Target | What it does |
 |---|---|
