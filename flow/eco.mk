@@ -6,6 +6,8 @@ ECO_DRC ?=
 ECO_THREADS ?= 8
 # 0: no repair, only the marker spots, the tap nets and the antenna rounds
 ECO_REPAIRS ?= 1
+# antenna rounds after the ECO's route (flow/eco_timing.tcl)
+ECO_ANTENNA_ROUNDS ?= 3
 eco_from := $(flow_work)/results/sky130hd/rsmp/$(ECO_FROM)
 eco_work := $(flow_work)/eco/$(FLOW_VARIANT)
 eco_libs_slow := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(flow_kit)/$(sram).lib
@@ -24,7 +26,7 @@ eco_run = ODB=$(eco_from)/6_final.odb OUT=$(flow_results)/6_1_fill.odb OUT_DIR=$
   DONT_USE="$$($(orfs) print-DONT_USE_CELLS | sed -n 's/^DONT_USE_CELLS: //p')" \
   SPEF_SLOW=$(eco_work)/max.spef SPEF_FAST=$(eco_work)/min.spef \
   SLOW_LIBS="$(eco_libs_slow)" FAST_LIBS="$(eco_libs_fast)" SDC=flow/rsmp_flow.sdc \
-  FLOW_DIR_RSMP=$(CURDIR)/flow NUM_CORES=$(ECO_THREADS) DRC_REPORT=$(ECO_DRC) ECO_REPAIRS=$(ECO_REPAIRS) \
+  FLOW_DIR_RSMP=$(CURDIR)/flow NUM_CORES=$(ECO_THREADS) DRC_REPORT=$(ECO_DRC) ECO_REPAIRS=$(ECO_REPAIRS) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) \
   openroad -no_splash -threads $(ECO_THREADS) -exit flow/eco_timing.tcl
 
 .PHONY: eco

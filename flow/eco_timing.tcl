@@ -7,7 +7,13 @@ set setup_margin 0.02
 set hold_margin 0.03
 # the router's passes end here, as in the flow (DETAILED_ROUTE_END_ITERATION)
 set route_end_iteration 30
+# ECO_ANTENNA_ROUNDS sets the antenna rounds after the route (0: none). In variant r22's first
+# attempt, round 1 (117 diodes, 24 trunk nets rerouted) stood at 52 router violations from its
+# 5th to its 7th pass after 40 minutes, against 0 for the first route.
 set antenna_rounds 3
+if {[info exists ::env(ECO_ANTENNA_ROUNDS)] && $::env(ECO_ANTENNA_ROUNDS) ne ""} {
+  set antenna_rounds $::env(ECO_ANTENNA_ROUNDS)
+}
 
 define_corners slow fast
 foreach lib $::env(SLOW_LIBS) {
@@ -267,7 +273,9 @@ for {set round 1} {$round <= $antenna_rounds && [check_antennas]} {incr round} {
   }
   rsmp_ndr::put_back
   if {!$repaired} break
-  detailed_route -output_drc $::env(OUT_DIR)/eco_route_drc_antenna$round.rpt -droute_end_iter $route_end_iteration -verbose 1
+  # the router's markers after every pass, to read what a pass that stops converging is left with
+  detailed_route -output_drc $::env(OUT_DIR)/eco_route_drc_antenna$round.rpt -drc_report_iter_step 1 \
+    -droute_end_iter $route_end_iteration -verbose 1
 }
 check_antennas -report_file $::env(OUT_DIR)/eco_antennas.log
 # the routed state before fill and the placement check, so that a failed check keeps the routes
