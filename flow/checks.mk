@@ -50,6 +50,8 @@ check-cases: kit
 	ODB=$(CHECK_ODB) OUT=$(bad)/short_power_strap.odb openroad -no_splash -exit tests/cases/checks/shorten_power_strap.tcl
 	$(call expect_fail,ODB=$(bad)/short_power_strap.odb OUT=$(bad)/ir_sources.toml \
 	  openroad -no_splash -exit scripts/ir_sources.tcl,ir_sources_short_strap,end short of the die)
+	$(call expect_fail,ODB=$(flow_results)/2_floorplan.odb FLOW_DIR_RSMP=$(CURDIR)/flow \
+	  openroad -no_splash -exit tests/cases/checks/rows_by_height.tcl,port_registers_rows_by_height,FLW-0940)
 	$(call expect_fail,python3 scripts/sram_macro_pins.py tests/cases/checks/max_slew_unreadable bad,\
 	  sram_pins_unreadable_line,cannot read line)
 	$(call expect_fail,python3 scripts/sram_macro_pins.py tests/cases/checks/max_slew_empty bad,\

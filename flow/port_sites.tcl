@@ -5,6 +5,9 @@
 namespace eval rsmp_ports {
   # gap between the register and the core edge, um
   variable edge_gap_um 4.0
+  # farthest a register may be fixed from its pin (across plus along), um: the input registers sit
+  # 12 um further in than the output ones, and a crowded row can push a register some sites on
+  variable max_pin_distance_um 150.0
 
   proc sites_free {fixed row_box lx ux} {
     foreach box $fixed {
@@ -55,15 +58,17 @@ namespace eval rsmp_ports {
   # from the edge than the gap; returns the fixed boxes with the register's added.
   proc beside_pin {bterm register fixed offset_um} {
     variable edge_gap_um
+    variable max_pin_distance_um
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set core [$block getCoreArea]
     set pin [[lindex [$bterm getBPins] 0] getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
     set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
     set east [expr {[$pin xMin] > ([$core xMin] + [$core xMax]) / 2}]
     set width [[$register getMaster] getWidth]
     set placed 0
-    foreach row [lsort -command [list rsmp_ports::by_distance $pin_y] [$block getRows]] {
+    foreach row [lsort -command [list rsmp_ports::by_distance $pin_x $pin_y] [$block getRows]] {
       set row_box [$row getBBox]
       set site [[$row getSite] getWidth]
       set step [expr {$east ? -$site : $site}]
@@ -88,12 +93,28 @@ namespace eval rsmp_ports {
     if {!$placed} {
       utl::error FLW 971 "no site beside [$bterm getName] for [$register getName]"
     }
+    # the register must end up near its pin, whatever the rows look like
+    lassign [$register getLocation] reg_x reg_y
+    set distance_um [expr {(abs($reg_x - $pin_x) + abs($reg_y - $pin_y)) / double($dbu)}]
+    if {$distance_um > $max_pin_distance_um} {
+      utl::error FLW 940 "[$register getName] fixed [format %.1f $distance_um] um from [$bterm getName], more than $max_pin_distance_um um"
+    }
     return $fixed
   }
 
-  proc by_distance {y a b} {
-    set da [expr {abs([[$a getBBox] yMin] - $y)}]
-    set db [expr {abs([[$b getBBox] yMin] - $y)}]
+  # Rows by their distance to the pin, across and along. The rows beside the SRAM rows are cut at
+  # the macros' halos into pieces at the same height: ordered by height alone, the west piece came
+  # first, and 72 of the 101 egress registers, whose pins are on the east edge at the SRAMs'
+  # height, went to its east end at x = 676 um, 4.3 mm from their pins (run full-r9, r13's
+  # placement; output setup -1.200 ns on egr_tdata[24] in r21).
+  proc row_distance {x y row} {
+    set box [$row getBBox]
+    set dx [expr {max(0, [$box xMin] - $x, $x - [$box xMax])}]
+    return [expr {abs([$box yMin] - $y) + $dx}]
+  }
+  proc by_distance {x y a b} {
+    set da [row_distance $x $y $a]
+    set db [row_distance $x $y $b]
     return [expr {$da < $db ? -1 : ($da > $db ? 1 : 0)}]
   }
 }
