@@ -609,9 +609,88 @@ utilization 25.04%; the chain flush passes all 8 chains on the final netlist and
 of the five broken ones. Hand-off views written from r21 (``make handoff FLOW_VARIANT=r21``).
 
 The repairs of r19 judged the nets they made on placement estimates, and some of the new long
-nets came out slower once routed (wire114760, wire114851). A second ECO with repairs, now on
-r21's own extraction and with the trunk nets rerouted whole in each pass (variant r22), was
-started at 05:00 and had not finished when this record was written.
+nets came out slower once routed (wire114760, wire114851).
+
+ECO with repairs on r21: variant r22
+------------------------------------
+
+``make eco ECO_FROM=r21 FLOW_VARIANT=r22 ECO_REPAIRS=1 ECO_THREADS=8``, on r21's own extraction,
+with every trunk net routed again whole before the router's pass (commit d328b42).
+
+First attempt, three antenna rounds (``ECO_ANTENNA_ROUNDS`` at its default of 3): the route of the
+343 changed nets (33 trunk nets among them) ended at 0 violations after 30 minutes, and
+check_antennas found 13 nets. Round 1 put in 117 diodes and unrouted 24 trunk nets; its router
+pass stood at 52 violations from its 5th to its 7th pass (40 minutes) and was stopped there, with
+the session's other runs. Second attempt, the same command with ``ECO_ANTENNA_ROUNDS=0`` (commit
+0d7627d): the same route, 0 violations, 13 antenna nets; fill and the placement check pass.
+
+.. list-table:: The ECO's own figures, on r21's extraction (changed nets on placement estimates)
+   :header-rows: 1
+
+   * - Figure
+     - before
+     - after the repairs
+   * - worst setup slack (slow corner)
+     - -1.472 ns
+     - +0.062 ns
+   * - worst hold slack (fast corner)
+     - -0.001 ns
+     - +0.047 ns
+   * - pins over the slew limit; over the capacitance limit
+     - -
+     - 69; 0
+
+Sign-off of r22 (``signoff run signoff/rsmp.toml -D variant=r22``, 12 jobs, not recorded): SIGNOFF
+OPEN, 27 checks pass; open: antenna, slack, electrical. Every other check passes: routing, drc,
+lvs and parasitics among them. ``scripts/spef_split_nets.py`` on its ss extraction: 0 of 117,753
+nets split, so the trunk nets came out whole from an ECO's own route for the first time
+(``full-r9/r22_split_nets.txt``). Excerpts: ``full-r9/signoff_r22.txt``, ``worst_paths_r22.txt``,
+``clock_tree_r22.txt``, ``routed_r22.png``, ``ir_VDD_r22.png``, ``ir_VSS_r22.png``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - r21 (recorded)
+     - r22
+   * - setup at ss
+     - core -1.484 ns (38 endpoints)
+     - core -1.699 ns (120 endpoints, 66.5 ns in all)
+   * - worst setup path
+     - u_xbar/lane_theta[93] to u_lane2's CORDIC, through wire114760
+     - u_ingest/u_fifo/rd_bin_q[1] to u_history/write_data_q[10], through wire114947, a buf_12
+       of this ECO's repair driving 646 fF at 1.03 ns of slew
+   * - output setup at ss
+     - -1.200 ns, egr_tdata[24]
+     - -1.245 ns, egr_tdata[24]
+   * - hold at ff
+     - -0.006 ns, ing_tdata[92]
+     - -0.0035 ns, the same endpoint
+   * - antenna nets
+     - 11
+     - 13 (4 trunk nets)
+   * - slew at ss, tt, ff
+     - 693, 226, 223 pins
+     - 595, 292, 277 pins
+   * - capacitance
+     - bank 7's dout1[4] 28.35 fF
+     - 4 pins at ss, worst u_lane0/u_farrow_q/wire114995 at 658 fF (at most 495.3 fF); bank 7's
+       dout1[4] 28.11 fF at tt
+   * - placed cells; cell area; power; IR
+     - 123,968; 992,564 um2; 249.5 mW; 1.03%
+     - 124,035; 994,142 um2; 249.8 mW; 1.04% (18.6 mV, VSS)
+
+Project checks on r22: clock tree at ss core 6.071 / 0.586 ns, ing 5.701 / 0.589 ns, cfg 1.717 /
+0.181 ns; at tt ing 3.187 ns over its cap; final utilization 25.08%; the chain flush passes all 8
+chains on the final netlist and fails on each of the five broken ones.
+
+r22 is not better than r21 and is not recorded; r21 stays the recorded run. The repair's own
+estimate (+0.062 ns) and sign-off (-1.699 ns) lie 1.8 ns apart, as r19's did (+0.065 against
+-1.484 ns). In both, the worst paths run through buffers that the repair put on long nets
+(wire114760, wire114947, wire114995), judged on placement estimates and routed through the
+centre channel, which global route already overflows. A repair ECO on a routed database of this
+floorplan does not converge; the long nets themselves have to go (placement trial e1,
+``place-e1.rst``).
 
 ECO without repairs on r15: variant r17
 ---------------------------------------

@@ -173,6 +173,39 @@ synthesized cell area without SRAMs.
      - 90,308
      - 599,743
 
+   * - place-e1
+     - r13's floorplan; output registers beside their pins with the rows ordered across and along (flow of 9ca9252)
+     - global route (``place-e1.rst``)
+     - -2.58 after placement (ideal clocks); -1.461 after the tree's repair (flow estimate)
+     - -20.2 after placement; -10.2 after the tree's repair
+     - +0.050 after the tree's repair (flow estimate)
+     - see ``place-e1.rst``
+     - not run
+     - 90,308
+     - 599,743
+
+   * - full-r9 (r22)
+     - r21 with the ECO's repairs on its own extraction, trunk nets routed again whole, no antenna rounds (``make eco``, commits d328b42 and 0d7627d)
+     - GDS and sign-off (no record; ``full-r9.rst``)
+     - -1.699 (sign-off, extracted); +0.062 after the ECO's repairs (its own estimate)
+     - -66.5
+     - -0.0035 (sign-off, ff)
+     - not run (incremental)
+     - 0; 13 antenna nets
+     - 90,308
+     - 599,743
+
+   * - full-r9 (r21)
+     - r18 with the repair ECO (r19, commit e2409ef) and every trunk net routed again (commit e40cd9a)
+     - GDS and sign-off (recorded)
+     - -1.484 (sign-off, extracted)
+     - -22.1
+     - -0.006 (sign-off, ff)
+     - 14 (r18's first route)
+     - 0; 11 antenna nets
+     - 90,308
+     - 599,743
+
    * - place-b3
      - r13's floorplan; ``RSMP_SRAM_DRIVERS = 2``: a buf_16 fixed beside each SRAM input, registers left to the placer
      - detailed placement (tree and global route started)
@@ -261,5 +294,5 @@ synthesized cell area without SRAMs.
      - 90,308
      - 599,743
 
-Records: ``full-r9.rst`` (r13 to sign-off, r14 to r19), ``place-b1.rst``, ``place-b2.rst``, ``place-b3.rst``, ``clock-c1.rst``, ``full-r8.rst`` (r10 to sign-off, ECO r12), ``full-r7.rst``, ``full-r5.rst``, ``full-r3.rst``, ``place-ci2.rst``, ``place-base.rst``, ``cts-stock.rst``, ``place-ci.rst``, ``crossings-trial.rst`` (checks
+Records: ``full-r9.rst`` (r13 to sign-off, r14 to r23), ``place-e1.rst``, ``place-b1.rst``, ``place-b2.rst``, ``place-b3.rst``, ``clock-c1.rst``, ``full-r8.rst`` (r10 to sign-off, ECO r12), ``full-r7.rst``, ``full-r5.rst``, ``full-r3.rst``, ``place-ci2.rst``, ``place-base.rst``, ``cts-stock.rst``, ``place-ci.rst``, ``crossings-trial.rst`` (checks
 on the place-ci netlist, no flow stage).

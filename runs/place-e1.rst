@@ -1,0 +1,81 @@
+Placement trial e1: every output register beside its pin
+=========================================================
+
+Variant e1, on the RTL of commit 3c74e4e, from r13's floorplan (``1_*`` and ``2_*`` copied from
+r13), with the flow of commit 9ca9252 and its default settings, 4 threads.
+
+The fault it answers
+--------------------
+
+Sign-off of r21 missed output setup on egr_tdata[24] by 1.200 ns at ss. The path, read on r21's
+database with its own extraction: the register ``u_egress/egr_tdata[24]`` sits at x = 681 um and
+its pin on the east edge at x = 5,017 um; nine buffers and 7.3 ns of wire and buffer delay lie
+between them, one of them wire114835, a buf_16 of the ECO's repair, driving 0.736 pF with 3.86 ns
+of slew at its load.
+
+``flow/port_registers.tcl`` fixes each output register beside its pin before global placement
+(FLW-0972, 137 registers in every run). The rows beside the two SRAM rows are cut at the macros'
+halos into pieces at the same height, and ``rsmp_ports::beside_pin`` took the rows in order of
+height alone: for an east pin at the SRAMs' height the first piece was the west one, and the
+register went to its east end, at x = 676 um. ``scripts/port_registers.tcl`` on r13's placed
+database (``place-e1/port_registers_r13.txt``): 80 of 145 output registers more than 150 um from
+their pins, 72 of them egress registers (70 of egr_tdata, 2 of egr_tuser) at 4.3 mm with 8 to 11
+buffers each; the other 8 are the scan-out ports, which the chain stitch ends where the chain
+ends. Every placement since the step came in (commit a96616b) had this fault.
+
+Commit 9ca9252 orders the rows by their distance to the pin across and along
+(``rsmp_ports::row_distance``) and stops the flow when a register lands more than 150 um from its
+pin (FLW-0940). On r13's floorplan the new order fixes all 137 registers within reach; the old
+order trips the guard at 4,341 um (egr_tdata[10]). ``make check-cases`` runs the old order as a
+bad case (``tests/cases/checks/rows_by_height.tcl``).
+
+Placement
+---------
+
+.. list-table:: Placed database, ss_100C_1v60, func SDC (``place-e1/``)
+   :header-rows: 1
+
+   * - Figure
+     - e1
+     - r13 (r10's placement, flow of commit 4e0bb84)
+   * - output registers over 150 um from their pin
+     - 8 (the scan-out ports only)
+     - 80
+   * - egress registers, median x (``scripts/unit_spread.tcl``)
+     - 4,939 um
+     - 1,161 um
+   * - core_clk setup, ideal clocks, placement parasitics
+     - -2.58 ns (u_traj/frequency_s4[3] to u_traj/lane_theta[127])
+     - -0.68 ns
+   * - ing_clk setup
+     - +1.57 ns
+     - +0.64 ns
+   * - cfg_clk setup
+     - +15.36 ns
+     - +15.25 ns
+
+e1 and r13 differ by the row order and by the placement settings changed since commit 4e0bb84
+(the placement trials b1 to b3 ran the same later flow with their own steps on). The figures
+say what the placement is, not what the row order alone did.
+
+With the egress registers on the east edge, the placer moved the lanes east with them
+(``place-e1/unit_spread.txt``): lane 0's median x went from 2,243 to 4,045 um and lane 3's from
+2,787 to 3,913 um; lanes 1 and 2 stay east. The crossbar's median moved west, from 3,980 to
+3,206 um. All four lanes, about 66,000 cells, now share the east third of the strip, as the
+plan's floorplan draws them.
+
+The new worst path runs inside the trajectory unit: lane 3's phase, ``lane_theta[3] <= phase +
+frequency_s4 + (frequency_s4 << 1)`` (``rtl/rsmp_traj.sv``), 45 levels of small gates. Its
+registers feed the crossbar's lane_theta registers directly, and the placer pulled them and the
+adder's last levels east towards the lanes: the path's gates lie from x = 717 um
+(u_traj/_20075_) to x = 4,156 um (u_traj/_22431_), with four buf_12 (1.3 ns) across the centre
+channel at y = 759 um. The hop from the trajectory unit's register to the crossbar's has a whole
+core_clk period and no logic; the long wire belongs there, not inside the adder.
+
+Tree
+----
+
+The flow of commit 9ca9252 (4_1_cts): core_clk's taps matched to 5.886 ns at ss and ing_clk's to
+5.213 ns (r18, the same step on r13's placement: 5.940 and 5.469 ns). The repair after the tree
+left core_clk at -1.461 ns (9 endpoints, worst u_traj/lane_theta[127]); the same step in r18 left
+-0.066 ns. Hold repair: +0.050 ns, 200 buffers.

@@ -39,20 +39,40 @@ Against r18, the previous recorded run:
 | recovery in func at ss | -0.011 ns | met, +0.482 ns | the reset branches' last delay cells trimmed (`rsmp_reset_branches::trim_all`) |
 | ing_clk setup at ss | -0.168 ns, 5 endpoints | met | the ECO's repair on r18's extraction |
 | core_clk setup at ss | +0.118 ns | -1.484 ns, 38 endpoints | buffers of the ECO's repair whose routed nets came out slow (wire114760: 0.231 pF in 1.614 ns) |
-| output setup at ss | +0.661 ns | -1.200 ns on egr_tdata[24] | appeared with the ECO (r19); path not read yet |
+| output setup at ss | +0.661 ns | -1.200 ns on egr_tdata[24] | the register lies 4.3 mm from its pin (a flow fault, below); the ECO's repair added a slow buffer to that path |
 | hold at ff | +0.019 ns | -0.006 ns, 1 endpoint (ing_tdata[92]) | |
 | slew at ss | 850 pins | 693 pins | the ECO's repair; the worst (4.58 ns) on a net that it split |
 | capacitance | bank 7's dout1[4] 28.35 fF | the same | |
 
-Faults found and fixed in the ECO stage this round, each in its own commit with its evidence:
-resized cells stayed locked at their origin (146 overlaps, r19's first attempt); the reset trim
-ran after the placement estimate (EST-0104, second attempt); and a router pass on a routed
-database breaks the clock trunk nets that it does not route itself (r19: 15 of 32 split, sign-off
-found 15 opens; r20, with those 15 routed again: the other 17 split; r21, all of them routed
-again: none). The ECO stage and the flow's antenna rounds now route every trunk net again whole
-before each router pass (`rsmp_ndr::unroute_trunk`); no ECO has run to its end with that yet.
-A second ECO with repairs, on r21's own extraction (variant r22, 8 threads), was running at this
-commit, with no figure in the records.
+Faults found and fixed in the ECO stage, each in its own commit with its evidence: resized
+cells stayed locked at their origin (146 overlaps, r19's first attempt); the reset trim ran after
+the placement estimate (EST-0104, second attempt); and a router pass on a routed database breaks
+the clock trunk nets that it does not route itself (r19: 15 of 32 split, sign-off found 15
+opens; r20, with those 15 routed again: the other 17 split; r21, all of them routed again:
+none). The ECO stage and the flow's antenna rounds now route every trunk net again whole before
+each router pass (`rsmp_ndr::unroute_trunk`).
+
+A second ECO with repairs, on r21's own extraction (variant r22, no antenna rounds), confirmed
+that fix: its own route left 0 of 117,753 nets split. Its sign-off (not recorded) is not better
+than r21's: core_clk setup -1.699 ns at ss (120 endpoints) where the ECO had reported +0.062 ns,
+output setup -1.245 ns, 4 capacitance pins, 13 antenna nets; slew at ss 595 pins. Both repair
+ECOs (r19, r22) put buffers on long nets judged on placement estimates, and those nets came out
+three to four times slower once routed through the centre channel. r21 stays the recorded run
+(`runs/full-r9.rst`, r22). Antenna rounds on r22 (variant r23) took the ECO's own count from 14
+to 6 nets in their first round, which converged in 13 router passes; the run was going on at
+this commit.
+
+The output setup miss has its cause: 72 of the 101 egress registers were placed at x = 681 um,
+4.3 mm from their pins on the east edge, behind 8 to 11 buffers each, in every placement since
+the output-register step came in. The step took the rows in order of height alone, and the rows
+beside the SRAMs are cut into pieces at the same height, the west piece first. Commit 9ca9252
+orders them by distance across and along and stops the flow when a register lands more than
+150 um from its pin (FLW-0940, a bad case in `make check-cases`). Placement trial e1 with it
+(`runs/place-e1.rst`): every output register within 150 um of its pin but the eight scan-outs.
+The placer then moved all four lanes east, as the plan draws them, and pulled part of the
+trajectory unit's lane-phase adder with them: core_clk at -2.58 ns after placement and -1.461 ns
+after the tree's repair (r13's placement: -0.68 ns; r18 after the tree: -0.066 ns). No routed run
+has the fix yet.
 
 Finding B1's register and driver placement (`flow/sram_registers.tcl`) is in the flow but off
 (`RSMP_SRAM_DRIVERS = 0`). In placement trial b1 the 352 register-driven inputs lay between 0.06
@@ -126,10 +146,10 @@ SRAM pin list's measured values (the same 144 pins) and records; `make -n ci` pa
 | `make check-floorplan` | floorplan targets on the placed database |
 | `make xcheck` | four-state simulation: no control output unknown after reset |
 | `make scan-flush` | chain-flush test on a netlist written from `FLUSH_ODB` (default the placed database), then five broken netlists that must fail it |
-| `make check-utilization`, `make check-clock-tree`, `make ir-sources` | the project's own utilization, clock insertion and skew (per branch, ss/tt/ff), and IR feed-point checks on `CHECK_ODB`; `make check-cases` runs each on a bad input |
+| `make check-utilization`, `make check-clock-tree`, `make ir-sources` | the project's own utilization, clock insertion and skew (per branch, ss/tt/ff), and IR feed-point checks on `CHECK_ODB`; `make check-cases` runs each on a bad input, and the output-register step with the old row order (it must stop on FLW-0940) |
 | `make ir-map IR_DIR=...` | IR drop maps (PNG) of both supply nets from a sign-off run's `ir/` folder |
 | `make signoff` | builds to GDS, then the full sign-off run (`signoff run signoff/rsmp.toml -D variant=$(FLOW_VARIANT)`), the utilization and clock-tree checks, the chain-flush test on the final netlist and the hand-off views |
-| `make eco ECO_FROM=V FLOW_VARIANT=W` | ECO on variant V's routed database (`flow/eco_timing.tcl`): slew, capacitance, setup and hold repair on extracted parasitics, old cells locked, changed nets routed again, then antenna rounds; the final report and GDS of W follow. `ECO_DRC` names a router report whose markers get room; `ECO_REPAIRS=0` leaves the repairs out (marker spots, tap nets and antenna rounds only). `make eco-plan` with the same arguments runs the repairs only and reports slack, slew and capacitance, without routing or writing a database |
+| `make eco ECO_FROM=V FLOW_VARIANT=W` | ECO on variant V's routed database (`flow/eco_timing.tcl`): slew, capacitance, setup and hold repair on extracted parasitics, old cells locked, changed nets routed again, then antenna rounds; the final report and GDS of W follow. `ECO_DRC` names a router report whose markers get room; `ECO_REPAIRS=0` leaves the repairs out (marker spots, tap nets and antenna rounds only); `ECO_ANTENNA_ROUNDS` sets the antenna rounds (default 3, 0 for none). `make eco-plan` with the same arguments runs the repairs only and reports slack, slew and capacitance, without routing or writing a database |
 | `make handoff` | hand-off views in `build/handoff/`: GDS, abstract LEF, pin order, final netlist, SPEF at max and min RC, resolved SDC for func and shift, and timing abstracts at ss_100C_1v60 and ff_n40C_1v95 |
 
 ## Layout of the repository
@@ -200,8 +220,11 @@ Open (each failing sign-off item of r21 has a row in `signoff/pending`):
 - core_clk setup -1.484 ns at ss (38 endpoints) and output setup -1.200 ns on egr_tdata[24]
   (r21; r18: +0.118 and +0.661 ns). The worst path runs through wire114760, a buf_16 that the
   ECO's repair (r19) added, which drives 0.231 pF in 1.614 ns at ss: the repair judged the nets
-  it made on placement estimates. The output path has not been read. A second ECO with repairs
-  on r21's own extraction (variant r22) was running at this commit.
+  it made on placement estimates. The second repair ECO (r22, not recorded) ended at -1.699 ns
+  the same way. The output path's register lies 4.3 mm from its pin: fixed in the flow (commit
+  9ca9252) and in placement trial e1, not yet in a routed run.
+- The traj-to-lane phase adder (u_traj/lane_theta) at -2.58 ns after placement in trial e1, with
+  the lanes moved east beside the egress registers; -1.461 ns after the tree's repair.
 - Hold at ff: -0.006 ns on one endpoint, ing_tdata[92] to u_ingest/tdata_q[92] (r21).
 - Slew: 693 pins over at ss, 226 at tt, 223 at ff (r21); the worst, 4.58 ns at ss, on net114850,
   which the ECO's repair split; 16 of the listed SRAM inputs over 0.5 ns.
@@ -209,8 +232,8 @@ Open (each failing sign-off item of r21 has a row in `signoff/pending`):
   reported none left on r18's extraction.
 - 11 antenna nets (r21): 6 trunk nets routed again after the last antenna round, 5 left by the
   ECO's three rounds.
-- The ECO stage's fix for the trunk nets (every trunk net routed again whole before each router
-  pass, in the ECO and in the flow's antenna rounds) has not run to the end of an ECO yet.
+- A repair ECO on the routed database does not converge on this floorplan: r19 and r22 reported
+  +0.065 and +0.062 ns and signed off at -1.484 and -1.699 ns.
 - Clock insertion over the plan's caps at ss (core 6.047 ns, ing 5.720 ns) and ing_clk at tt
   (3.198 ns); ing_clk skew 0.616 ns at ss (r21). Three attempts have missed the caps at ss
   (design review, finding B3); the trunk from the root gate to a far tap takes about 3.1 ns at
