@@ -77,6 +77,9 @@ export PRE_GLOBAL_PLACE_TCL = $(flow)/port_registers.tcl
 export RSMP_SRAM_DRIVERS ?= 0
 # with RSMP_INGEST_ZONE = 1 the ingest FIFO is held west of the first SRAM (flow/ingest_zone.tcl)
 export RSMP_INGEST_ZONE ?= 0
+# with RSMP_TRAJ_OUTPUTS = 1 the trajectory unit's lane outputs are held in the west zone through
+# global placement (flow/traj_outputs.tcl)
+export RSMP_TRAJ_OUTPUTS ?= 0
 
 # Clock trees: root gates beside their pins, a trunk for each branch of core_clk and ing_clk along the
 # centre channel with a tap per slab of the strip (flow/clock_trunk.tcl, which also gives the tree

@@ -18,3 +18,8 @@ if {[info exists ::env(RSMP_INGEST_ZONE)] && $::env(RSMP_INGEST_ZONE)} {
   source $::env(FLOW_DIR_RSMP)/ingest_zone.tcl
   rsmp_ingest_zone::create
 }
+# With RSMP_TRAJ_OUTPUTS = 1, the trajectory unit's lane outputs are held in the west zone through
+# global placement (flow/traj_outputs.tcl); off by default until a placement trial has judged it.
+if {[info exists ::env(RSMP_TRAJ_OUTPUTS)] && $::env(RSMP_TRAJ_OUTPUTS)} {
+  source $::env(FLOW_DIR_RSMP)/traj_outputs.tcl
+}

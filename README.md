@@ -130,10 +130,9 @@ The test command, which `.ci/run` calls:
 It runs the model's unit tests, the bench and mutants through `signoff run --only
 lock,design,bench,mutants`, the four-state check in Icarus, the flow through placement (with scan
 insertion and stitching), `signoff run --early` on the placed database, the floorplan check and
-the scan chain-flush test on the placed netlist. It passed in about an hour on commit d125a0c in
-a clean clone with an empty HOME, beside an ECO run at 10 threads. Later commits change only
-stages after placement (global-route and antenna hooks, the ECO stages), the pending rows, the
-SRAM pin list's measured values (the same 144 pins) and records; `make -n ci` parses on them.
+the scan chain-flush test on the placed netlist. It passed in 64 minutes (3,854 s) on commit 9ca9252, which changed the
+placement step for output registers, in a clean clone with an empty HOME. Later commits add
+records, report scripts and placement steps that are off by default.
 
 | Target | What it does |
 |---|---|
