@@ -79,3 +79,33 @@ The flow of commit 9ca9252 (4_1_cts): core_clk's taps matched to 5.886 ns at ss 
 5.213 ns (r18, the same step on r13's placement: 5.940 and 5.469 ns). The repair after the tree
 left core_clk at -1.461 ns (9 endpoints, worst u_traj/lane_theta[127]); the same step in r18 left
 -0.066 ns. Hold repair: +0.050 ns, 200 buffers.
+
+Global route
+------------
+
+Global route of e1, same flow, 4 threads, first route and the repair that follows it (log
+``5_1_grt``), against r13 on its own placement (``full-r9/global_route_r13.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - e1
+     - r13
+   * - routing demand; wire length
+     - 598,433; 5,473,383 um
+     - 824,861; 7,342,697 um
+   * - overflow after the congestion rounds
+     - 23 (met2 5, met3 2, met4 16)
+     - 22
+   * - slew and capacitance violations found by the repair
+     - 2,785; 166
+     - 3,850; 211
+   * - core_clk setup when repair_timing starts; where it stood
+     - -2.818 ns, 115 endpoints; -2.577 to -2.919 ns after 2,090 passes, still u_traj/lane_theta[127]
+     - -1.286 ns, 362 endpoints; -0.155 ns when it ended
+
+The output registers at their pins cut the routing demand by 27% and the wire length by 25%:
+the 72 egress bits no longer cross the strip twice. The repair could not move lane 3's phase
+path and was stopped after 55 minutes to free the threads; e1 is not routed. Trial e2 holds the
+trajectory unit's lane outputs in the west zone (``flow/traj_outputs.tcl``).
