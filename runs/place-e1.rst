@@ -1,8 +1,10 @@
-Placement trial e1: every output register beside its pin
-=========================================================
+Placement trials e1 and e2: every output register beside its pin, then the trajectory unit's lane outputs held west
+=====================================================================================================================
 
 Variant e1, on the RTL of commit 3c74e4e, from r13's floorplan (``1_*`` and ``2_*`` copied from
-r13), with the flow of commit 9ca9252 and its default settings, 4 threads.
+r13), with the flow of commit 9ca9252 and its default settings, 4 threads. Variant e2, the same
+with the flow of commit ef4a314 and ``RSMP_TRAJ_OUTPUTS = 1``, 4 threads to the tree, 8 for
+global route.
 
 The fault it answers
 --------------------
@@ -109,3 +111,45 @@ The output registers at their pins cut the routing demand by 27% and the wire le
 the 72 egress bits no longer cross the strip twice. The repair could not move lane 3's phase
 path and was stopped after 55 minutes to free the threads; e1 is not routed. Trial e2 holds the
 trajectory unit's lane outputs in the west zone (``flow/traj_outputs.tcl``).
+
+Trial e2: the trajectory unit's lane outputs held in the west zone
+-----------------------------------------------------------------
+
+``flow/traj_outputs.tcl`` fixes the 176 registers of u_traj/lane_theta and u_traj/lane_mu in a
+block 151 by 44 um at the west zone's east edge (x = 539 to 690 um) and the centre channel's
+height (y = 615 to 658 um) before global placement (FLW-0903); they become movable again before
+legalization, as the output registers do. Placed database (``place-e2/``), ss_100C_1v60, ideal
+clocks, placement parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - e2
+     - e1
+     - r13
+   * - core_clk setup; TNS
+     - -0.70 ns; -2.93 ns
+     - -2.58 ns; -20.23 ns
+     - -0.68 ns
+   * - worst core_clk path
+     - u_cfg_cdc_core/dst_shadow[15] to u_traj/product_cross_b_s2[29] (the pointer loop's
+       multiplier, all inside the west zone but for the synchronizer)
+     - u_traj/frequency_s4[3] to u_traj/lane_theta[127]
+     - not read in this record
+   * - ing_clk setup
+     - +0.10 ns
+     - +1.57 ns
+     - +0.64 ns
+   * - output registers over 150 um from their pin
+     - 8 (scan-outs)
+     - 8 (scan-outs)
+     - 80
+   * - trajectory unit's cells, x max; lanes' medians
+     - 2,448 um; 3,917 to 4,566 um
+     - 4,548 um; 3,913 to 4,390 um
+     - 3,999 um; 2,243 to 4,755 um
+
+The lane phase path is gone from the worst paths; core_clk after placement is back at r13's
+figure with the egress registers at their pins. The plan's placement target is -0.625 ns
+(5% of the period); e2 misses it by 0.075 ns before any timing repair.
