@@ -692,6 +692,97 @@ centre channel, which global route already overflows. A repair ECO on a routed d
 floorplan does not converge; the long nets themselves have to go (placement trial e1,
 ``place-e1.rst``).
 
+Antenna rounds on r22: variant r23
+----------------------------------
+
+``make eco ECO_FROM=r22 FLOW_VARIANT=r23 ECO_REPAIRS=0 ECO_ANTENNA_ROUNDS=3 ECO_THREADS=4`` (flow of
+commit 0d7627d: the router's markers written after every pass), 08:24 to 11:13. The first route
+(trunk and tap nets again) ended at 0 violations after 10 passes. Each round then put in diodes,
+routed every trunk net again whole and ran the router to 0 violations:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - nets over the ratio before it (the ECO's check)
+     - diodes
+     - trunk nets routed again
+     - router passes to 0 violations (violations after the first pass)
+   * - 1
+     - 14
+     - 118
+     - 23
+     - 13 (2,338)
+   * - 2
+     - 6
+     - 62
+     - 26
+     - 9 (1,733)
+   * - 3
+     - 1
+     - 28
+     - 32
+     - 13 (1,473)
+
+The ECO's check after round 3: 0 nets. In r22's first attempt, round 1 was stopped at 52
+violations after its 7th pass; r23's round 1 went on past the same kind of plateau (16
+violations at its 10th and 11th passes) to 0 at its 13th. The markers of the plateau passes are
+shorts and spacing at the trunk and spine nets in the centre channel (y = 500 to 750 um), where
+the rerouted trunk meets the routed design.
+
+Sign-off of r23 (``signoff run signoff/rsmp.toml -D variant=r23``, 6 jobs, not recorded): SIGNOFF
+FAIL, 27 checks pass. The two failures are pending rows with nothing under them: antenna and hold
+at ff are met. ``scripts/spef_split_nets.py`` on its ss extraction: 0 of 117,753 nets split.
+Excerpts: ``full-r9/signoff_r23.txt``, ``worst_paths_r23.txt``, ``routed_r23.png``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - r21 (recorded)
+     - r22
+     - r23
+   * - antenna nets
+     - 11
+     - 13
+     - 0
+   * - hold at ff
+     - -0.006 ns
+     - -0.0035 ns
+     - +0.0044 ns (ing_tdata[92])
+   * - setup at ss
+     - -1.484 ns (38 endpoints)
+     - -1.699 ns (120)
+     - -1.696 ns (120), the same path as r22's
+   * - output setup at ss
+     - -1.200 ns
+     - -1.245 ns
+     - -1.226 ns
+   * - slew at ss, tt, ff
+     - 693, 226, 223
+     - 595, 292, 277
+     - 676, 290, 275 (the new diodes' pins on slow nets)
+   * - capacitance at ss
+     - 1 pin
+     - 4 pins
+     - 3 pins, worst wire114995 at 658.5 fF
+   * - routing, drc, lvs, parasitics
+     - clean
+     - clean
+     - clean
+   * - port skew at ss (worst clock)
+     - 0.468 ns
+     - see ``signoff_r22.txt``
+     - 0.411 ns (ing_clk)
+   * - cell area; power; IR
+     - 992,564 um2; 249.5 mW; 1.03%
+     - 994,142 um2; 249.8 mW; 1.04%
+     - 994,660 um2; 249.9 mW; 1.04%
+
+The antenna rounds work on a routed database with the trunk routed again whole in each round.
+r23 keeps r22's timing misses, so r21 stays the recorded run; the next full run starts from a new
+placement (``place-e1.rst``).
+
 ECO without repairs on r15: variant r17
 ---------------------------------------
 
