@@ -153,3 +153,38 @@ clocks, placement parasitics:
 The lane phase path is gone from the worst paths; core_clk after placement is back at r13's
 figure with the egress registers at their pins. The plan's placement target is -0.625 ns
 (5% of the period); e2 misses it by 0.075 ns before any timing repair.
+
+The tree and global route of e2 (flow of commit ef4a314 with ``RSMP_TRAJ_OUTPUTS = 1``; tree at 4
+threads, global route at 8; excerpts ``place-e2/global_route.txt`` and ``place-e2/grt_timing.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - e2
+     - r18 (r13's placement, same stages)
+   * - taps matched at ss, core_clk; ing_clk
+     - 5.881 ns; 5.454 ns
+     - 5.940 ns; 5.469 ns
+   * - core_clk after the tree's repair (flow estimate)
+     - +0.008 ns
+     - -0.066 ns
+   * - routing demand; wire length; overflow after the congestion rounds
+     - 645,478; 5,866,400 um; 23 (met2 8, met3 8, met4 7)
+     - r13: 824,861; 7,342,697 um; 22
+   * - core_clk when repair_timing starts; when it ends
+     - -1.301 ns (67 endpoints); -0.043 ns (3 endpoints)
+     - r13: -1.286 ns (362 endpoints); -0.155 ns
+   * - core_clk on the global route's parasitics after antenna repair (``scripts/grt_timing.tcl``)
+     - -0.20 ns, u_traj/product_cross_b_s2[28] (the pointer loop's multiplier)
+     - -0.14 ns, u_traj/product_high_s2[31]
+   * - ing_clk, the same report
+     - +0.05 ns
+     - see ``full-r9/grt_timing_r18.txt``
+   * - antenna repair at global route: violations found; diodes
+     - 1,900 then 172 in its rounds; 2,981 and 784
+     - see ``full-r9.rst``
+
+e2 reaches global route with core_clk as close to met as r18 was, 20% less wire, and every
+output register at its pin. Its detailed route (12 threads) was started after global route; no
+figure of it is in this record.

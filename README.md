@@ -58,9 +58,10 @@ than r21's: core_clk setup -1.699 ns at ss (120 endpoints) where the ECO had rep
 output setup -1.245 ns, 4 capacitance pins, 13 antenna nets; slew at ss 595 pins. Both repair
 ECOs (r19, r22) put buffers on long nets judged on placement estimates, and those nets came out
 three to four times slower once routed through the centre channel. r21 stays the recorded run
-(`runs/full-r9.rst`, r22). Antenna rounds on r22 (variant r23) took the ECO's own count from 14
-to 6 nets in their first round, which converged in 13 router passes; the run was going on at
-this commit.
+(`runs/full-r9.rst`, r22). Three antenna rounds on r22 (variant r23, `make eco ECO_REPAIRS=0`),
+with the trunk routed again whole in each, took the antenna nets to 0 in sign-off (not
+recorded); each round's router pass reached 0 violations (13, 9 and 13 passes), and hold at ff is
+met there (+0.0044 ns). r23 keeps r22's setup misses.
 
 The output setup miss has its cause: 72 of the 101 egress registers were placed at x = 681 um,
 4.3 mm from their pins on the east edge, behind 8 to 11 buffers each, in every placement since
@@ -71,8 +72,13 @@ orders them by distance across and along and stops the flow when a register land
 (`runs/place-e1.rst`): every output register within 150 um of its pin but the eight scan-outs.
 The placer then moved all four lanes east, as the plan draws them, and pulled part of the
 trajectory unit's lane-phase adder with them: core_clk at -2.58 ns after placement and -1.461 ns
-after the tree's repair (r13's placement: -0.68 ns; r18 after the tree: -0.066 ns). No routed run
-has the fix yet.
+after the tree's repair (r13's placement: -0.68 ns; r18 after the tree: -0.066 ns). Trial e2
+adds `RSMP_TRAJ_OUTPUTS = 1` (`flow/traj_outputs.tcl`, off by default): the 176 lane-output
+registers of the trajectory unit are held at the west zone's east edge through global placement,
+so that the long wire falls in their hop to the crossbar. e2 after placement: core_clk -0.70 ns;
+after the tree's repair: +0.008 ns (r18: -0.066 ns); at global route 23 overflows, 5.87 m of wire
+against r13's 7.34 m, and core_clk at -0.20 ns on the router's parasitics after repair (r18:
+-0.14 ns). No routed run has either step yet; e2's detailed route was started at this commit.
 
 Finding B1's register and driver placement (`flow/sram_registers.tcl`) is in the flow but off
 (`RSMP_SRAM_DRIVERS = 0`). In placement trial b1 the 352 register-driven inputs lay between 0.06
@@ -99,7 +105,7 @@ change needs a reason from a report, a review or a failing test, named in its co
 | mutants: 26 of 30, 14 of 20 in control | 29 of 30, 14 of 20 | `signoff --only mutants` | met |
 | core_clk 12.5 ns at ss_100C_1v60 | -1.484 ns at ss, 38 endpoints (u_xbar/lane_theta[93] into u_lane2's CORDIC, through a buffer of the ECO's repair); r18 +0.118 ns | full-r9 (r21), sign-off | open |
 | ing_clk 10 ns, cfg_clk 40 ns at ss | ing met (r18: -0.168 ns); the reset ports' 2 ns bound met; cfg met; output setup -1.200 ns on egr_tdata[24] (core_clk) | full-r9 (r21), sign-off | ing and cfg met; egr_tdata[24] open |
-| hold at every corner | ss +0.134 ns, tt +0.036 ns, ff -0.006 ns on one endpoint (ing_tdata[92]) in both modes; r18 met at every corner | full-r9 (r21), sign-off | open (ff, 6 ps) |
+| hold at every corner | ss +0.134 ns, tt +0.036 ns, ff -0.006 ns on one endpoint (ing_tdata[92]) in both modes; r18 met at every corner; r23 (not recorded) +0.0044 ns at ff | full-r9 (r21), sign-off; r23, sign-off | open in the recorded run (ff, 6 ps); met in r23 |
 | recovery and removal in func and shift | func recovery +0.482 ns at ss (r18 -0.011 ns); func removal +0.106 ns at ff; shift removal +0.318 ns at ss, +0.143 ns at ff | full-r9 (r21), sign-off | met |
 | core_clk insertion 3.5 ns, skew 0.6 ns at every corner | 6.047 / 0.570 ns at ss, 3.351 / 0.267 ns at tt, 2.206 / 0.170 ns at ff; r18 5.955 / 0.569 ns at ss; three attempts (runs full-r7, full-r9, clock-c1) missed the cap at ss, limited by the trunk (about 3.1 ns at ss to a far tap) | full-r9 (r21), `make check-clock-tree` on sign-off's extraction | insertion open at ss, skew met |
 | ing_clk, cfg_clk insertion 3.0 ns, skew 0.5 ns | ing 5.720 / 0.616 ns at ss, 3.198 / 0.331 ns at tt, 2.115 / 0.212 ns at ff; cfg 1.717 / 0.181 ns at ss | full-r9 (r21), same | ing open at ss (insertion, skew) and tt (insertion), cfg met |
@@ -110,7 +116,7 @@ change needs a reason from a report, a review or a failing test, named in its co
 | starting utilization 46% | 46.09%; final 25.04% of the free area | full-r9 (r21), `make check-utilization` | met |
 | global route without overflow | 14 overflows on the first route, left to the detailed router (r15: 22) | full-r9 (r18) | open |
 | detailed route without violations; drc, lvs | router 0 violations; sign-off's routing, drc and lvs clean (r18: 2 shorts) | full-r9 (r21), sign-off | met |
-| antenna rules | 11 nets over (r18: 272): 6 trunk nets routed again after the last round, worst core_fclk_spine_w2_net at 4,131.68 against 2,773.88; 5 left by the ECO's rounds | full-r9 (r21), sign-off | open |
+| antenna rules | 11 nets over (r18: 272): 6 trunk nets routed again after the last round, worst core_fclk_spine_w2_net at 4,131.68 against 2,773.88; 5 left by the ECO's rounds. r23 (r22 with three antenna rounds, not recorded): 0 | full-r9 (r21), sign-off; r23, sign-off | open in the recorded run; met in r23 |
 | slew and capacitance limits | 693 pins over at ss, 226 at tt, 223 at ff (r18: 850, 10, 0); worst 4.58 ns at ss on a net that the ECO's repair split; 16 listed SRAM inputs over 0.5 ns (worst 0.606 ns); capacitance: bank 7's dout1[4] at 28.35 fF against 27.56 fF at ss | full-r9 (r21), sign-off | open |
 | gate-level simulation, logic checks | gatesim (24 items: synthesized and final netlists), structure, equiv, rtl and crossings pass | full-r9 (r21), sign-off | met |
 | static IR drop 3% per rail (plan), 5% (sign-off) | 1.03% (18.6 mV, VSS; VDD 18.3 mV) at 249.5 mW, fed at both ends of each met5 strap | full-r9 (r21), sign-off | met |
@@ -214,6 +220,12 @@ Closed:
 - Run full-r9 (r21, the ECO and reroute stages on r18) to GDS and sign-off (recorded): router,
   routing, drc, lvs and parasitics clean, ing_clk setup met, func recovery met (trimmed reset
   branch cells), antenna nets from 272 to 11.
+- ECO stages on r21 (r22 repairs, r23 antenna rounds, not recorded): the clock trunk nets come out
+  whole from an ECO's own route (0 of 117,753 nets split), and antenna rounds with the trunk
+  routed again in each round take the antenna nets to 0 with routing, drc and lvs clean.
+- The output-register placement fault (rows cut by the SRAMs taken in order of height alone):
+  fixed, with a guard that stops the flow on a register more than 150 um from its pin, seen to
+  fail on the old order.
 
 Open (each failing sign-off item of r21 has a row in `signoff/pending`):
 - core_clk setup -1.484 ns at ss (38 endpoints) and output setup -1.200 ns on egr_tdata[24]
@@ -224,13 +236,13 @@ Open (each failing sign-off item of r21 has a row in `signoff/pending`):
   9ca9252) and in placement trial e1, not yet in a routed run.
 - The traj-to-lane phase adder (u_traj/lane_theta) at -2.58 ns after placement in trial e1, with
   the lanes moved east beside the egress registers; -1.461 ns after the tree's repair.
-- Hold at ff: -0.006 ns on one endpoint, ing_tdata[92] to u_ingest/tdata_q[92] (r21).
+- Hold at ff: -0.006 ns on one endpoint, ing_tdata[92] to u_ingest/tdata_q[92] (r21); met in r23 (+0.0044 ns, not recorded).
 - Slew: 693 pins over at ss, 226 at tt, 223 at ff (r21); the worst, 4.58 ns at ss, on net114850,
   which the ECO's repair split; 16 of the listed SRAM inputs over 0.5 ns.
 - Capacitance: bank 7's dout1[4], 28.35 fF against 27.56 fF at ss (r18 and r21); the ECO's repair
   reported none left on r18's extraction.
 - 11 antenna nets (r21): 6 trunk nets routed again after the last antenna round, 5 left by the
-  ECO's three rounds.
+  ECO's three rounds. r23 (not recorded) has none.
 - A repair ECO on the routed database does not converge on this floorplan: r19 and r22 reported
   +0.065 and +0.062 ns and signed off at -1.484 and -1.699 ns.
 - Clock insertion over the plan's caps at ss (core 6.047 ns, ing 5.720 ns) and ing_clk at tt
