@@ -173,6 +173,28 @@ synthesized cell area without SRAMs.
      - 90,308
      - 599,743
 
+   * - place-e2
+     - e1 with the trajectory unit's lane outputs held in the west zone (flow of ef4a314, ``RSMP_TRAJ_OUTPUTS=1``)
+     - global route; detailed route started (``place-e1.rst``)
+     - -0.70 after placement (ideal clocks); +0.008 after the tree's repair; -0.20 at global route (flow estimates)
+     - -2.9 after placement; -0.2 at the end of global route's repair
+     - +0.050 after global route's repair (flow estimate)
+     - 23
+     - not run
+     - 90,308
+     - 599,743
+
+   * - full-r9 (r23)
+     - r22 with three antenna rounds, the trunk routed again whole in each (``make eco ECO_REPAIRS=0``, commit 0d7627d)
+     - GDS and sign-off (no record; ``full-r9.rst``)
+     - -1.696 (sign-off, extracted)
+     - -65.8
+     - +0.0044 (sign-off, ff)
+     - not run (incremental)
+     - 0; 0 antenna nets
+     - 90,308
+     - 599,743
+
    * - place-e1
      - r13's floorplan; output registers beside their pins with the rows ordered across and along (flow of 9ca9252)
      - global route (``place-e1.rst``)
