@@ -26,7 +26,7 @@ ECO stages on top: r19, the repair ECO of commit e2409ef (`make eco ECO_FROM=r18
 and r21, the reroute stage of commit e40cd9a that routes every clock trunk net again whole
 (`make eco-reroute`, by way of r20). It ended SIGNOFF FAIL; every failing item now has a row in
 `signoff/pending`. The RTL of every flow figure is commit 3c74e4e, which is also the RTL of this
-commit. Records: `runs/full-r9.rst` (r13 to r21), `runs/clock-c1.rst`, `runs/place-b1.rst`,
+commit. Records: `runs/full-r9.rst` (r13 to r23), `runs/place-e1.rst` (trials e1 and e2), `runs/clock-c1.rst`, `runs/place-b1.rst`,
 `runs/place-b2.rst`, `runs/place-b3.rst`, `runs/full-r8.rst`, `runs/full-r7.rst`,
 `runs/runs.rst`. The bench, coverage and mutant figures are from this commit's bench.
 
