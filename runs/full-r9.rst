@@ -620,8 +620,8 @@ with every trunk net routed again whole before the router's pass (commit d328b42
 First attempt, three antenna rounds (``ECO_ANTENNA_ROUNDS`` at its default of 3): the route of the
 343 changed nets (33 trunk nets among them) ended at 0 violations after 30 minutes, and
 check_antennas found 13 nets. Round 1 put in 117 diodes and unrouted 24 trunk nets; its router
-pass stood at 52 violations from its 5th to its 7th pass (40 minutes) and was stopped there, with
-the session's other runs. Second attempt, the same command with ``ECO_ANTENNA_ROUNDS=0`` (commit
+pass stood at 52 violations from its 5th to its 7th pass (40 minutes) when the run was stopped
+with the machine's other runs. Second attempt, the same command with ``ECO_ANTENNA_ROUNDS=0`` (commit
 0d7627d): the same route, 0 violations, 13 antenna nets; fill and the placement check pass.
 
 .. list-table:: The ECO's own figures, on r21's extraction (changed nets on placement estimates)
