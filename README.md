@@ -262,6 +262,6 @@ Open (each failing sign-off item of r21 has a row in `signoff/pending`):
 - The lanes and the ingest FIFO are not held to their zones; placement regions failed.
 - Hand-off views: `make handoff FLOW_VARIANT=r21` wrote all of them from r21's database (GDS, an abstract LEF with 369 pins,
   pin order, netlist, SPEF at max and min RC, resolved SDC for func and shift,
-  Liberty at ss_100C_1v60 and ff_n40C_1v95 with 584 timing arcs each, each corner from a session of its own, without the
+  Liberty at ss_100C_1v60 and ff_n40C_1v95 with 584 timing arcs each, each corner from an OpenROAD run of its own, without the
   ports' driving cells). No database is signed off, so they are not the hand-off yet.
 - Cell count off the plan's 40,000 (see the table).
