@@ -2,7 +2,7 @@
 checks_dir := build/checks
 CHECK_ODB ?= $(flow_results)/6_final.odb
 
-.PHONY: check-utilization check-clock-tree ir-sources
+.PHONY: check-utilization check-clock-tree ir-sources net-detours
 
 check-utilization:
 	mkdir -p $(checks_dir)
@@ -20,6 +20,11 @@ check-clock-tree: kit
 ir-sources:
 	mkdir -p $(checks_dir)
 	ODB=$(CHECK_ODB) OUT=$(checks_dir)/ir_sources.toml openroad -no_splash -exit scripts/ir_sources.tcl
+
+# Routed nets that reach far beyond their pins (a report; it fails only on a database without routes)
+net-detours:
+	mkdir -p $(checks_dir)
+	set -o pipefail; ODB=$(CHECK_ODB) openroad -no_splash -exit scripts/net_detours.tcl | tee $(checks_dir)/net_detours.txt
 
 # Each check on a bad input: the run must fail with the named message. The bad databases are made
 # from CHECK_ODB (a placed database with a tree) under build/checks/bad.
@@ -52,10 +57,12 @@ check-cases: kit
 	  openroad -no_splash -exit scripts/ir_sources.tcl,ir_sources_short_strap,end short of the die)
 	$(call expect_fail,ODB=$(flow_results)/2_floorplan.odb FLOW_DIR_RSMP=$(CURDIR)/flow \
 	  openroad -no_splash -exit tests/cases/checks/rows_by_height.tcl,port_registers_rows_by_height,FLW-0940)
-	$(call expect_fail,python3 scripts/sram_macro_pins.py tests/cases/checks/max_slew_unreadable bad,\
-	  sram_pins_unreadable_line,cannot read line)
-	$(call expect_fail,python3 scripts/sram_macro_pins.py tests/cases/checks/max_slew_empty bad,\
-	  sram_pins_no_report,no max_slew.rpt)
+	$(call expect_fail,ODB=$(flow_results)/3_place.odb \
+	  openroad -no_splash -exit scripts/net_detours.tcl,net_detours_unrouted,FLW-0904)
+	$(call expect_fail,python3 \
+	  scripts/sram_macro_pins.py tests/cases/checks/max_slew_unreadable bad,sram_pins_unreadable_line,cannot read line)
+	$(call expect_fail,python3 \
+	  scripts/sram_macro_pins.py tests/cases/checks/max_slew_empty bad,sram_pins_no_report,no max_slew.rpt)
 
 # Scan chain flush of a netlist written from FLUSH_ODB (default: the placed database), with the
 # chain file of the stitch step, then the bad inputs that must each fail it.

@@ -77,9 +77,11 @@ export PRE_GLOBAL_PLACE_TCL = $(flow)/port_registers.tcl
 export RSMP_SRAM_DRIVERS ?= 0
 # with RSMP_INGEST_ZONE = 1 the ingest FIFO is held west of the first SRAM (flow/ingest_zone.tcl)
 export RSMP_INGEST_ZONE ?= 0
-# with RSMP_TRAJ_OUTPUTS = 1 the trajectory unit's lane outputs are held in the west zone through
-# global placement (flow/traj_outputs.tcl)
-export RSMP_TRAJ_OUTPUTS ?= 0
+# With RSMP_TRAJ_OUTPUTS = 1 the trajectory unit's lane outputs are held in the west zone through
+# global placement (flow/traj_outputs.tcl). With the egress registers at their pins, the placer
+# otherwise pulls the lane-phase adder east with the lanes: core_clk -2.58 ns after placement in
+# trial e1, -0.70 ns with the hold (trial e2).
+export RSMP_TRAJ_OUTPUTS ?= 1
 
 # Clock trees: root gates beside their pins, a trunk for each branch of core_clk and ing_clk along the
 # centre channel with a tap per slab of the strip (flow/clock_trunk.tcl, which also gives the tree

@@ -4,8 +4,11 @@
 ECO_FROM ?= base
 ECO_DRC ?=
 ECO_THREADS ?= 8
-# 0: no repair, only the marker spots, the tap nets and the antenna rounds
+# 0: no repair, only the marker spots, the tap nets and the antenna rounds; 2: sizing and hold
+# buffers only (flow/eco_sizing.tcl)
 ECO_REPAIRS ?= 1
+# the stage stops before detailed routing when more changed nets than this have detoured guides
+ECO_DETOUR_LIMIT ?= 10
 # antenna rounds after the ECO's route (flow/eco_timing.tcl)
 ECO_ANTENNA_ROUNDS ?= 3
 eco_from := $(flow_work)/results/sky130hd/rsmp/$(ECO_FROM)
@@ -27,7 +30,7 @@ eco_run = ODB=$(eco_from)/6_final.odb OUT=$(flow_results)/6_1_fill.odb OUT_DIR=$
   SPEF_SLOW=$(eco_work)/max.spef SPEF_FAST=$(eco_work)/min.spef \
   SLOW_LIBS="$(eco_libs_slow)" FAST_LIBS="$(eco_libs_fast)" SDC=flow/rsmp_flow.sdc \
   FLOW_DIR_RSMP=$(CURDIR)/flow NUM_CORES=$(ECO_THREADS) DRC_REPORT=$(ECO_DRC) ECO_REPAIRS=$(ECO_REPAIRS) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) \
-  openroad -no_splash -threads $(ECO_THREADS) -exit flow/eco_timing.tcl
+  ECO_DETOUR_LIMIT=$(ECO_DETOUR_LIMIT) openroad -no_splash -threads $(ECO_THREADS) -exit flow/eco_timing.tcl
 
 .PHONY: eco
 eco: kit
@@ -36,6 +39,7 @@ eco: kit
 	cp $(eco_from)/6_1_fill.sdc $(flow_results)/6_1_fill.sdc
 	$(eco_extract)
 	set -o pipefail; $(eco_run) 2>&1 | tee $(eco_work)/eco_timing.log
+	ODB=$(flow_results)/6_1_fill.odb openroad -no_splash -exit scripts/net_detours.tcl > $(eco_work)/net_detours.txt
 	$(orfs) do-6_report do-gds
 
 # The same repairs without routing, to judge them first: reports only, no database written.

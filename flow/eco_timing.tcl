@@ -125,7 +125,11 @@ foreach inst [$block getInsts] {
 # and antenna repair with a margin that first lifts the hold on the clock trunk's nets (ODB-0373).
 # ECO_REPAIRS=0 leaves out every repair: the stage then reroutes the router's marker spots and the
 # tap nets below and runs the antenna rounds.
+# ECO_REPAIRS=2 repairs by sizing alone (flow/eco_sizing.tcl), with hold buffers as the only new
+# cells: the repairs of r19 and r22 added buffers whose nets the incremental global route sent
+# round the SRAM rows, three to thirteen times their placement estimate.
 set repairs [expr {![info exists ::env(ECO_REPAIRS)] || $::env(ECO_REPAIRS) ne "0"}]
+set sizing_only [expr {$repairs && [info exists ::env(ECO_REPAIRS)] && $::env(ECO_REPAIRS) eq "2"}]
 # The reset branches' last delay cells trimmed to the removal margin (flow/reset_branches.tcl):
 # r18's second cell on u_rst_sync_core overshot it and func recovery at ss missed by 0.011 ns.
 # It runs on the extraction alone, before the placement estimate below: a cell swapped after it
@@ -146,7 +150,15 @@ read_spef -corner slow $::env(SPEF_SLOW)
 read_spef -corner fast $::env(SPEF_FAST)
 # The clock-leaf buffers and the SRAM clock delay cells (flow/clock_fixes.tcl), which the flow
 # also places after the tree (flow/post_cts.tcl); here on the extraction, for what is left.
-if {$repairs} {
+if {$sizing_only} {
+  source $::env(FLOW_DIR_RSMP)/eco_sizing.tcl
+  set sizing_slew_margin_pct 10
+  set sizing_rounds 3
+  utl::info FLW 907 "ECO: [rsmp_eco_sizing::slew_drivers 0.5 $sizing_slew_margin_pct $sizing_rounds $::env(DONT_USE) $::env(OUT_DIR)/eco_slew_violators.rpt] drivers resized for slew"
+  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffering -skip_gate_cloning \
+    -skip_buffer_removal -verbose
+  repair_timing -hold -hold_margin $hold_margin -verbose
+} elseif {$repairs} {
   source $::env(FLOW_DIR_RSMP)/clock_fixes.tcl
   rsmp_clock_fixes::leaf_buffers 0.20 sky130_fd_sc_hd__clkbuf_8 100.0 eco
   rsmp_clock_fixes::sram_delays core_clk 0.45 sky130_fd_sc_hd__clkbuf_4 6 eco
@@ -259,6 +271,30 @@ foreach name [dict keys $changed] {
 utl::info FLW 990 "ECO: [dict size $changed] nets changed, $destroyed routed ones unrouted"
 
 global_route -end_incremental
+# Changed nets whose guides reach far beyond their pins stop the stage before the long detailed
+# route (flow/route_detours.tcl): such nets came out three to thirteen times slower than the
+# repair had judged them (variants r19, r22).
+source $::env(FLOW_DIR_RSMP)/route_detours.tcl
+set detour_um 400.0
+set detour_limit 10
+if {[info exists ::env(ECO_DETOUR_LIMIT)] && $::env(ECO_DETOUR_LIMIT) ne ""} {
+  set detour_limit $::env(ECO_DETOUR_LIMIT)
+}
+set changed_nets {}
+foreach name [dict keys $changed] {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} { lappend changed_nets $net }
+}
+set detours [rsmp_detours::over $changed_nets $detour_um]
+foreach row [lrange $detours 0 19] {
+  lassign $row excess pins guides name
+  puts [format "detour: %-40s pins %.0f um, guides %.0f um (half-perimeters)" $name $pins $guides]
+}
+utl::info FLW 908 "ECO: [llength $detours] of [llength $changed_nets] changed nets have guides more than $detour_um um beyond their pins"
+if {[llength $detours] > $detour_limit} {
+  write_db $::env(OUT_DIR)/eco_detours.odb
+  utl::error FLW 909 "ECO: [llength $detours] detoured nets, more than $detour_limit: not routed (database in eco_detours.odb)"
+}
 utl::info FLW 979 "ECO: non-default rule put back on [rsmp_ndr::put_back $ndr_keep_off] nets"
 detailed_route -output_drc $::env(OUT_DIR)/eco_route_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
 

@@ -19,7 +19,7 @@ if {[info exists ::env(RSMP_INGEST_ZONE)] && $::env(RSMP_INGEST_ZONE)} {
   rsmp_ingest_zone::create
 }
 # With RSMP_TRAJ_OUTPUTS = 1, the trajectory unit's lane outputs are held in the west zone through
-# global placement (flow/traj_outputs.tcl); off by default until a placement trial has judged it.
+# global placement (flow/traj_outputs.tcl); on by default since placement trials e1 and e2.
 if {[info exists ::env(RSMP_TRAJ_OUTPUTS)] && $::env(RSMP_TRAJ_OUTPUTS)} {
   source $::env(FLOW_DIR_RSMP)/traj_outputs.tcl
 }
