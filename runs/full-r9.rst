@@ -783,6 +783,60 @@ The antenna rounds work on a routed database with the trunk routed again whole i
 r23 keeps r22's timing misses, so r21 stays the recorded run; the next full run starts from a new
 placement (``place-e1.rst``).
 
+Why the repair ECOs diverged: detoured routes (r22)
+---------------------------------------------------
+
+Read on r22's routed database (commit a039ed9). For five of the repair's buffers, the net that each
+drives was estimated from placement (``estimate_parasitics -placement`` with the platform's
+layer RC, as the ECO does) and then read from sign-off's ss extraction:
+
+.. list-table:: Wire capacitance of buffer nets of r22's repair, placement estimate against
+   sign-off's extraction at ss
+   :header-rows: 1
+
+   * - Driver
+     - Pins' extent (x, y in um)
+     - Routed extent (x, y in um)
+     - Estimate
+     - Extraction
+   * - wire114995 (buf_6), u_lane0/u_farrow_q
+     - 2573 to 2825, 534 to 559
+     - 2151 to 2891, 39 to 670
+     - 0.049 pF
+     - 0.649 pF
+   * - wire114996 (buf_6)
+     - 2599 to 2776, 529 to 559
+     - 2143 to 2909, 529 to 1209
+     - 0.038 pF
+     - 0.625 pF
+   * - wire114947 (buf_12)
+     - 2442 to 3106, 594 to 605
+     - 2148 to 3104, 50 to 711
+     - 0.117 pF
+     - 0.630 pF
+   * - wire114851 (buf_16)
+     - 1714 to 2350, 589 to 725
+     - 590 to 2350, 495 to 1228
+     - 0.133 pF
+     - 0.824 pF
+
+The estimates are right for the pins; the routes are not. The incremental global route sent these
+nets out of the centre channel, down or up a gap between SRAMs, along a long edge's channel and
+back: 3 to 13 times their estimate. ``scripts/net_detours.tcl`` (the routed wire's extent against
+the pins', as half-perimeters) counts 81 nets more than 200 um beyond their pins in r22, worst
+1,720 um, against 16 in r18 (the flow's own route), worst 234 um (``full-r9/net_detours_r22.txt``,
+``net_detours_r18.txt``). By the global router's guides, 31 of r22's nets lie more than 400 um
+beyond their pins and none of r18's.
+
+The ECO stage now reads the guides of its changed nets after the incremental global route and
+stops before the detailed route when more than ``ECO_DETOUR_LIMIT`` (10) reach 400 um beyond
+their pins (FLW-0909; ``flow/route_detours.tcl``). ``ECO_REPAIRS=2`` repairs by sizing alone:
+the drivers of nets over the slew target get the next drive of their own cell family, setup
+repair runs without buffering or cloning, and hold buffers are the only new cells
+(``flow/eco_sizing.tcl``). On e2's placed database, on the placement estimate, its slew step
+took the pins over the limit from 182 to 70 in three rounds (381 cells resized). Neither has a
+routed run yet.
+
 ECO without repairs on r15: variant r17
 ---------------------------------------
 
