@@ -173,6 +173,17 @@ synthesized cell area without SRAMs.
      - 90,308
      - 599,743
 
+   * - full-r10 (e2)
+     - placement trial e2 routed by the flow's own stages (flow of ef4a314, ``RSMP_TRAJ_OUTPUTS=1``), 12 threads
+     - detailed route and the first of three antenna rounds; rounds 2 and 3 running at this record (``full-r10.rst``)
+     - not measured after routing
+     - not measured
+     - not measured
+     - 23
+     - router: 216 markers after the first route, 508 after round 1's 29th pass, all in the crossbar
+     - 90,308
+     - 599,743
+
    * - place-e2
      - e1 with the trajectory unit's lane outputs held in the west zone (flow of ef4a314, ``RSMP_TRAJ_OUTPUTS=1``)
      - global route; detailed route started (``place-e1.rst``)
@@ -316,5 +327,5 @@ synthesized cell area without SRAMs.
      - 90,308
      - 599,743
 
-Records: ``full-r9.rst`` (r13 to sign-off, r14 to r23), ``place-e1.rst``, ``place-b1.rst``, ``place-b2.rst``, ``place-b3.rst``, ``clock-c1.rst``, ``full-r8.rst`` (r10 to sign-off, ECO r12), ``full-r7.rst``, ``full-r5.rst``, ``full-r3.rst``, ``place-ci2.rst``, ``place-base.rst``, ``cts-stock.rst``, ``place-ci.rst``, ``crossings-trial.rst`` (checks
+Records: ``full-r10.rst`` (e2 routed), ``full-r9.rst`` (r13 to sign-off, r14 to r23), ``place-e1.rst``, ``place-b1.rst``, ``place-b2.rst``, ``place-b3.rst``, ``clock-c1.rst``, ``full-r8.rst`` (r10 to sign-off, ECO r12), ``full-r7.rst``, ``full-r5.rst``, ``full-r3.rst``, ``place-ci2.rst``, ``place-base.rst``, ``cts-stock.rst``, ``place-ci.rst``, ``crossings-trial.rst`` (checks
 on the place-ci netlist, no flow stage).

@@ -26,7 +26,7 @@ ECO stages on top: r19, the repair ECO of commit e2409ef (`make eco ECO_FROM=r18
 and r21, the reroute stage of commit e40cd9a that routes every clock trunk net again whole
 (`make eco-reroute`, by way of r20). It ended SIGNOFF FAIL; every failing item now has a row in
 `signoff/pending`. The RTL of every flow figure is commit 3c74e4e, which is also the RTL of this
-commit. Records: `runs/full-r9.rst` (r13 to r23), `runs/place-e1.rst` (trials e1 and e2), `runs/clock-c1.rst`, `runs/place-b1.rst`,
+commit. Records: `runs/full-r10.rst` (trial e2 routed), `runs/full-r9.rst` (r13 to r23), `runs/place-e1.rst` (trials e1 and e2), `runs/clock-c1.rst`, `runs/place-b1.rst`,
 `runs/place-b2.rst`, `runs/place-b3.rst`, `runs/full-r8.rst`, `runs/full-r7.rst`,
 `runs/runs.rst`. The bench, coverage and mutant figures are from this commit's bench.
 
@@ -63,6 +63,17 @@ with the trunk routed again whole in each, took the antenna nets to 0 in sign-of
 recorded); each round's router pass reached 0 violations (13, 9 and 13 passes), and hold at ff is
 met there (+0.0044 ns). r23 keeps r22's setup misses.
 
+Why the repair ECOs diverged (read on r22's routed database, `runs/full-r9.rst`): the buffers'
+nets were routed round the SRAM rows. The incremental global route found the centre channel
+full and sent them down a gap between SRAMs, along a long edge's channel and back: wire114995's
+net has its pins within 252 x 25 um and its wire over 740 x 631 um, 0.649 pF at ss against the
+ECO's placement estimate of 0.049 pF. `scripts/net_detours.tcl` counts 81 nets more than 200 um
+beyond their pins in r22, against 16 (none over 234 um) in r18's own route. The ECO stage now
+reads its changed nets' guides after the incremental global route and stops before the detailed
+route when more than 10 of them reach 400 um beyond their pins (FLW-0909); by the guides, r22
+has 31 such nets and r18 none. `ECO_REPAIRS=2` repairs by sizing alone, with hold buffers as the
+only new cells. Neither has run in an ECO on a routed database yet.
+
 The output setup miss has its cause: 72 of the 101 egress registers were placed at x = 681 um,
 4.3 mm from their pins on the east edge, behind 8 to 11 buffers each, in every placement since
 the output-register step came in. The step took the rows in order of height alone, and the rows
@@ -73,12 +84,19 @@ orders them by distance across and along and stops the flow when a register land
 The placer then moved all four lanes east, as the plan draws them, and pulled part of the
 trajectory unit's lane-phase adder with them: core_clk at -2.58 ns after placement and -1.461 ns
 after the tree's repair (r13's placement: -0.68 ns; r18 after the tree: -0.066 ns). Trial e2
-adds `RSMP_TRAJ_OUTPUTS = 1` (`flow/traj_outputs.tcl`, off by default): the 176 lane-output
+adds `RSMP_TRAJ_OUTPUTS = 1` (`flow/traj_outputs.tcl`, the default since commit a039ed9): the 176 lane-output
 registers of the trajectory unit are held at the west zone's east edge through global placement,
 so that the long wire falls in their hop to the crossbar. e2 after placement: core_clk -0.70 ns;
 after the tree's repair: +0.008 ns (r18: -0.066 ns); at global route 23 overflows, 5.87 m of wire
 against r13's 7.34 m, and core_clk at -0.20 ns on the router's parasitics after repair (r18:
--0.14 ns). No routed run has either step yet; e2's detailed route was started at this commit.
+-0.14 ns).
+
+e2 routed by the flow's own stages (run full-r10, `runs/full-r10.rst`, not signed off): the first
+detailed route ended at 216 router markers after 30 passes (r18: 2), every one of them in the
+crossbar, in the centre channel between x = 2,900 and 3,300 um, where the crossbar's 6,351 cells
+now sit packed between banks 3 and 7. The first of the flow's three antenna rounds (785 diodes)
+ended its passes at about 500 markers. Rounds 2 and 3, the GDS and a sign-off run were still
+running at this commit; no routed timing figure of e2 exists.
 
 Finding B1's register and driver placement (`flow/sram_registers.tcl`) is in the flow but off
 (`RSMP_SRAM_DRIVERS = 0`). In placement trial b1 the 352 register-driven inputs lay between 0.06
@@ -137,9 +155,9 @@ The test command, which `.ci/run` calls:
 It runs the model's unit tests, the bench and mutants through `signoff run --only
 lock,design,bench,mutants`, the four-state check in Icarus, the flow through placement (with scan
 insertion and stitching), `signoff run --early` on the placed database, the floorplan check and
-the scan chain-flush test on the placed netlist. It passed in 64 minutes (3,854 s) on commit 9ca9252, which changed the
-placement step for output registers, in a clean clone with an empty HOME. Later commits add
-records, report scripts and placement steps that are off by default.
+the scan chain-flush test on the placed netlist. It passed in 71 minutes (4,273 s, beside a
+12-thread route) on commit a039ed9, which turned `RSMP_TRAJ_OUTPUTS` on, in a clean clone with an
+empty HOME. Later commits add records and report scripts only.
 
 | Target | What it does |
 |---|---|
@@ -153,9 +171,10 @@ records, report scripts and placement steps that are off by default.
 | `make xcheck` | four-state simulation: no control output unknown after reset |
 | `make scan-flush` | chain-flush test on a netlist written from `FLUSH_ODB` (default the placed database), then five broken netlists that must fail it |
 | `make check-utilization`, `make check-clock-tree`, `make ir-sources` | the project's own utilization, clock insertion and skew (per branch, ss/tt/ff), and IR feed-point checks on `CHECK_ODB`; `make check-cases` runs each on a bad input, and the output-register step with the old row order (it must stop on FLW-0940) |
+| `make net-detours` | routed nets of `CHECK_ODB` that reach far beyond their pins (`scripts/net_detours.tcl`; a report, it fails only on a database without routes) |
 | `make ir-map IR_DIR=...` | IR drop maps (PNG) of both supply nets from a sign-off run's `ir/` folder |
 | `make signoff` | builds to GDS, then the full sign-off run (`signoff run signoff/rsmp.toml -D variant=$(FLOW_VARIANT)`), the utilization and clock-tree checks, the chain-flush test on the final netlist and the hand-off views |
-| `make eco ECO_FROM=V FLOW_VARIANT=W` | ECO on variant V's routed database (`flow/eco_timing.tcl`): slew, capacitance, setup and hold repair on extracted parasitics, old cells locked, changed nets routed again, then antenna rounds; the final report and GDS of W follow. `ECO_DRC` names a router report whose markers get room; `ECO_REPAIRS=0` leaves the repairs out (marker spots, tap nets and antenna rounds only); `ECO_ANTENNA_ROUNDS` sets the antenna rounds (default 3, 0 for none). `make eco-plan` with the same arguments runs the repairs only and reports slack, slew and capacitance, without routing or writing a database |
+| `make eco ECO_FROM=V FLOW_VARIANT=W` | ECO on variant V's routed database (`flow/eco_timing.tcl`): slew, capacitance, setup and hold repair on extracted parasitics, old cells locked, changed nets routed again, then antenna rounds; the final report and GDS of W follow. `ECO_DRC` names a router report whose markers get room; `ECO_REPAIRS=0` leaves the repairs out (marker spots, tap nets and antenna rounds only); `ECO_ANTENNA_ROUNDS` sets the antenna rounds (default 3, 0 for none); `ECO_REPAIRS=2` repairs by sizing and hold buffers only; the stage stops before the detailed route when more than `ECO_DETOUR_LIMIT` (10) changed nets have guides 400 um beyond their pins, and writes `net_detours.txt` after it. `make eco-plan` with the same arguments runs the repairs only and reports slack, slew and capacitance, without routing or writing a database |
 | `make handoff` | hand-off views in `build/handoff/`: GDS, abstract LEF, pin order, final netlist, SPEF at max and min RC, resolved SDC for func and shift, and timing abstracts at ss_100C_1v60 and ff_n40C_1v95 |
 
 ## Layout of the repository
@@ -227,6 +246,9 @@ Closed:
 - The output-register placement fault (rows cut by the SRAMs taken in order of height alone):
   fixed, with a guard that stops the flow on a register more than 150 um from its pin, seen to
   fail on the old order.
+- The cause of the repair ECOs' divergence (r19, r22): their new nets were routed round the SRAM
+  rows by the incremental global route (`runs/full-r9.rst`); a routed-detour report
+  (`make net-detours`, seen to fail on an unrouted database) and a guide check in the ECO stage.
 
 Open (each failing sign-off item of r21 has a row in `signoff/pending`):
 - core_clk setup -1.484 ns at ss (38 endpoints) and output setup -1.200 ns on egr_tdata[24]
@@ -237,7 +259,7 @@ Open (each failing sign-off item of r21 has a row in `signoff/pending`):
   9ca9252) and in placement trial e1, not yet in a routed run.
 - The traj-to-lane phase adder (u_traj/lane_theta) at -2.58 ns after placement in trial e1, with
   the lanes moved east beside the egress registers; trial e2 holds the trajectory unit's lane
-  outputs in the west zone (`RSMP_TRAJ_OUTPUTS = 1`, off by default until a routed run has it):
+  outputs in the west zone (`RSMP_TRAJ_OUTPUTS = 1`, the default since commit a039ed9):
   -0.70 ns after placement, -0.20 ns at global route.
 - Hold at ff: -0.006 ns on one endpoint, ing_tdata[92] to u_ingest/tdata_q[92] (r21); met in r23 (+0.0044 ns, not recorded).
 - Slew: 693 pins over at ss, 226 at tt, 223 at ff (r21); the worst, 4.58 ns at ss, on net114850,
@@ -247,7 +269,13 @@ Open (each failing sign-off item of r21 has a row in `signoff/pending`):
 - 11 antenna nets (r21): 6 trunk nets routed again after the last antenna round, 5 left by the
   ECO's three rounds. r23 (not recorded) has none.
 - A repair ECO on the routed database does not converge on this floorplan: r19 and r22 reported
-  +0.065 and +0.062 ns and signed off at -1.484 and -1.699 ns.
+  +0.065 and +0.062 ns and signed off at -1.484 and -1.699 ns. Cause found: the new buffers' nets
+  were routed round the SRAM rows (3 to 13 times their estimate). The stage's detour stop and its
+  sizing-only mode are written and not yet run on a routed database.
+- e2, the first placement with the egress and trajectory-output steps, routed with 216 router
+  markers after the first route, all in the crossbar in the centre channel (x = 2,900 to 3,300
+  um); the first antenna round left about 500. No sign-off figure of e2 exists yet. Next: spread
+  the crossbar's cells in the channel, or repair the markers' spots (`ECO_DRC`).
 - Clock insertion over the plan's caps at ss (core 6.047 ns, ing 5.720 ns) and ing_clk at tt
   (3.198 ns); ing_clk skew 0.616 ns at ss (r21). Three attempts have missed the caps at ss
   (design review, finding B3); the trunk from the root gate to a far tap takes about 3.1 ns at
