@@ -5,7 +5,7 @@ Variant e2 of ``place-e1.rst`` (flow of commit ef4a314 with ``RSMP_TRAJ_OUTPUTS 
 default since commit a039ed9; RTL of commit 3c74e4e), routed by the flow's own stages:
 ``make do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds`` at 12 threads
 (``NUM_CORES=12``), started at 13:10 from the global-route database of ``place-e2``. No sign-off
-figure of e2 exists at this record: the flow's antenna rounds were still running at its end.
+figure of e2 exists: its antenna rounds were stopped (below).
 
 First detailed route
 --------------------
@@ -55,8 +55,14 @@ Antenna rounds after detailed routing
 The flow's rounds (``flow/drt_antennas.tcl``, ``RSMP_DRT_ANTENNA_ROUNDS = 3``). Round 1:
 check_antennas found 444 nets over the ratio; repair put in 785 diodes and unrouted the 32 trunk
 nets; the router's passes went 15,776, 8,553, 5,195, 3,421 (pass 8), 1,590 (15), 837 (20), 549
-(24), 508 (29), so round 1 ends with more violations than the first route (216). Rounds 2 and 3
-were still to run at this record, about 75 minutes each at 12 threads.
+(24), 508 (30, the last), so round 1 ends with more violations than the first route (216); its
+route took 1 h 51 min, and check_antennas then found 35 nets. Round 2 found 76 nets with the
+repair's margin and put in 255 diodes; it was stopped there, with round 3 not run: the two
+rounds would not have ended within the machine's time, and round 1 had made the route worse.
+
+Variant e4 takes e2's global-route database through the same route stages without the rounds
+(``RSMP_DRT_ANTENNA_ROUNDS=0``, 12 threads), then to GDS and a sign-off run without --record, to
+give routed timing figures of this placement; it was running at this record.
 
 The markers' area, measured (``scripts/window_density.tcl``, window x = 2,900 to 3,300 um,
 y = 480 to 740 um; ``full-r10/crossbar_window.txt``):

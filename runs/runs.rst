@@ -175,12 +175,12 @@ synthesized cell area without SRAMs.
 
    * - full-r10 (e2)
      - placement trial e2 routed by the flow's own stages (flow of ef4a314, ``RSMP_TRAJ_OUTPUTS=1``), 12 threads
-     - detailed route and the first of three antenna rounds; rounds 2 and 3 running at this record (``full-r10.rst``)
+     - detailed route and the first of three antenna rounds; rounds 2 and 3 stopped; e4 (the route without the rounds) running at this record (``full-r10.rst``)
      - not measured after routing
      - not measured
      - not measured
      - 23
-     - router: 216 markers after the first route, 508 after round 1's 29th pass, all in the crossbar
+     - router: 216 markers after the first route, 508 after antenna round 1, all in the crossbar
      - 90,308
      - 599,743
 
