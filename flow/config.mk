@@ -82,6 +82,8 @@ export RSMP_INGEST_ZONE ?= 0
 # otherwise pulls the lane-phase adder east with the lanes: core_clk -2.58 ns after placement in
 # trial e1, -0.70 ns with the hold (trial e2).
 export RSMP_TRAJ_OUTPUTS ?= 1
+# RSMP_XBAR_PAD: placement padding in sites on each side of the crossbar's cells (flow/padding.tcl)
+export RSMP_XBAR_PAD ?= 0
 
 # Clock trees: root gates beside their pins, a trunk for each branch of core_clk and ing_clk along the
 # centre channel with a tap per slab of the strip (flow/clock_trunk.tcl, which also gives the tree
