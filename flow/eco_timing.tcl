@@ -139,6 +139,14 @@ if {$repairs} {
   set reset_removal_margin 0.15
   utl::info FLW 969 "ECO: [rsmp_reset_branches::trim_all $reset_removal_margin] reset branch delay cells trimmed"
 }
+# The sizing-only mode's slew step swaps cells too, so it runs here on the extraction alone: run
+# after the placement estimate, the next repair stopped on EST-0104 (eco-plan on r23).
+if {$sizing_only} {
+  source $::env(FLOW_DIR_RSMP)/eco_sizing.tcl
+  set sizing_slew_margin_pct 10
+  set sizing_rounds 3
+  utl::info FLW 907 "ECO: [rsmp_eco_sizing::slew_drivers 0.5 $sizing_slew_margin_pct $sizing_rounds $::env(DONT_USE) $::env(OUT_DIR)/eco_slew_violators.rpt] drivers resized for slew"
+}
 
 source $::env(FLOW_DIR_RSMP)/grt_setup.tcl
 global_route -start_incremental
@@ -151,12 +159,30 @@ read_spef -corner fast $::env(SPEF_FAST)
 # The clock-leaf buffers and the SRAM clock delay cells (flow/clock_fixes.tcl), which the flow
 # also places after the tree (flow/post_cts.tcl); here on the extraction, for what is left.
 if {$sizing_only} {
-  source $::env(FLOW_DIR_RSMP)/eco_sizing.tcl
-  set sizing_slew_margin_pct 10
-  set sizing_rounds 3
-  utl::info FLW 907 "ECO: [rsmp_eco_sizing::slew_drivers 0.5 $sizing_slew_margin_pct $sizing_rounds $::env(DONT_USE) $::env(OUT_DIR)/eco_slew_violators.rpt] drivers resized for slew"
+  # repair_timing's sizing moves a cell's origin in this OpenROAD (ODB-0359 on a locked cell,
+  # eco-plan on r23): the locked cells are freed for it, and those it left as they were are
+  # locked again before the hold repair and the legalization.
+  set locked_names [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      dict set locked_names [$inst getName] 1
+      $inst setPlacementStatus PLACED
+    }
+  }
   repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffering -skip_gate_cloning \
     -skip_buffer_removal -verbose
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $locked_names $name]} continue
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {[dict get $insts_before $name] eq $now} {
+      $inst setPlacementStatus LOCKED
+    } else {
+      incr moved
+    }
+  }
+  utl::info FLW 917 "ECO: setup repair resized or moved $moved cells"
   repair_timing -hold -hold_margin $hold_margin -verbose
 } elseif {$repairs} {
   source $::env(FLOW_DIR_RSMP)/clock_fixes.tcl

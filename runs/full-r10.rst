@@ -107,3 +107,35 @@ What e2 shows
   markers' spots. The ECO stage's
   spot repair (``ECO_DRC``: cells near each marker padded and free to move, the nets named
   routed again) cleared r15's 10 markers (variant r17); it has not been run on e2.
+
+Placement trial e5: the crossbar's cells padded
+-----------------------------------------------
+
+e2's resized placement (``3_4_place_resized.odb``) legalized again with ``RSMP_XBAR_PAD = 1``
+(commit bb875f3): flow/padding.tcl holds one free site on each side of each of the 6,351 crossbar
+cells in every legalization (FLW-0916). Stages ``do-3_5_place_dp do-3_place do-3_place.sdc`` at 3
+threads, then the tree and global route, which were running at this record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - e5
+     - e2
+   * - legalization: average; largest displacement
+     - 1.3 um; 210.3 um
+     - 1.2 um; 210.3 um
+   * - the markers' window: cell area over row area; crossbar cells in it
+     - 54.1%; 4,859
+     - 54.2%; 4,876
+   * - core_clk after placement (``scripts/place_timing.tcl``, ss, ideal clocks)
+     - -0.76 ns, u_traj/product_cross_b_s2[29]
+     - -0.70 ns, the same endpoint
+   * - ing_clk, the same report
+     - +0.10 ns
+     - +0.10 ns
+
+The padding leaves the area as full as before and keeps the crossbar's cells from abutting, so
+that their pins stand apart; whether that clears the router's markers is for a detailed route to
+show. It costs 0.06 ns at placement. Excerpts: ``place-e5/place_timing.txt``,
+``place-e5/crossbar_window.txt``.

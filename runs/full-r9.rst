@@ -834,8 +834,39 @@ their pins (FLW-0909; ``flow/route_detours.tcl``). ``ECO_REPAIRS=2`` repairs by 
 the drivers of nets over the slew target get the next drive of their own cell family, setup
 repair runs without buffering or cloning, and hold buffers are the only new cells
 (``flow/eco_sizing.tcl``). On e2's placed database, on the placement estimate, its slew step
-took the pins over the limit from 182 to 70 in three rounds (381 cells resized). Neither has a
-routed run yet.
+took the pins over the limit from 182 to 70 in three rounds (381 cells resized).
+
+The sizing-only mode on r23's routed database, repairs only (``make eco-plan ECO_FROM=r23
+FLOW_VARIANT=p1 ECO_REPAIRS=2 ECO_THREADS=3``, on the stage's own extraction of r23). Two faults
+showed on the way and are fixed in the stage: the slew step's cell swaps, run after the placement
+estimate, stopped the next repair on EST-0104, so the step now runs on the extraction alone, as
+the reset trim does; and repair_timing's sizing moved the origin of a locked cell (ODB-0359), so
+the locked cells are freed for it and those it left alone are locked again. Third attempt:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (the stage's own timer)
+     - before
+     - after the repairs
+   * - worst setup slack, slow corner
+     - -1.679 ns
+     - -0.788 ns
+   * - setup TNS, slow corner
+     - -64.888 ns
+     - -8.105 ns
+   * - worst hold slack, fast corner
+     - +0.051 ns
+     - +0.051 ns
+   * - cells resized for slew; resized or moved by the setup repair
+     - -
+     - 230; 456
+   * - pins over the slew limit; over the capacitance limit
+     - -
+     - 593; 0
+
+No net is added but the hold repair's, so these figures rest on the extraction of every net but
+those of the resized cells' pins. No routed run has the mode yet (``full-r9/eco_plan_p1.txt``).
 
 ECO without repairs on r15: variant r17
 ---------------------------------------

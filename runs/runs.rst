@@ -173,6 +173,17 @@ synthesized cell area without SRAMs.
      - 90,308
      - 599,743
 
+   * - place-e5
+     - e2's resized placement legalized with the crossbar's cells padded by one site (``RSMP_XBAR_PAD=1``, commit bb875f3)
+     - detailed placement; tree and global route running at this record (``full-r10.rst``)
+     - -0.76 after placement (ideal clocks)
+     - not measured
+     - not run
+     - not run
+     - not run
+     - 90,308
+     - 599,743
+
    * - full-r10 (e2)
      - placement trial e2 routed by the flow's own stages (flow of ef4a314, ``RSMP_TRAJ_OUTPUTS=1``), 12 threads
      - detailed route and the first of three antenna rounds; rounds 2 and 3 stopped; e4 (the route without the rounds) running at this record (``full-r10.rst``)

@@ -97,7 +97,9 @@ crossbar, in the centre channel between x = 2,900 and 3,300 um, where the crossb
 now sit packed between banks 3 and 7. The first of the flow's three antenna rounds (785 diodes)
 ended its passes at 508 markers, and rounds 2 and 3 were stopped. Variant e4, the same route
 without the antenna rounds, then GDS and a sign-off run, was running at this commit; no routed
-timing figure of this placement exists yet.
+timing figure of this placement exists yet. Trial e5 legalizes e2's placement again with one free site on each side
+of every crossbar cell (`RSMP_XBAR_PAD = 1`, off by default): core_clk -0.76 ns after placement
+(e2: -0.70 ns); its tree and global route were running at this commit.
 
 Finding B1's register and driver placement (`flow/sram_registers.tcl`) is in the flow but off
 (`RSMP_SRAM_DRIVERS = 0`). In placement trial b1 the 352 register-driven inputs lay between 0.06
@@ -275,8 +277,8 @@ Open (each failing sign-off item of r21 has a row in `signoff/pending`):
   sizing-only mode are written and not yet run on a routed database.
 - e2, the first placement with the egress and trajectory-output steps, routed with 216 router
   markers after the first route, all in the crossbar in the centre channel (x = 2,900 to 3,300
-  um); the first antenna round left 508. No sign-off figure of this placement exists yet. Next: spread
-  the crossbar's cells in the channel, or repair the markers' spots (`ECO_DRC`).
+  um); the first antenna round left 508. No sign-off figure of this placement exists yet. Next: the
+  crossbar's cells padded (trial e5, not yet routed), or a repair of the markers' spots (`ECO_DRC`).
 - Clock insertion over the plan's caps at ss (core 6.047 ns, ing 5.720 ns) and ing_clk at tt
   (3.198 ns); ing_clk skew 0.616 ns at ss (r21). Three attempts have missed the caps at ss
   (design review, finding B3); the trunk from the root gate to a far tap takes about 3.1 ns at
