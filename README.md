@@ -72,7 +72,10 @@ beyond their pins in r22, against 16 (none over 234 um) in r18's own route. The 
 reads its changed nets' guides after the incremental global route and stops before the detailed
 route when more than 10 of them reach 400 um beyond their pins (FLW-0909); by the guides, r22
 has 31 such nets and r18 none. `ECO_REPAIRS=2` repairs by sizing alone, with hold buffers as the
-only new cells. Neither has run in an ECO on a routed database yet.
+only new cells. As a plan on r23's routed database (`make eco-plan ECO_REPAIRS=2`, repairs
+without routing), it took setup at ss from -1.679 to -0.788 ns on the stage's own extraction
+(TNS -64.9 to -8.1 ns), with 230 drivers resized for slew and 456 cells by the setup repair
+(`runs/full-r9/eco_plan_p1.txt`). No ECO with either has been routed yet.
 
 The output setup miss has its cause: 72 of the 101 egress registers were placed at x = 681 um,
 4.3 mm from their pins on the east edge, behind 8 to 11 buffers each, in every placement since
@@ -160,7 +163,8 @@ lock,design,bench,mutants`, the four-state check in Icarus, the flow through pla
 insertion and stitching), `signoff run --early` on the placed database, the floorplan check and
 the scan chain-flush test on the placed netlist. It passed in 71 minutes (4,273 s, beside a
 12-thread route) on commit a039ed9, which turned `RSMP_TRAJ_OUTPUTS` on, in a clean clone with an
-empty HOME. Later commits add records and report scripts only.
+empty HOME. Later commits add records, report scripts, changes to the ECO stage (not run in
+CI) and a placement padding that is off by default.
 
 | Target | What it does |
 |---|---|
@@ -274,7 +278,8 @@ Open (each failing sign-off item of r21 has a row in `signoff/pending`):
 - A repair ECO on the routed database does not converge on this floorplan: r19 and r22 reported
   +0.065 and +0.062 ns and signed off at -1.484 and -1.699 ns. Cause found: the new buffers' nets
   were routed round the SRAM rows (3 to 13 times their estimate). The stage's detour stop and its
-  sizing-only mode are written and not yet run on a routed database.
+  sizing-only mode are written; the mode's repairs took r23 from -1.679 to -0.788 ns as a plan,
+  without routing.
 - e2, the first placement with the egress and trajectory-output steps, routed with 216 router
   markers after the first route, all in the crossbar in the centre channel (x = 2,900 to 3,300
   um); the first antenna round left 508. No sign-off figure of this placement exists yet. Next: the
