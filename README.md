@@ -96,8 +96,8 @@ against r13's 7.34 m, and core_clk at -0.20 ns on the router's parasitics after 
 
 e2 routed by the flow's own stages (run full-r10, `runs/full-r10.rst`, not signed off): the first
 detailed route ended at 216 router markers after 30 passes (r18: 2), every one of them in the
-crossbar, in the centre channel between x = 2,900 and 3,300 um, where the crossbar's 6,351 cells
-now sit packed between banks 3 and 7. The first of the flow's three antenna rounds (785 diodes)
+crossbar, in the centre channel between x = 2,900 and 3,300 um, where 4,876 of the crossbar's
+6,351 cells now sit between banks 3 and 7 (54.2% full after placement, against 46.0% in r13). The first of the flow's three antenna rounds (785 diodes)
 ended its passes at 508 markers, and rounds 2 and 3 were stopped. Variant e4, the same route
 without the antenna rounds, then GDS and a sign-off run, was running at this commit; no routed
 timing figure of this placement exists yet. Trial e5 legalizes e2's placement again with one free site on each side
