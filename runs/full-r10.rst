@@ -42,19 +42,20 @@ e2 starts with fewer violations (shorter wires, ``place-e1.rst``) but converges 
 ends at 216. Every one of the 216 markers lies in the crossbar, in the centre channel between
 x = 2,900 and 3,300 um and y = 500 and 700 um, on met1 (138) and met2 (78): 160 shorts and 56
 spacing markers between u_xbar nets (``full-r10/route_markers_e2_first.txt``, from
-``scripts/drc_markers.py``). The global route had not flagged this area: its 23 overflows lie at
-the top edge of the lower SRAM row (y = 489.9 to 496.8 um), as in r18. In e2's placement the
+``scripts/drc_markers.py``). The global route's 23 overflows lie in 11 gcells along the top
+edge of the lower SRAM row (y = 489.9 to 496.8 um), as r18's did; six of them are at x = 3,022 to
+3,319 um, just below the markers' area (``build/flow/reports/.../e2/congestion.rpt``). In e2's placement the
 crossbar's 6,351 cells have their median at x = 3,043 um (``place-e2/unit_spread.txt``); the lanes
 moved east (medians 3,917 to 4,566 um), and the crossbar's cells now sit in the channel between
-banks 3 and 7 instead of spreading along it. The router's trouble there is pin access in a packed
-area, which the global router's edge capacities do not see.
+banks 3 and 7 instead of spreading along it. The markers are read as pin access in a packed
+area, which the global router's edge capacities see only at the SRAM edge.
 
 Antenna rounds after detailed routing
 -------------------------------------
 
 The flow's rounds (``flow/drt_antennas.tcl``, ``RSMP_DRT_ANTENNA_ROUNDS = 3``). Round 1:
-check_antennas found 444 nets over the ratio; repair put in 785 diodes and unrouted the 32 trunk
-nets; the router's passes went 15,776, 8,553, 5,195, 3,421 (pass 8), 1,590 (15), 837 (20), 549
+repair_antennas found 444 violations (with its 30% margin), put in 785 diodes and the stage
+unrouted the 32 trunk nets; the router's passes went 15,776, 8,553, 5,195, 3,421 (pass 8), 1,590 (15), 837 (20), 549
 (24), 508 (30, the last), so round 1 ends with more violations than the first route (216); its
 route took 1 h 51 min, and check_antennas then found 35 nets. Round 2 found 76 nets with the
 repair's margin and put in 255 diodes; it was stopped there, with round 3 not run: the two
