@@ -830,7 +830,10 @@ beyond their pins and none of r18's.
 
 The ECO stage now reads the guides of its changed nets after the incremental global route and
 stops before the detailed route when more than ``ECO_DETOUR_LIMIT`` (10) reach 400 um beyond
-their pins (FLW-0909; ``flow/route_detours.tcl``). ``ECO_REPAIRS=2`` repairs by sizing alone:
+their pins (FLW-0909; ``flow/route_detours.tcl``). The stop's lines, taken as written from the
+stage and run on r22's routed database with every one of its 118,073 nets counted as changed:
+FLW-0908 31 nets, then FLW-0909, and the database written as ``eco_detours.odb``. The same
+procedure counts none on r18's database. ``ECO_REPAIRS=2`` repairs by sizing alone:
 the drivers of nets over the slew target get the next drive of their own cell family, setup
 repair runs without buffering or cloning, and hold buffers are the only new cells
 (``flow/eco_sizing.tcl``). On e2's placed database, on the placement estimate, its slew step
