@@ -62,7 +62,7 @@ export PRE_DETAIL_PLACE_TCL = $(flow)/detail_place_start.tcl
 
 # cells that buffering and repair add join the supplies after each placement step
 export POST_GLOBAL_PLACE_TCL = $(flow)/place_done.tcl
-export POST_RESIZE_TCL = $(flow)/supplies.tcl
+export POST_RESIZE_TCL = $(flow)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(flow)/supplies.tcl
 
 # scan: mux-D twins after the floorplan, chains stitched after global placement (flow/place_done.tcl)
@@ -84,6 +84,8 @@ export RSMP_INGEST_ZONE ?= 0
 export RSMP_TRAJ_OUTPUTS ?= 1
 # RSMP_XBAR_PAD: placement padding in sites on each side of the crossbar's cells (flow/padding.tcl)
 export RSMP_XBAR_PAD ?= 0
+# setup repair on placement parasitics before detailed placement (flow/place_repair.tcl)
+export RSMP_PLACE_REPAIR ?= 1
 
 # Clock trees: root gates beside their pins, a trunk for each branch of core_clk and ing_clk along the
 # centre channel with a tap per slab of the strip (flow/clock_trunk.tcl, which also gives the tree
