@@ -9,6 +9,10 @@ ECO_THREADS ?= 8
 ECO_REPAIRS ?= 1
 # the stage stops before detailed routing when more changed nets than this have detoured guides
 ECO_DETOUR_LIMIT ?= 10
+# layer adjustment for the incremental global route (empty: the flow's, flow/grt_setup.tcl)
+ECO_LAYER_ADJUSTMENT ?=
+# box: detoured nets get guides round their pins instead of stopping the stage (flow/route_detours.tcl)
+ECO_DETOUR_GUIDES ?=
 # antenna rounds after the ECO's route (flow/eco_timing.tcl)
 ECO_ANTENNA_ROUNDS ?= 3
 eco_from := $(flow_work)/results/sky130hd/rsmp/$(ECO_FROM)
@@ -30,7 +34,7 @@ eco_run = ODB=$(eco_from)/6_final.odb OUT=$(flow_results)/6_1_fill.odb OUT_DIR=$
   SPEF_SLOW=$(eco_work)/max.spef SPEF_FAST=$(eco_work)/min.spef \
   SLOW_LIBS="$(eco_libs_slow)" FAST_LIBS="$(eco_libs_fast)" SDC=flow/rsmp_flow.sdc \
   FLOW_DIR_RSMP=$(CURDIR)/flow NUM_CORES=$(ECO_THREADS) DRC_REPORT=$(ECO_DRC) ECO_REPAIRS=$(ECO_REPAIRS) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) \
-  ECO_DETOUR_LIMIT=$(ECO_DETOUR_LIMIT) openroad -no_splash -threads $(ECO_THREADS) -exit flow/eco_timing.tcl
+  ECO_DETOUR_LIMIT=$(ECO_DETOUR_LIMIT) ECO_LAYER_ADJUSTMENT=$(ECO_LAYER_ADJUSTMENT) ECO_DETOUR_GUIDES=$(ECO_DETOUR_GUIDES) openroad -no_splash -threads $(ECO_THREADS) -exit flow/eco_timing.tcl
 
 .PHONY: eco
 eco: kit

@@ -149,6 +149,17 @@ if {$sizing_only} {
 }
 
 source $::env(FLOW_DIR_RSMP)/grt_setup.tcl
+# ECO_LAYER_ADJUSTMENT, when set, replaces the flow's layer adjustments for the incremental route.
+# The first global route left the centre channel over its capacity, so the incremental route sent
+# rerouted nets round the SRAM rows (r22, and the sizing-only ECO on r23: 35 of 1,034 nets). The
+# routed database shows that those nets fit along their old paths; with the full track capacity
+# the incremental route may take them there, and the detour stop below still judges the guides.
+if {[info exists ::env(ECO_LAYER_ADJUSTMENT)] && $::env(ECO_LAYER_ADJUSTMENT) ne ""} {
+  foreach layer {met1 met2 met3 met4} {
+    set_global_routing_layer_adjustment $layer $::env(ECO_LAYER_ADJUSTMENT)
+  }
+  utl::info FLW 919 "ECO: layer adjustment $::env(ECO_LAYER_ADJUSTMENT) on met1 to met4 for the incremental route"
+}
 global_route -start_incremental
 # The resizer estimates the nets that it changes from placement: the guides in the database miss
 # the diodes of the antenna round after detailed routing (RSZ-0074 on run full-r7's r8). The
@@ -317,6 +328,14 @@ foreach row [lrange $detours 0 19] {
   puts [format "detour: %-40s pins %.0f um, guides %.0f um (half-perimeters)" $name $pins $guides]
 }
 utl::info FLW 908 "ECO: [llength $detours] of [llength $changed_nets] changed nets have guides more than $detour_um um beyond their pins"
+# ECO_DETOUR_GUIDES=box replaces the detoured nets' guides with boxes round their pins
+# (rsmp_detours::box_guides) and routes them, instead of stopping.
+if {[llength $detours] > 0 && [info exists ::env(ECO_DETOUR_GUIDES)] && $::env(ECO_DETOUR_GUIDES) eq "box"} {
+  set boxed [rsmp_detours::box_guides [lmap row $detours {lindex $row 3}] met4]
+  utl::info FLW 920 "ECO: guides of $boxed detoured nets replaced with boxes round their pins"
+  set detours [rsmp_detours::over $changed_nets $detour_um]
+  utl::info FLW 923 "ECO: [llength $detours] changed nets left with guides more than $detour_um um beyond their pins"
+}
 if {[llength $detours] > $detour_limit} {
   write_db $::env(OUT_DIR)/eco_detours.odb
   utl::error FLW 909 "ECO: [llength $detours] detoured nets, more than $detour_limit: not routed (database in eco_detours.odb)"

@@ -43,4 +43,56 @@ namespace eval rsmp_detours {
     }
     return [lsort -real -decreasing -index 0 $rows]
   }
+
+  # Replaces each given net's guides with one box per layer from li1 to top_layer: the box round
+  # its pins, one global-route cell wider on each side, on the cells' grid. The detailed router
+  # then routes the net near its pins or leaves markers there, where the incremental global route
+  # had sent it round the SRAM rows. Returns the number of nets so guided.
+  proc box_guides {net_names top_layer} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set layers {}
+    foreach name {li1 met1 met2 met3 met4} {
+      lappend layers [$tech findLayer $name]
+      if {$name eq $top_layer} break
+    }
+    set boxed 0
+    foreach name $net_names {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} { utl::error FLW 922 "box guides: no net $name" }
+      set guides [$net getGuides]
+      if {[llength $guides] == 0} continue
+      # a guide spans at least one global-route cell: the narrowest side gives the cell's size
+      set cell {}
+      foreach guide $guides {
+        set box [$guide getBox]
+        foreach side [list [$box dx] [$box dy]] {
+          if {$cell eq "" || $side < $cell} { set cell $side }
+        }
+      }
+      set px {}; set py {}
+      foreach iterm [$net getITerms] {
+        set box [[$iterm getInst] getBBox]
+        lappend px [$box xMin] [$box xMax]; lappend py [$box yMin] [$box yMax]
+      }
+      foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend px [$box xMin] [$box xMax]; lappend py [$box yMin] [$box yMax]
+      }
+      set px [lsort -integer $px]; set py [lsort -integer $py]
+      set x1 [expr {(([lindex $px 0] / $cell) - 1) * $cell}]
+      set y1 [expr {(([lindex $py 0] / $cell) - 1) * $cell}]
+      set x2 [expr {(([lindex $px end] / $cell) + 2) * $cell}]
+      set y2 [expr {(([lindex $py end] / $cell) + 2) * $cell}]
+      foreach guide $guides { odb::dbGuide_destroy $guide }
+      for {set i 0} {$i < [llength $layers]} {incr i} {
+        set layer [lindex $layers $i]
+        set via_layer [lindex $layers [expr {min($i + 1, [llength $layers] - 1)}]]
+        set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] 0]
+        if {$i == 0} { $guide setIsConnectedToTerm 1 }
+      }
+      incr boxed
+    }
+    return $boxed
+  }
 }

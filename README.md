@@ -139,7 +139,7 @@ change needs a reason from a report, a review or a failing test, named in its co
 | read address to egress at most 14 core cycles, fixed | 12 from the SRAM's sampling edge (13 from the address register) | RTL assertion, every bench run | met |
 | starting utilization 46% | 46.09%; final 25.04% of the free area | full-r9 (r21), `make check-utilization` | met |
 | global route without overflow | 14 overflows on the first route, left to the detailed router (r15: 22); placement trial e2: 23 | full-r9 (r18); place-e2 | open |
-| placed core_clk within 5% of the period at ss (-0.625 ns or better) | -0.70 ns (trial e2, egress registers at their pins); r13's placement -0.68 ns | place-e2, `scripts/place_timing.tcl` | open, 0.075 ns short |
+| placed core_clk within 5% of the period at ss (-0.625 ns or better) | -0.06 ns (trial e7: e2 with the placement setup repair and the crossbar padded); e6 -0.05 ns; e2 -0.70 ns without the repair; ing_clk +0.10 ns, cfg_clk met | place-e6 (e6, e7), `scripts/place_timing.tcl` | met in trials e6 and e7; no routed run has it yet |
 | detailed route without violations; drc, lvs | router 0 violations; sign-off's routing, drc and lvs clean (r18: 2 shorts) | full-r9 (r21), sign-off | met |
 | antenna rules | 11 nets over (r18: 272): 6 trunk nets routed again after the last round, worst core_fclk_spine_w2_net at 4,131.68 against 2,773.88; 5 left by the ECO's rounds. r23 (r22 with three antenna rounds, not recorded): 0 | full-r9 (r21), sign-off; r23, sign-off | open in the recorded run; met in r23 |
 | slew and capacitance limits | 693 pins over at ss, 226 at tt, 223 at ff (r18: 850, 10, 0); worst 4.58 ns at ss on a net that the ECO's repair split; 16 listed SRAM inputs over 0.5 ns (worst 0.606 ns); capacitance: bank 7's dout1[4] at 28.35 fF against 27.56 fF at ss | full-r9 (r21), sign-off | open |
@@ -267,7 +267,9 @@ Open (each failing sign-off item of r21 has a row in `signoff/pending`):
 - The traj-to-lane phase adder (u_traj/lane_theta) at -2.58 ns after placement in trial e1, with
   the lanes moved east beside the egress registers; trial e2 holds the trajectory unit's lane
   outputs in the west zone (`RSMP_TRAJ_OUTPUTS = 1`, the default since commit a039ed9):
-  -0.70 ns after placement, -0.20 ns at global route.
+  -0.70 ns after placement, -0.20 ns at global route. With a setup repair at placement
+  (`RSMP_PLACE_REPAIR = 1`, the default since commit 9f89415), trials e6 and e7 place at -0.05
+  and -0.06 ns (`runs/place-e6.rst`); routed timing of that placement is not yet measured.
 - Hold at ff: -0.006 ns on one endpoint, ing_tdata[92] to u_ingest/tdata_q[92] (r21); met in r23 (+0.0044 ns, not recorded).
 - Slew: 693 pins over at ss, 226 at tt, 223 at ff (r21); the worst, 4.58 ns at ss, on net114850,
   which the ECO's repair split; 16 of the listed SRAM inputs over 0.5 ns.
