@@ -7,6 +7,10 @@ set_global_routing_layer_adjustment met1 0.1
 set_global_routing_layer_adjustment met2 0.2
 set_global_routing_layer_adjustment met3 0.0
 set_global_routing_layer_adjustment met4 0.1
+# The antenna repair places its diodes without the crossbar's padding, and the stage's closing
+# placement check then failed on the padding (DPL-0033 on u_xbar/lane_window[279], trial e7), so
+# the crossbar is padded only up to the tree. The conb_1 padding stays.
+set ::rsmp_no_xbar_pad 1
 source $::env(FLOW_DIR_RSMP)/padding.tcl
 
 # The flow's later incremental routes (after power recovery and antenna repair) take no

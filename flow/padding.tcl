@@ -5,7 +5,8 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # the router left 216 markers, all between crossbar nets, where 4,876 of the crossbar's
 # multiplexers sat packed in the centre channel (scripts/window_density.tcl: 54.2% after
 # placement). Padding keeps their pins apart in every legalization that sources this file.
-if {[info exists ::env(RSMP_XBAR_PAD)] && $::env(RSMP_XBAR_PAD) > 0} {
+# From global route on the crossbar's padding stays off (::rsmp_no_xbar_pad, flow/grt_setup.tcl).
+if {[info exists ::env(RSMP_XBAR_PAD)] && $::env(RSMP_XBAR_PAD) > 0 && ![info exists ::rsmp_no_xbar_pad]} {
   set xbar_padded 0
   foreach inst [[ord::get_db_block] getInsts] {
     if {[string match u_xbar/* [$inst getName]] && ![[$inst getMaster] isBlock]} {
