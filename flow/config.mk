@@ -84,6 +84,8 @@ export RSMP_INGEST_ZONE ?= 0
 export RSMP_TRAJ_OUTPUTS ?= 1
 # RSMP_XBAR_PAD: placement padding in sites on each side of the crossbar's cells (flow/padding.tcl)
 export RSMP_XBAR_PAD ?= 0
+# crossbar gather and select registers held at the east zone's edge in global placement (flow/xbar_gather.tcl)
+export RSMP_XBAR_GATHER ?= 0
 # setup repair on placement parasitics before detailed placement (flow/place_repair.tcl)
 export RSMP_PLACE_REPAIR ?= 1
 

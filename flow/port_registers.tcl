@@ -23,3 +23,8 @@ if {[info exists ::env(RSMP_INGEST_ZONE)] && $::env(RSMP_INGEST_ZONE)} {
 if {[info exists ::env(RSMP_TRAJ_OUTPUTS)] && $::env(RSMP_TRAJ_OUTPUTS)} {
   source $::env(FLOW_DIR_RSMP)/traj_outputs.tcl
 }
+# With RSMP_XBAR_GATHER = 1, the crossbar's gather and select registers are held at the east
+# zone's west edge through global placement (flow/xbar_gather.tcl).
+if {[info exists ::env(RSMP_XBAR_GATHER)] && $::env(RSMP_XBAR_GATHER)} {
+  source $::env(FLOW_DIR_RSMP)/xbar_gather.tcl
+}

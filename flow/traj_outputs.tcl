@@ -7,7 +7,7 @@
 # adder stays beside its inputs and the long wire falls in the register-to-register hop, which has a
 # whole core_clk period. They become movable again before legalization (flow/detail_place_start.tcl).
 
-source $::env(FLOW_DIR_RSMP)/port_sites.tcl
+source $::env(FLOW_DIR_RSMP)/hold_registers.tcl
 
 namespace eval rsmp_traj_outputs {
   # the block's east edge and centre height, um: the west zone's east edge at the centre channel
@@ -27,66 +27,11 @@ namespace eval rsmp_traj_outputs {
     variable patterns
     variable reach_um
     variable block_width_um
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set east [expr {int($east_um * $dbu)}]
-    set west [expr {$east - int($block_width_um * $dbu)}]
-    set centre_y [expr {int($centre_y_um * $dbu)}]
-    # only the fixed cells near the block: every candidate site is checked against this list
-    set reach [expr {int($reach_um * $dbu)}]
-    set fixed {}
-    foreach box [rsmp_ports::fixed_boxes] {
-      lassign $box blx bly bux buy
-      if {$bux > $east - $reach && $blx < $east && $buy > $centre_y - $reach && $bly < $centre_y + $reach} {
-        lappend fixed $box
-      }
-    }
-    set registers {}
-    foreach inst [$block getInsts] {
-      if {[$inst findITerm CLK] eq "NULL"} continue
-      foreach pattern $patterns {
-        if {[string match $pattern [$inst getName]]} { lappend registers $inst; break }
-      }
-    }
+    set registers [rsmp_hold::registers $patterns]
     if {[llength $registers] == 0} {
       utl::error FLW 934 "no register matches $patterns"
     }
-    set cursor [dict create]
-    set rows {}
-    foreach row [$block getRows] {
-      set row_box [$row getBBox]
-      if {abs([$row_box yMin] - $centre_y) < $reach && [$row_box xMin] < $east} { lappend rows $row }
-    }
-    set rows [lsort -command [list rsmp_ports::by_distance $east $centre_y] $rows]
-    foreach register [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $registers] {
-      set width [[$register getMaster] getWidth]
-      set placed 0
-      foreach row $rows {
-        set row_box [$row getBBox]
-        set site [[$row getSite] getWidth]
-        if {[$row_box xMin] > $east - $width} continue
-        set x [expr {[$row_box xMin] + (min($east, [$row_box xMax]) - $width - [$row_box xMin]) / $site * $site}]
-        # the row's sites east of its last register are taken: start west of it
-        if {[dict exists $cursor $row]} { set x [expr {min($x, [dict get $cursor $row] - $width / $site * $site)}] }
-        set box [list [$row_box xMin] [$row_box yMin] [$row_box xMax] [$row_box yMax]]
-        while {$x >= max($west, [$row_box xMin])} {
-          if {[rsmp_ports::sites_free $fixed $box $x [expr {$x + $width}]]} {
-            $register setOrient [$row getOrient]
-            $register setLocation $x [$row_box yMin]
-            $register setPlacementStatus FIRM
-            lappend fixed [list $x [$row_box yMin] [expr {$x + $width}] [$row_box yMax]]
-            dict set cursor $row $x
-            set placed 1
-            break
-          }
-          set x [expr {$x - $site}]
-        }
-        if {$placed} break
-      }
-      if {!$placed} {
-        utl::error FLW 935 "no site in the west zone for [$register getName]"
-      }
-    }
+    rsmp_hold::place $registers $east_um $centre_y_um $block_width_um $reach_um west
     utl::info FLW 903 "[llength $registers] trajectory lane-output registers held west of $east_um um at y = $centre_y_um um"
   }
 }
