@@ -1,0 +1,60 @@
+Placement trial e8: the crossbar's select stage in the east zone
+================================================================
+
+Variant e8, on the RTL of commit 3c74e4e, from e7's floorplan (``1_*``, ``2_*`` and the pin
+placement ``3_1``, ``3_2`` copied), with the flow of commit 135e2d0 and ``RSMP_XBAR_GATHER = 1``,
+``RSMP_PLACE_REPAIR = 1``, ``RSMP_XBAR_PAD = 1``; 4 threads. It differs from e7 only by the hold
+of the crossbar's gather and select registers.
+
+Why
+---
+
+Run full-r10 (e2) left all 216 of its router markers in the crossbar, in the centre channel at
+x = 2,900 to 3,300 um. ``scripts/xbar_spread.tcl`` on e7's placement shows the cause: the gather
+registers (u_xbar/bank_q, 192) lie along the channel (median x = 2,499 um), the select registers
+with them, and the select stage's multiplexers between them and the lane windows, 5,763 cells at
+a median x of 3,042 um. The plan puts the gather stage in the centre channel, carrying the bank
+data to the east zone, and the select stage and the lanes in the east zone (x > 3,610 um).
+``flow/xbar_gather.tcl`` holds the 204 gather and select registers just east of x = 3,620 um
+through global placement (FLW-0925), as ``flow/traj_outputs.tcl`` holds the trajectory unit's lane
+outputs at the west zone's edge. The long wire then falls in the hop from the banks' read
+registers to the gather registers, which has a whole core_clk period.
+
+Results
+-------
+
+.. list-table:: Placed database (``place-e8/``, ``place-e6/``)
+   :header-rows: 1
+
+   * - Figure
+     - e7
+     - e8
+   * - gather registers, median x
+     - 2,499 um
+     - 3,699 um (held)
+   * - other crossbar cells (multiplexers), median x
+     - 3,042 um
+     - 3,855 um
+   * - lane windows, median x
+     - 3,117 um
+     - 3,888 um
+   * - window x 2,900-3,300, y 500-700 um, filled
+     - 54.0% (4,817 crossbar cells)
+     - 35.2% (no crossbar cell)
+   * - core_clk worst setup slack, ss, func SDC, ideal clocks
+     - -0.06 ns
+     - +0.50 ns (u_traj/beat_data_q[0] to u_traj/queue_start[37])
+   * - ing_clk
+     - +0.10 ns
+     - +1.71 ns
+   * - cfg_clk
+     - +14.84 ns
+     - +15.33 ns
+
+The placement repair's worst endpoint in the flow's SDC is again the egress reset's recovery
+(-2.121 to -1.937 ns, FLW-0918), which the reset tree mends after placement.
+
+The lanes' medians moved east with the select stage (lane 0: 3,938 to 4,355 um; lane 3: 3,917
+to 4,360 um). The ingest unit has 407 cells in the window.
+
+Its tree and global route were running at this record.
