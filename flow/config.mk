@@ -82,10 +82,13 @@ export RSMP_INGEST_ZONE ?= 0
 # otherwise pulls the lane-phase adder east with the lanes: core_clk -2.58 ns after placement in
 # trial e1, -0.70 ns with the hold (trial e2).
 export RSMP_TRAJ_OUTPUTS ?= 1
-# RSMP_XBAR_PAD: placement padding in sites on each side of the crossbar's cells (flow/padding.tcl)
-export RSMP_XBAR_PAD ?= 0
-# crossbar gather and select registers held at the east zone's edge in global placement (flow/xbar_gather.tcl)
-export RSMP_XBAR_GATHER ?= 0
+# RSMP_XBAR_PAD: placement padding in sites on each side of the crossbar's cells up to the tree
+# (flow/padding.tcl). Run full-r11 (e7): the router's first passes a little below e2's.
+export RSMP_XBAR_PAD ?= 1
+# crossbar gather and select registers held at the east zone's edge in global placement
+# (flow/xbar_gather.tcl). Trial e8: core_clk +0.50 ns after placement (e7: -0.06 ns), global
+# route 13 overflows and 5.39 m of wire (e7: 15 and 5.88 m).
+export RSMP_XBAR_GATHER ?= 1
 # setup repair on placement parasitics before detailed placement (flow/place_repair.tcl)
 export RSMP_PLACE_REPAIR ?= 1
 
