@@ -57,4 +57,39 @@ The placement repair's worst endpoint in the flow's SDC is again the egress rese
 The lanes' medians moved east with the select stage (lane 0: 3,938 to 4,355 um; lane 3: 3,917
 to 4,360 um). The ingest unit has 407 cells in the window.
 
-Its tree and global route were running at this record.
+Tree and global route
+---------------------
+
+The flow's stages ``do-4_1_cts do-4_cts do-5_1_grt`` at 4 threads (e7: the same stages, global
+route at 8 threads). Figures from the stages' logs (``build/flow/logs/.../5_1_grt.log``), flow SDC,
+global router's parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - e7
+     - e8
+   * - setup after the tree's repair
+     - +0.002 ns
+     - +0.090 ns
+   * - setup after the global route's repair
+     - -0.057 ns (u_traj/product_cross_b_s2[28])
+     - -0.149 ns (u_traj/product_cross_a_s2[29])
+   * - hold after the global route's repair
+     - +0.051 ns
+     - +0.051 ns
+   * - global-route overflow
+     - 15
+     - 13
+   * - global-route demand, total
+     - 646,349
+     - 591,664
+   * - global-route wire
+     - 5.88 m
+     - 5.39 m
+
+Every one of e8's 13 overflows lies in one row of gcells, y = 489.9 to 496.8 um, at the top edge
+of the south SRAM row where the banks' port-1 pins are, as in every run since full-r5; the
+detailed router cleared such overflows in r18. e8 is the placement of run full-r12: its detailed route, at 8 threads without the
+antenna rounds, had not ended at this record.
