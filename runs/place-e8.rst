@@ -54,6 +54,31 @@ Results
 The placement repair's worst endpoint in the flow's SDC is again the egress reset's recovery
 (-2.121 to -1.937 ns, FLW-0918), which the reset tree mends after placement.
 
+Share of each unit inside its zone (``scripts/zone_fraction.tcl``, by cell centre;
+``place-e8/zones_e7.txt``, ``zones_e8.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit, zone
+     - e7
+     - e8
+   * - u_lane0 to u_lane3, east (x > 3,610 um)
+     - 66.9%, 75.8%, 87.5%, 66.4%
+     - 92.4%, 94.0%, 91.3%, 92.8%
+   * - u_xbar, east
+     - 0.3%
+     - 98.3% (the gather registers, which the plan puts in the channel, held at its east end)
+   * - u_traj, west (x < 700 um)
+     - 94.3%
+     - 96.8%
+   * - u_regs, west
+     - 100%
+     - 100%
+   * - u_ingest/u_fifo, west
+     - 16.6%
+     - 8.5%
+
 The lanes' medians moved east with the select stage (lane 0: 3,938 to 4,355 um; lane 3: 3,917
 to 4,360 um). The ingest unit has 407 cells in the window.
 
