@@ -83,8 +83,10 @@ export RSMP_INGEST_ZONE ?= 0
 # trial e1, -0.70 ns with the hold (trial e2).
 export RSMP_TRAJ_OUTPUTS ?= 1
 # RSMP_XBAR_PAD: placement padding in sites on each side of the crossbar's cells up to the tree
-# (flow/padding.tcl). Run full-r11 (e7): the router's first passes a little below e2's.
-export RSMP_XBAR_PAD ?= 1
+# (flow/padding.tcl). Off: run full-r11 (e7, padded) ended its detailed route at 279 markers
+# against e2's 216, and on the base floorplan the detailed placement's improvement left one
+# crossbar cell inside another's padding (DPL-0033 in the placement check).
+export RSMP_XBAR_PAD ?= 0
 # crossbar gather and select registers held at the east zone's edge in global placement
 # (flow/xbar_gather.tcl). Trial e8: core_clk +0.50 ns after placement (e7: -0.06 ns), global
 # route 13 overflows and 5.39 m of wire (e7: 15 and 5.88 m).
