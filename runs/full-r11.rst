@@ -37,7 +37,7 @@ The router's violations after each pass, against e2 (run full-r10) and r18:
      - 86,281
      - 19,397
      - 2,413
-     - 1,599
+     - 853
      - 389
      - 279
    * - e2
