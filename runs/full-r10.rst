@@ -63,7 +63,9 @@ rounds would not have ended within the machine's time, and round 1 had made the 
 
 Variant e4 takes e2's global-route database through the same route stages without the rounds
 (``RSMP_DRT_ANTENNA_ROUNDS=0``, 12 threads), then to GDS and a sign-off run without --record, to
-give routed timing figures of this placement; it was running at this record.
+give routed timing figures of this placement. It was stopped in its first router passes (the
+same as e2's: 80,401 and 59,263 violations), to give its cores to e7, which has the placement
+setup repair (``full-r11.rst``). No routed timing figure of e2 exists.
 
 The markers' area, measured (``scripts/window_density.tcl``, window x = 2,900 to 3,300 um,
 y = 480 to 740 um; ``full-r10/crossbar_window.txt``):

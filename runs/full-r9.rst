@@ -871,6 +871,82 @@ the locked cells are freed for it and those it left alone are locked again. Thir
 No net is added but the hold repair's, so these figures rest on the extraction of every net but
 those of the resized cells' pins. No routed run has the mode yet (``full-r9/eco_plan_p1.txt``).
 
+Sizing-only ECO on r23 with boxed guides: variant r24
+-----------------------------------------------------
+
+``make eco ECO_FROM=r23 FLOW_VARIANT=r24 ECO_REPAIRS=2 ECO_THREADS=3 ECO_ANTENNA_ROUNDS=1
+ECO_DETOUR_GUIDES=box`` (flow of commit 817a084). Three attempts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Setting
+     - Result
+   * - 1
+     - ``ECO_REPAIRS=2``, 4 threads
+     - repairs as in the plan p1 (-1.679 to -0.788 ns); 1,034 nets changed, 545 of them routed
+       ones unrouted; stopped at FLW-0909: 35 changed nets with guides more than 400 um beyond
+       their pins
+   * - 2
+     - the same with every layer adjustment at 0 for the incremental route
+       (``ECO_LAYER_ADJUSTMENT=0``, FLW-0919)
+     - stopped at FLW-0909 on 34 nets: free tracks in the global router's model are not the cause
+   * - 3
+     - ``ECO_DETOUR_GUIDES=box``: each detoured net's guides replaced with one box per layer
+       round its pins, one gcell wider (``rsmp_detours::box_guides``, FLW-0920)
+     - 35 nets boxed, none left over 400 um (FLW-0923); routed
+
+Most of the detoured nets are the nets of r22's own repair buffers, which r23 carried already
+routed round the SRAM rows; a net that only had its driver resized was sent the same way again.
+net76303, for one, has its two pins at the same height, 173 um apart; its guides reached 230 um
+north, into the gap between banks. Read on the stopped database of the first attempt.
+
+The router's violations after each pass of the ECO's route went 12,919, 3,751, 1,791 (pass 3),
+881 (9), 273 (14), 68 (22) and 22 at its last pass: all 22 at x = 2,600 to 2,700 um, y = 500 to
+700 um, among lane 3's rotator nets, where the boxed nets of u_lane0/u_farrow_q run (pins at
+x = 2,572 to 2,822 um, y = 528 to 558 um). The antenna round found 23 violations, put in 45
+diodes, unrouted the 31 trunk nets, and its passes went from 2,970 to 23. Its incremental global
+route sent some nets round the SRAM rows again: ``scripts/net_detours.tcl`` on r24's route counts
+31 nets more than 200 um beyond their pins (r22: 81, r18: 16), 10 of them more than 400 um, worst
+net107983 at 1,147 um.
+
+Sign-off, ``signoff run -D variant=r24 --record`` (both modes, all corners):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - r21 (recorded before)
+     - r24
+   * - core_clk setup at ss
+     - -1.484 ns, 38 endpoints
+     - -0.279 ns, 6 endpoints, -0.858 ns in all
+   * - output setup at ss
+     - -1.200 ns on egr_tdata[24]
+     - met, +0.002 ns on egr_tdata[29]
+   * - hold at ff
+     - -0.006 ns on ing_tdata[92]
+     - met, +0.0038 ns on the same endpoint
+   * - antenna nets
+     - 11
+     - 2 (ing_gclk_spine_w_net, net113950)
+   * - slew pins over at ss, tt, ff
+     - 693, 226, 223
+     - 445, 30, 18 (worst 2.213 ns at ss, on net107983)
+   * - capacitance
+     - bank 7's dout1[4], 28.35 fF
+     - the same pin, 28.5 fF
+   * - routing and LVS shorts
+     - none
+     - 1: VSS to u_lane3/u_rotator/net101385 on met1 at (2,657.65, 614.72) um
+
+The worst setup path runs from u_xbar/lane_theta[93] into u_lane2's CORDIC through wire114760,
+the buf_16 of r19's repair, now 0.223 pF in 1.358 ns at ss; its launch register hangs on the west
+spine's tap 3 and the capture register on the east spine's tap 6. An ECO without repairs on r24
+(variant r25: the cells round the markers spread and their nets routed again, one antenna
+round) was running at this record.
+
 ECO without repairs on r15: variant r17
 ---------------------------------------
 

@@ -173,20 +173,64 @@ synthesized cell area without SRAMs.
      - 90,308
      - 599,743
 
-   * - place-e5
-     - e2's resized placement legalized with the crossbar's cells padded by one site (``RSMP_XBAR_PAD=1``, commit bb875f3)
-     - detailed placement; tree and global route running at this record (``full-r10.rst``)
-     - -0.76 after placement (ideal clocks)
+   * - full-r9 (r24)
+     - r23 with the sizing-only ECO, its detoured nets routed within boxes round their pins, one antenna round (``make eco ECO_REPAIRS=2 ECO_DETOUR_GUIDES=box``, commit 817a084)
+     - GDS and sign-off (recorded; ``full-r9.rst``)
+     - -0.279 (sign-off, extracted); -0.788 after the ECO's repairs (its own estimate)
+     - -0.858
+     - +0.0038 (sign-off, ff)
+     - not run (incremental)
+     - 1 short (routing and LVS); 2 antenna nets
+     - 90,308
+     - 599,743
+
+   * - place-e8
+     - e7 with the crossbar's gather and select registers held at the east zone's edge through global placement (``RSMP_XBAR_GATHER=1``, commit 135e2d0)
+     - global route; detailed route running at this record (``place-e8.rst``)
+     - +0.50 after placement (ideal clocks); +0.090 after the tree's repair; -0.149 after the global route's repair (flow estimates)
      - not measured
+     - +0.051 after the global route's repair (flow estimate)
+     - 13
+     - not run
+     - 90,308
+     - 599,743
+
+   * - full-r11 (e7)
+     - e2's global placement with the placement setup repair and the crossbar padded (``RSMP_PLACE_REPAIR=1``, ``RSMP_XBAR_PAD=1``), routed by the flow's stages without antenna rounds, 12 threads
+     - GDS; sign-off stopped (``full-r11.rst``)
+     - -0.06 after placement (ideal clocks); -0.057 after the global route's repair (flow estimate)
+     - not measured
+     - +0.051 after the global route's repair (flow estimate)
+     - 15
+     - router: 279 markers after the first route, all in the crossbar
+     - 90,308
+     - 599,743
+
+   * - place-e6
+     - e2's global placement with the placement setup repair (``RSMP_PLACE_REPAIR=1``, commit 9f89415)
+     - detailed placement (``place-e6.rst``)
+     - -0.05 after placement (ideal clocks)
+     - -0.05
      - not run
      - not run
      - not run
      - 90,308
      - 599,743
 
+   * - place-e5
+     - e2's resized placement legalized with the crossbar's cells padded by one site (``RSMP_XBAR_PAD=1``, commit bb875f3)
+     - global route, not routed (superseded by e7 and e8)
+     - -0.76 after placement (ideal clocks); -0.044 after the global route's repair (flow estimate)
+     - not measured
+     - +0.051 after the global route's repair (flow estimate)
+     - 20
+     - not run
+     - 90,308
+     - 599,743
+
    * - full-r10 (e2)
      - placement trial e2 routed by the flow's own stages (flow of ef4a314, ``RSMP_TRAJ_OUTPUTS=1``), 12 threads
-     - detailed route and the first of three antenna rounds; rounds 2 and 3 stopped; e4 (the route without the rounds) running at this record (``full-r10.rst``)
+     - detailed route and the first of three antenna rounds; rounds 2 and 3 stopped; e4 (the route without the rounds) stopped in its first passes for the runs of e7 (``full-r10.rst``)
      - not measured after routing
      - not measured
      - not measured
