@@ -944,8 +944,12 @@ Sign-off, ``signoff run -D variant=r24 --record`` (both modes, all corners):
 The worst setup path runs from u_xbar/lane_theta[93] into u_lane2's CORDIC through wire114760,
 the buf_16 of r19's repair, now 0.223 pF in 1.358 ns at ss; its launch register hangs on the west
 spine's tap 3 and the capture register on the east spine's tap 6. An ECO without repairs on r24
-(variant r25: the cells round the markers spread and their nets routed again, one antenna
-round) was running at this record.
+(variant r25: ``make eco ECO_FROM=r24 ECO_REPAIRS=0 ECO_DRC=<r24's last router report>
+ECO_DETOUR_GUIDES=box ECO_ANTENNA_ROUNDS=1``, 4 threads) spread the cells round the 23 markers and
+routed their nets again; 7 of its changed nets were boxed. Its route was at 8 markers after its
+passes so far when it was stopped, with no antenna round run, to free memory for two sign-off
+runs: an earlier sign-off run of r24 had been killed by the kernel for lack of memory. It has no
+figure.
 
 ECO without repairs on r15: variant r17
 ---------------------------------------
