@@ -58,5 +58,56 @@ Pictures: ``full-r12/routed_e8.png`` (routed), ``full-r12/placement_e8.png`` (pl
 Sign-off
 --------
 
-``signoff run signoff/rsmp.toml -D variant=e8 --out build/signoff/e8 -j 8`` (no --record) was
-running at this record, beside the recording run of r24.
+``signoff run signoff/rsmp.toml -D variant=e8 --out build/signoff/e8rec -j 8 --record`` (both
+modes, all corners; ``full-r12/signoff_e8.txt``). A first run of the same, without --record,
+gave the same figures. Failing items, each with a row in ``signoff/pending``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - e8
+     - r24 (the ECO line's last, recorded before)
+   * - core_clk setup at ss
+     - -0.168 ns, 4 endpoints, -0.673 ns in all (u_traj/beat_data_q[33] to u_traj/queue_single[3])
+     - -0.279 ns, 6 endpoints
+   * - antenna nets
+     - 211 (no antenna round)
+     - 2
+   * - slew pins over at ss, tt, ff
+     - 242, 0, 0 (worst 0.647 ns, u_history/u_bank1/_32_/B1)
+     - 445, 30, 18
+
+Passing, among others: routing, drc and lvs; hold at every corner (worst +0.0315 ns at ff);
+output setup (worst +3.092 ns, scan_out[6]); no capacitance violation; IR 0.82% (14.8 mV) at
+216.8 mW; port skew 0.398 ns; 0 of 111,524 nets split in the ss extraction
+(``scripts/spef_split_nets.py``).
+
+The project's own checks on sign-off's extraction (``full-r12/clock_tree_e8.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, corner
+     - insertion / skew
+     - cap
+   * - core_clk, ss
+     - 5.825 / 0.668 ns
+     - 3.5 / 0.6 ns: both over
+   * - core_clk, tt; ff
+     - 3.216 / 0.319 ns; 2.135 / 0.203 ns
+     - met
+   * - ing_clk, ss
+     - 5.351 / 0.457 ns
+     - 3.0 / 0.5 ns: insertion over
+   * - ing_clk, tt; ff
+     - 3.005 / 0.291 ns; 1.994 / 0.189 ns
+     - insertion over at tt by 5 ps
+   * - cfg_clk, ss
+     - 1.532 / 0.044 ns
+     - met
+
+Core_clk's skew at ss is over its cap for the first time since r15 (r24: 0.531 ns): the gated
+branch's earliest sink lies at 5.157 ns and the free branch's latest at 5.825 ns. Utilization:
+46.09% at the start, 22.62% final (``make check-utilization``). The chain-flush test passes all
+eight chains on e8's final netlist.

@@ -117,4 +117,4 @@ global router's parasitics:
 Every one of e8's 13 overflows lies in one row of gcells, y = 489.9 to 496.8 um, at the top edge
 of the south SRAM row where the banks' port-1 pins are, as in every run since full-r5; the
 detailed router cleared such overflows in r18. e8 is the placement of run full-r12: its detailed route, at 8 threads without the
-antenna rounds, had not ended at this record.
+antenna rounds, had not ended at this record (it did later: ``full-r12.rst``).

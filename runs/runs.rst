@@ -173,9 +173,20 @@ synthesized cell area without SRAMs.
      - 90,308
      - 599,743
 
+   * - full-r12 (e8)
+     - trial e8 routed by the flow's own stages without antenna rounds, 8 threads (flow of 135e2d0 with ``RSMP_XBAR_PAD=1`` up to the tree)
+     - GDS and sign-off (recorded; ``full-r12.rst``)
+     - -0.168 (sign-off, extracted)
+     - -0.673
+     - +0.0315 (sign-off, ff)
+     - 13
+     - router 0 at pass 21; routing, drc, lvs clean; 211 antenna nets
+     - 90,308
+     - 599,743
+
    * - full-r9 (r24)
      - r23 with the sizing-only ECO, its detoured nets routed within boxes round their pins, one antenna round (``make eco ECO_REPAIRS=2 ECO_DETOUR_GUIDES=box``, commit 817a084)
-     - GDS and sign-off (recorded; ``full-r9.rst``)
+     - GDS and sign-off (recorded at commit b3a65d5, then replaced by e8; ``full-r9.rst``)
      - -0.279 (sign-off, extracted); -0.788 after the ECO's repairs (its own estimate)
      - -0.858
      - +0.0038 (sign-off, ff)
@@ -186,7 +197,7 @@ synthesized cell area without SRAMs.
 
    * - place-e8
      - e7 with the crossbar's gather and select registers held at the east zone's edge through global placement (``RSMP_XBAR_GATHER=1``, commit 135e2d0)
-     - global route; detailed route running at this record (``place-e8.rst``)
+     - global route; routed as run full-r12 (``place-e8.rst``)
      - +0.50 after placement (ideal clocks); +0.090 after the tree's repair; -0.149 after the global route's repair (flow estimates)
      - not measured
      - +0.051 after the global route's repair (flow estimate)

@@ -9,56 +9,43 @@ egress stream. A request/acknowledge register port on `cfg_clk` (25 MHz) holds c
 status. `ing_clk` and `core_clk` can be stopped on request. The block is a flat 4:1 strip of about
 5.0 x 1.25 mm.
 
-![routed layout](runs/full-r9/routed_r24.png)
+![routed layout](runs/full-r12/routed_e8.png)
 
-Routed layout of run full-r9 (variant r24): the eight SRAMs in two rows, control and ingest to the
+Routed layout of run full-r12 (variant e8): the eight SRAMs in two rows, control and ingest to the
 west, the lanes and crossbar to the east, egress registers along the east edge, the bank data
 buses and the clock trunk in the centre channel. Placement picture:
-`runs/full-r5/placement_r6.png`; congestion map: `runs/full-r8/`; IR maps and excerpts (worst
-paths, clock tree, router, sign-off summary; r24's files end in `_r24`): `runs/full-r9/`.
+`runs/full-r12/placement_e8.png`; congestion map: `runs/full-r8/`; e8's IR maps and excerpts
+(worst paths, clock tree, sign-off summary): `runs/full-r12/`; r24's: `runs/full-r9/`.
 
 ## Status
 
-Not signed off. The recorded sign-off run is of run full-r9, variant r24 (`signoff run
--D variant=r24 --record`, both modes, all three corners; figures in `runs/signoff.csv`). r24 is
-the last of a line of ECO stages on r18 (the flow of commit 9e965a3 from r13's placement, routed
-by the flow of 62f4ded): r19, a repair ECO; r21, every clock trunk net routed again whole; r22,
-a second repair ECO; r23, three antenna rounds; and r24, a sizing-only ECO on r23 (`make eco
-ECO_FROM=r23 ECO_REPAIRS=2 ECO_DETOUR_GUIDES=box ECO_ANTENNA_ROUNDS=1`, flow of commit 817a084).
-It ended SIGNOFF OPEN: every failing item of r24 has a row in `signoff/pending`
-(`runs/full-r9/signoff_r24.txt`). The RTL of every flow figure is commit
-3c74e4e, which is also the RTL of this commit. Records: `runs/full-r9.rst` (r13 to r24),
-`runs/place-e8.rst`, `runs/place-e6.rst`, `runs/full-r11.rst`, `runs/full-r10.rst`,
-`runs/place-e1.rst`, `runs/clock-c1.rst`, `runs/place-b1.rst` to `place-b3.rst`, `runs/full-r8.rst`,
-`runs/full-r7.rst`, `runs/runs.rst`. The bench, coverage and mutant figures are from this
-commit's bench.
+Not signed off. The recorded sign-off run is of run full-r12, variant e8 (`signoff run
+-D variant=e8 --record`, both modes, all three corners; figures in `runs/signoff.csv`): the
+placement of trial e8 (the flow's defaults of commit 93292c9, with the crossbar padded up to the
+tree, `RSMP_XBAR_PAD = 1`), routed by the flow's own stages without antenna rounds, and no ECO.
+It ended SIGNOFF OPEN: every failing item of e8 has a row in `signoff/pending`
+(`runs/full-r12/signoff_e8.txt`). The RTL of every flow figure is commit 3c74e4e, which is also
+the RTL of this commit. Records: `runs/full-r12.rst` (e8 routed), `runs/place-e8.rst`,
+`runs/full-r9.rst` (r13 to r24), `runs/place-e6.rst`, `runs/full-r11.rst`, `runs/full-r10.rst`,
+`runs/place-e1.rst`, `runs/clock-c1.rst`, `runs/place-b1.rst` to `place-b3.rst`,
+`runs/full-r8.rst`, `runs/full-r7.rst`, `runs/runs.rst`. The bench, coverage and mutant figures
+are from this commit's bench.
 
-Against r21, the previous recorded run (sign-off of each):
+Against r24 (recorded at commit b3a65d5) and r21 (recorded before it), sign-off of each:
 
-| Item | r21 | r24 | What changed |
+| Item | r21 | r24 | e8 |
 |---|---|---|---|
-| core_clk setup at ss | -1.484 ns, 38 endpoints | -0.279 ns, 6 endpoints (-0.858 ns in all) | sizing-only repairs on r23's extraction; no new net but hold buffers |
-| output setup at ss | -1.200 ns on egr_tdata[24] | met, +0.002 ns | the same sizing |
-| hold at ff | -0.006 ns, 1 endpoint | met, +0.0038 ns | met since r23 (+0.0044 ns), after its antenna rounds |
-| antenna nets | 11 | 2 | r23's rounds (0 nets); r24's one round left a trunk spine net over the ratio |
-| slew pins over at ss, tt, ff | 693, 226, 223 | 445, 30, 18 | 230 drivers resized for slew |
-| capacitance | bank 7's dout1[4], 28.35 fF | the same pin, 28.5 fF | |
-| routing, lvs | clean | 1 short, VSS to a lane 3 rotator net | the ECO's router left 22 markers beside the nets it routed within boxes |
-| drc | clean | clean | |
+| core_clk setup at ss | -1.484 ns, 38 endpoints | -0.279 ns, 6 endpoints | -0.168 ns, 4 endpoints (-0.673 ns in all) |
+| output setup at ss | -1.200 ns on egr_tdata[24] | met, +0.002 ns | met, +3.092 ns (scan_out[6]) |
+| hold at ff | -0.006 ns, 1 endpoint | met, +0.0038 ns | met, +0.0315 ns |
+| antenna nets | 11 | 2 | 211 (no antenna round has run) |
+| slew pins over at ss, tt, ff | 693, 226, 223 | 445, 30, 18 | 242, 0, 0 |
+| capacitance | bank 7's dout1[4], 28.35 fF | the same pin, 28.5 fF | none |
+| routing, lvs | clean | 1 short | clean |
+| drc | clean | clean | clean |
+| power; wire | 249.5 mW | 249.7 mW; 5.92 m | 216.8 mW; 4.16 m |
 
-The repair ECOs diverged because the incremental global route sends the nets that they change
-round the SRAM rows when the centre channel is full (read on r22: wire114995's net has its pins
-within 252 x 25 um and its wire over 740 x 631 um, 0.649 pF against an estimate of 0.049 pF).
-More free tracks for that route did not help (34 nets against 35). The ECO stage now replaces the
-guides of such nets with boxes round their pins (`ECO_DETOUR_GUIDES=box`) or stops
-(`ECO_DETOUR_LIMIT`), and repairs by sizing alone with `ECO_REPAIRS=2`. In r24 its repairs,
-estimated at -0.788 ns, signed off at -0.279 ns. Its antenna round's own incremental route still
-detoured nets (31 beyond 200 um, 10 beyond 400 um; the worst carries the worst slew pin). An ECO
-without repairs on r24 (variant r25), to clear the markers round the short, was stopped in its
-route at 8 router markers, to free memory for the sign-off runs; it has no figure.
-
-The placement has moved on since r13, and no routed run of the new placement has a sign-off figure
-yet:
+e8 is the first placement with all of the new placement steps:
 
 - Output registers beside their pins (commit 9ca9252; before it, 72 of the 101 egress registers
   sat 4.3 mm from their pins, the cause of r21's output miss) and the trajectory unit's lane
@@ -74,8 +61,25 @@ yet:
   stage lies in the east zone as the plan draws it: trial e8 has core_clk at +0.50 ns after
   placement, the window 35% full with no crossbar cell in it, the lanes 91 to 94% in the east
   zone, and at global route 13 overflows and 5.39 m of wire (e7: 15 and 5.88 m)
-  (`runs/place-e8.rst`). It is on by default; e8's detailed route (run full-r12) was running at
-  this commit.
+  (`runs/place-e8.rst`). Routed (run full-r12), the router reached 0 violations at its 22nd
+  pass, in about 40 minutes at 8 threads (`runs/full-r12.rst`).
+
+e8 has had no ECO. Its open items are the ones an ECO with antenna rounds and sizing-only repairs
+addresses (211 antenna nets, 242 slew pins at ss, setup -0.168 ns in the trajectory unit's
+segment queue), and the clock insertion caps.
+
+The ECO line on r18's placement ended with r24, a sizing-only ECO on r23 (`make eco
+ECO_FROM=r23 ECO_REPAIRS=2 ECO_DETOUR_GUIDES=box ECO_ANTENNA_ROUNDS=1`, flow of commit 817a084;
+`runs/full-r9.rst`). The repair ECOs before it (r19, r22) diverged because the incremental global
+route sends the nets that they change round the SRAM rows when the centre channel is full (read
+on r22: wire114995's net has its pins within 252 x 25 um and its wire over 740 x 631 um, 0.649 pF
+against an estimate of 0.049 pF). More free tracks for that route did not help (34 nets against
+35). The ECO stage now replaces the guides of such nets with boxes round their pins
+(`ECO_DETOUR_GUIDES=box`) or stops (`ECO_DETOUR_LIMIT`), and repairs by sizing alone with
+`ECO_REPAIRS=2`. In r24 its repairs, estimated at -0.788 ns, signed off at -0.279 ns. Its antenna
+round's own incremental route still detoured nets (31 beyond 200 um, 10 beyond 400 um), and its
+router left one short beside the boxed nets. An ECO without repairs on r24 (variant r25) was
+stopped in its route at 8 router markers, to free memory for the sign-off runs.
 
 Finding B1's register and driver placement (`flow/sram_registers.tcl`) is in the flow but off
 (`RSMP_SRAM_DRIVERS = 0`). In placement trial b1 the 352 register-driven inputs lay between 0.06
@@ -100,26 +104,26 @@ change needs a reason from a report, a review or a failing test, named in its co
 | bench, 12 runs from the specification | 12 of 12 pass | `make bench` | met |
 | coverage 90% of lines and branches | 100% of 607 lines, 100% of 208 branches | `make coverage` | met |
 | mutants: 26 of 30, 14 of 20 in control | 29 of 30, 14 of 20 | `signoff --only mutants` | met |
-| core_clk 12.5 ns at ss_100C_1v60 | -0.279 ns at ss, 6 endpoints (u_xbar/lane_theta[93] into u_lane2's CORDIC, through wire114760, a buffer of the first repair ECO); r21 -1.484 ns; r18 +0.118 ns | full-r9 (r24), sign-off | open |
-| ing_clk 10 ns, cfg_clk 40 ns at ss | ing met; the reset ports' 2 ns bound met; cfg met; output setup met, +0.002 ns on egr_tdata[29] (r21: -1.200 ns) | full-r9 (r24), sign-off | met |
-| hold at every corner | ss +0.172 ns, tt +0.052 ns, ff +0.0038 ns (ing_tdata[92]) in both modes; r21 -0.006 ns at ff | full-r9 (r24), sign-off | met |
-| recovery and removal in func and shift | func recovery +0.482 ns at ss; func removal +0.106 ns at ff, +0.369 ns at ss; shift removal +0.288 ns at ss, +0.131 ns at ff | full-r9 (r24), sign-off | met |
-| core_clk insertion 3.5 ns, skew 0.6 ns at every corner | 6.067 / 0.531 ns at ss, 3.358 / 0.261 ns at tt, 2.208 / 0.173 ns at ff; r21 6.047 / 0.570 ns at ss; three attempts (runs full-r7, full-r9, clock-c1) missed the cap at ss, limited by the trunk (about 3.1 ns at ss to a far tap) | full-r9 (r24), `make check-clock-tree` on sign-off's extraction | insertion open at ss, skew met |
-| ing_clk, cfg_clk insertion 3.0 ns, skew 0.5 ns | ing 5.683 / 0.551 ns at ss, 3.175 / 0.305 ns at tt, 2.101 / 0.203 ns at ff; cfg 1.717 / 0.181 ns at ss | full-r9 (r24), same | ing open at ss (insertion, skew) and tt (insertion), cfg met |
-| port skew (sign-off's clocks check) | 0.440 ns, worst of the three clocks (r21: 0.468 ns) | full-r9 (r24), sign-off | met |
-| gated and free branches balanced (finding B2) | core means 5.731 / 5.787 ns at ss (0.056 ns apart), ing 5.246 / 5.143 ns (0.103 ns) | full-r9 (r24), `make check-clock-tree` | met |
-| scan: chains core 6, ing 1, cfg 1, stitched by placement | 8 chains, 8,378 registers; the flush test passes all 8 on the placed netlist and on r24's final netlist, and fails on each of its five broken netlists | `make scan-flush` (CI: placed); full-r9 (r24) final netlist | met |
+| core_clk 12.5 ns at ss_100C_1v60 | -0.168 ns at ss, 4 endpoints (u_traj/beat_data_q[33] to u_traj/queue_single[3]); r24 -0.279 ns; r21 -1.484 ns | full-r12 (e8), sign-off | open |
+| ing_clk 10 ns, cfg_clk 40 ns at ss | ing met; the reset ports' 2 ns bound met; cfg met; output setup met (worst +3.092 ns, scan_out[6]) | full-r12 (e8), sign-off | met |
+| hold at every corner | ss +0.260 ns, tt +0.095 ns, ff +0.0315 ns in both modes; r24 +0.0038 ns at ff | full-r12 (e8), sign-off | met |
+| recovery and removal in func and shift | func recovery +0.097 ns at ss; func removal +0.396 ns at ss, +0.109 ns at ff; shift removal +0.341 ns at ss, +0.146 ns at ff | full-r12 (e8), sign-off | met |
+| core_clk insertion 3.5 ns, skew 0.6 ns at every corner | 5.825 / 0.668 ns at ss, 3.216 / 0.319 ns at tt, 2.135 / 0.203 ns at ff; r24 6.067 / 0.531 ns at ss; three attempts (runs full-r7, full-r9, clock-c1) missed the insertion cap at ss, limited by the trunk (about 3.1 ns at ss to a far tap) | full-r12 (e8), `make check-clock-tree` on sign-off's extraction | open at ss (insertion; skew, 0.068 ns over) |
+| ing_clk, cfg_clk insertion 3.0 ns, skew 0.5 ns | ing 5.351 / 0.457 ns at ss, 3.005 / 0.291 ns at tt, 1.994 / 0.189 ns at ff; cfg 1.532 / 0.044 ns at ss | full-r12 (e8), same | ing insertion open at ss and tt (by 5 ps), skew met; cfg met |
+| port skew (sign-off's clocks check) | 0.398 ns, worst of the three clocks (r24: 0.440 ns) | full-r12 (e8), sign-off | met |
+| gated and free branches balanced (finding B2) | core means 5.474 / 5.642 ns at ss (0.168 ns apart), ing 4.952 / 5.014 ns (0.062 ns); skew across both branches: core 0.668 ns, ing 0.457 ns at ss | full-r12 (e8), `make check-clock-tree` | open at ss: core skew over its 0.6 ns cap (r24: 0.531 ns) |
+| scan: chains core 6, ing 1, cfg 1, stitched by placement | 8 chains, 8,378 registers; the flush test passes all 8 on the placed netlist and on e8's final netlist, and fails on each of its five broken netlists | `make scan-flush` (CI: placed); full-r12 (e8) final netlist | met |
 | read address to egress at most 14 core cycles, fixed | 12 from the SRAM's sampling edge (13 from the address register) | RTL assertion, every bench run | met |
-| starting utilization 46% | 46.09%; final 25.16% of the free area | full-r9 (r24), `make check-utilization` | met |
-| global route without overflow | 14 overflows on the first route, left to the detailed router (r15: 22); trials e7: 15, e8: 13, all at the south SRAM row's pin edge | full-r9 (r18); place-e6, place-e8 | open |
+| starting utilization 46% | 46.09%; final 22.62% of the free area | full-r12 (e8), `make check-utilization` | met |
+| global route without overflow | 13 overflows on e8's first route, all at the south SRAM row's pin edge, left to the detailed router, which ended at 0 violations (r18: 14) | full-r12 (e8); full-r9 (r18) | open |
 | placed core_clk within 5% of the period at ss (-0.625 ns or better) | +0.50 ns (trial e8, the flow's defaults but for the crossbar padding); e7 -0.06 ns, e6 -0.05 ns; e2 -0.70 ns without the placement repair; ing_clk +1.71 ns, cfg_clk met (e8) | place-e8, place-e6, `scripts/place_timing.tcl` | met in trials e6, e7 and e8; no routed run has it yet |
-| detailed route without violations; drc, lvs | 1 short in sign-off's routing and lvs checks (VSS to u_lane3/u_rotator/net101385); drc clean; r21 clean | full-r9 (r24), sign-off | open |
-| antenna rules | 2 nets over (r21: 11, r18: 272): ing_gclk_spine_w_net (2,463.47 against 400.00) and net113950 (699.62 against 400.00); r23 (not recorded): 0 | full-r9 (r24), sign-off | open |
-| slew and capacitance limits | 445 pins over at ss, 30 at tt, 18 at ff (r21: 693, 226, 223); worst 2.213 ns at ss on net107983, a net detoured round the SRAM rows; 12 listed SRAM inputs over 0.5 ns (worst bank 1's din0[19], 0.704 ns); capacitance: bank 7's dout1[4] at 28.5 fF against 27.56 fF at ss | full-r9 (r24), sign-off | open |
-| gate-level simulation, logic checks | gatesim (24 items: synthesized and final netlists), structure, equiv, rtl and crossings pass | full-r9 (r24), sign-off | met |
-| static IR drop 3% per rail (plan), 5% (sign-off) | 1.03% (18.6 mV, VSS; VDD 18.3 mV) at 249.7 mW, fed at both ends of each met5 strap | full-r9 (r24), sign-off | met |
-| SRAM input transition 0.040 ns (finding B1) | 156 SRAM input pins over 0.040 ns at ss, 12 of them over 0.5 ns (worst 0.704 ns); listed under [[timing.macro_pin]] with the slew measured in r21 (`signoff/sram_pins.toml`, not renewed from r24) | full-r9 (r24), sign-off | open: the drivers beside the pins are not in the flow |
-| about 40,000 placed cells | 90,308 synthesized; 124,288 placed after routing (sign-off's count), at COEF_W 10 | full-r9 (r24) | off the plan's size; COEF_W is at its lowest accepted value |
+| detailed route without violations; drc, lvs | router 0 violations at its 22nd pass; sign-off's routing, drc and lvs clean; 0 of 111,524 nets split | full-r12 (e8), sign-off | met |
+| antenna rules | 211 nets over: the flow's route ran without antenna rounds, and no ECO has run on e8; r24: 2; r23: 0 | full-r12 (e8), sign-off | open |
+| slew and capacitance limits | 242 pins over at ss, none at tt or ff (r24: 445, 30, 18); worst 0.647 ns at ss (u_history/u_bank1/_32_/B1); 7 SRAM inputs over 0.5 ns (worst bank 5's din0[15], 0.531 ns); no capacitance violation (r24: bank 7's dout1[4]) | full-r12 (e8), sign-off | slew open at ss; capacitance met |
+| gate-level simulation, logic checks | gatesim (24 items: synthesized and final netlists), structure, equiv, rtl and crossings pass | full-r12 (e8), sign-off | met |
+| static IR drop 3% per rail (plan), 5% (sign-off) | 0.82% (14.8 mV, VSS; VDD 14.6 mV) at 216.8 mW, fed at both ends of each met5 strap | full-r12 (e8), sign-off | met |
+| SRAM input transition 0.040 ns (finding B1) | 150 SRAM input pins over 0.040 ns at ss, 7 of them over 0.5 ns (worst 0.531 ns); listed under [[timing.macro_pin]] with the slew measured in r21 (`signoff/sram_pins.toml`, not renewed) | full-r12 (e8), sign-off | open: the drivers beside the pins are not in the flow |
+| about 40,000 placed cells | 90,308 synthesized; 116,957 placed after routing (sign-off's count), at COEF_W 10 | full-r12 (e8) | off the plan's size; COEF_W is at its lowest accepted value |
 
 ## Use
 
@@ -228,41 +232,34 @@ Closed:
 - The cause of the repair ECOs' divergence (r19, r22): their new nets were routed round the SRAM
   rows by the incremental global route (`runs/full-r9.rst`); a routed-detour report
   (`make net-detours`, seen to fail on an unrouted database) and a guide check in the ECO stage.
-- Run full-r9 (r24, the sizing-only ECO on r23 with boxed guides) to GDS and sign-off (recorded):
+- Run full-r12 (e8) to GDS and sign-off (recorded): router 0 violations, routing, drc and lvs
+  clean, output setup and hold met at every corner, no capacitance violation, no slew pin over at
+  tt or ff, IR 0.82%.
+- Run full-r9 (r24, the sizing-only ECO on r23 with boxed guides) to GDS and sign-off (recorded at commit b3a65d5):
   output setup and hold met at every corner, core_clk setup from -1.484 to -0.279 ns, antenna
   nets from 11 to 2, slew pins at ss from 693 to 445, drc clean, no split net.
 - Placed timing within 5% of each period at ss: trials e6, e7 and e8 (placement setup repair).
 - The crossbar's select stage in the east zone, as the plan draws it (trial e8; the gather and
   select registers held at the zone's edge through global placement).
 
-Open (each failing sign-off item of r24 has a row in `signoff/pending`):
-- core_clk setup -0.279 ns at ss, 6 endpoints (r24; r21 -1.484 ns). The worst path still runs
-  through wire114760, a buf_16 of the first repair ECO (r19), 0.223 pF in 1.358 ns at ss, from a
-  register on the west spine's tap 3 to one on the east spine's tap 6.
-- One short in r24, VSS to u_lane3/u_rotator/net101385 on met1 (sign-off's routing and lvs
-  checks). The ECO's router left 22 markers there, beside the nets that it routed within boxes
-  round their pins. Variant r25 (an ECO without repairs on r24, the cells round the markers
-  spread) was stopped in its route at 8 router markers, to free memory for the sign-off runs.
-- 2 antenna nets (r24): the ing_clk west spine net, which the antenna round routed again whole
-  with no round after it, and net113950.
-- Slew: 445 pins over at ss, 30 at tt, 18 at ff (r24); the worst, 2.213 ns at ss, on net107983,
-  which the antenna round's incremental global route sent round the SRAM rows; 12 of the listed
-  SRAM inputs over 0.5 ns.
-- Capacitance: bank 7's dout1[4], 28.5 fF against 27.56 fF at ss (r24; r18 and r21 28.35 fF).
-- The ECO's antenna rounds reroute nets by the incremental global route without the boxed guides,
-  and some of them detour again (r24: 10 nets more than 400 um beyond their pins).
-- The new placement (output registers at their pins, trajectory outputs west, placement repair,
-  crossbar select stage east: trial e8) has no routed sign-off figure yet. e2 and e7, before the
-  select stage moved east, routed with 216 and 279 markers in the crossbar (runs full-r10,
-  full-r11). e8's route (run full-r12) was running at this commit.
-- Clock insertion over the plan's caps at ss (core 6.067 ns, ing 5.683 ns) and ing_clk at tt
-  (3.175 ns); ing_clk skew 0.551 ns at ss (r24). Three attempts have missed the caps at ss
-  (design review, finding B3); the trunk from the root gate to a far tap takes about 3.1 ns at
-  ss against the plan's 2.2 ns.
-- Global route leaves overflows on its first route (r18: 14; trial e8: 13), all at the top edge of
-  the lower SRAM row (y = 489.9 to 496.8 um); the detailed router cleared them in r18.
-- SRAM input transitions (finding B1): 156 SRAM input pins over the macro's 0.040 ns at ss, 12 of
-  them over 0.5 ns (r24), listed under [[timing.macro_pin]] with r21's measured slew. The step
+Open (each failing sign-off item of e8 has a row in `signoff/pending`):
+- core_clk setup -0.168 ns at ss, 4 endpoints, in the trajectory unit's segment queue (e8, the
+  flow's own route with no ECO).
+- 211 antenna nets (e8): the flow's route ran without antenna rounds (in run full-r10 the flow's
+  first round took the router from 216 to 508 markers). The ECO's rounds took r22's 13 nets to 0.
+- Slew: 242 pins over at ss (e8), none at tt or ff; 7 of the SRAM inputs over 0.5 ns.
+- Next: a sizing-only ECO with antenna rounds on e8 (`make eco ECO_FROM=e8 ECO_REPAIRS=2
+  ECO_DETOUR_GUIDES=box`). The ECO's antenna rounds reroute nets by the incremental global route
+  without the boxed guides, and in r24 some of them detoured again (10 nets more than 400 um
+  beyond their pins).
+- Clock insertion over the plan's caps at ss (core 5.825 ns, ing 5.351 ns) and ing_clk at tt
+  (3.005 ns), and core_clk skew 0.668 ns at ss (e8). Three attempts have missed the insertion caps
+  at ss (design review, finding B3); the trunk from the root gate to a far tap takes about 3.1 ns
+  at ss against the plan's 2.2 ns.
+- Global route leaves overflows on its first route (e8: 13; r18: 14), all at the top edge of the
+  lower SRAM row (y = 489.9 to 496.8 um); the detailed router cleared them in both.
+- SRAM input transitions (finding B1): 150 SRAM input pins over the macro's 0.040 ns at ss, 7 of
+  them over 0.5 ns (e8), listed under [[timing.macro_pin]] with r21's measured slew. The step
   that gives each input a buf_16 and puts its register beside the pin (`flow/sram_registers.tcl`)
   is off in the flow; a placement trial gave 0.06 to 0.08 ns at ss, still over 0.040 ns, as the
   plan's review expects of any cell. That trial (b1) overflowed at global route (340) and was
@@ -270,7 +267,10 @@ Open (each failing sign-off item of r24 has a row in `signoff/pending`):
 - Zones: in trial e8 the lanes lie 91 to 94% in the east zone and the trajectory unit 97% in the
   west zone (`scripts/zone_fraction.tcl`); the ingest FIFO only 8.5% in the west zone, and a
   placement region for it failed twice.
-- Hand-off views: `make handoff FLOW_VARIANT=r24` wrote all of them from r24's database (GDS, an
+- The crossbar padding (`RSMP_XBAR_PAD`), which e8 used up to the tree, is off by default: on the
+  base floorplan the detailed placement left a cell inside another's padding (DPL-0033). So `make`
+  with the defaults builds e8's flow without the padding; that build has not been routed.
+- Hand-off views: `make handoff FLOW_VARIANT=e8` wrote all of them from e8's database (GDS, an
   abstract LEF, pin order, netlist, SPEF at max and min RC, resolved SDC for func and shift,
   Liberty at ss_100C_1v60 and ff_n40C_1v95, each corner from an OpenROAD run of its own, without
   the ports' driving cells). No database is signed off, so they are not the hand-off yet.
