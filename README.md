@@ -140,7 +140,7 @@ lock,design,bench,mutants`, the four-state check in Icarus, the flow through pla
 insertion and stitching), `signoff run --early` on the placed database, the floorplan check and
 the scan chain-flush test on the placed netlist. It passed in 46 minutes (2,781 s, beside a route and an ECO) on commit 93292c9, which has the
 placement setup repair and the crossbar gather hold on by default, in a clean clone with an empty
-HOME. Later commits add records and README text only.
+HOME. Later commits change only records, the README and `signoff/pending`.
 
 | Target | What it does |
 |---|---|
