@@ -68,8 +68,8 @@ namespace eval rsmp_reset_branches {
   # -0.415 ns at ss, -0.154 ns at ff). One delay cell goes between the bypass gate and the output
   # gate. That net carries only the shift path: in func test_mode holds the gate's output high, so
   # neither the ports' 2 ns bound nor func recovery sees the cell, and shift recovery has a 40 ns
-  # period. The bypass gate is the one cell of the synchronizer with two or more inputs, none of
-  # them driven from inside it.
+  # period. The bypass gate is the one combinational cell of the synchronizer with two or more
+  # inputs, none of them driven from inside it.
   proc bypass {cell prefix} {
     set syncs [lsort -unique [lmap pin [get_pins -hierarchical u_rst_sync_*/stage*/RESET_B] {
       regsub {/.*$} [get_full_name $pin] {}
@@ -82,6 +82,10 @@ namespace eval rsmp_reset_branches {
       set gates {}
       foreach inst [$block getInsts] {
         if {[string first "$sync/" [$inst getName]] != 0} {
+          continue
+        }
+        # a foreign reset's first stage takes the port at its data pin: registers are not the gate
+        if {[$inst findITerm CLK] ne "NULL"} {
           continue
         }
         set inputs 0

@@ -49,6 +49,8 @@ module rsmp
   logic ing_gate_en;
   logic core_gate_open;
   logic ing_gate_open;
+  logic ing_gate_hold;
+  logic ing_catch_en;
 
   // resets, each named after its source and the domain it is synchronized to
   logic core_rst_core_n;
@@ -141,9 +143,10 @@ module rsmp
     .gclk       (core_fclk)
   );
 
+  // the ingest gate also pulses once for a beat caught while it is closed
   rsmp_clkgate u_cg_ing (
     .clk        (ing_clk),
-    .gate       (ing_gate_en),
+    .gate       (ing_gate_en || ing_gate_hold),
     .test_enable(test_mode),
     .gclk       (ing_gclk)
   );
@@ -160,56 +163,80 @@ module rsmp
   assign ing_gate_open = ing_gate_en || test_mode;
 
   // reset synchronizers
-  rsmp_rst_sync u_rst_sync_core (
+  rsmp_rst_sync #(
+    .FOREIGN(1'b0)
+  ) u_rst_sync_core (
     .clk      (core_fclk),
+    .own_rst_n(core_rst_n),
     .rst_in_n (core_rst_n),
     .test_mode(test_mode),
     .rst_out_n(core_rst_core_n)
   );
 
-  rsmp_rst_sync u_rst_sync_ing (
+  rsmp_rst_sync #(
+    .FOREIGN(1'b0)
+  ) u_rst_sync_ing (
     .clk      (ing_fclk),
+    .own_rst_n(ing_rst_n),
     .rst_in_n (ing_rst_n),
     .test_mode(test_mode),
     .rst_out_n(ing_rst_ing_n)
   );
 
-  rsmp_rst_sync u_rst_sync_cfg (
+  rsmp_rst_sync #(
+    .FOREIGN(1'b0)
+  ) u_rst_sync_cfg (
     .clk      (cfg_clk),
+    .own_rst_n(cfg_rst_n),
     .rst_in_n (cfg_rst_n),
     .test_mode(test_mode),
     .rst_out_n(cfg_rst_cfg_n)
   );
 
-  rsmp_rst_sync u_rst_sync_core_ing (
+  rsmp_rst_sync #(
+    .FOREIGN(1'b1)
+  ) u_rst_sync_core_ing (
     .clk      (ing_fclk),
+    .own_rst_n(ing_rst_n),
     .rst_in_n (core_rst_n),
     .test_mode(test_mode),
     .rst_out_n(core_rst_ing_n)
   );
 
-  rsmp_rst_sync u_rst_sync_ing_core (
+  rsmp_rst_sync #(
+    .FOREIGN(1'b1)
+  ) u_rst_sync_ing_core (
     .clk      (core_fclk),
+    .own_rst_n(core_rst_n),
     .rst_in_n (ing_rst_n),
     .test_mode(test_mode),
     .rst_out_n(ing_rst_core_n)
   );
 
-  rsmp_rst_sync u_rst_sync_core_cfg (
+  rsmp_rst_sync #(
+    .FOREIGN(1'b1)
+  ) u_rst_sync_core_cfg (
     .clk      (cfg_clk),
+    .own_rst_n(cfg_rst_n),
     .rst_in_n (core_rst_n),
     .test_mode(test_mode),
     .rst_out_n(core_rst_cfg_n)
   );
 
-  rsmp_rst_sync u_rst_sync_ing_cfg (
+  rsmp_rst_sync #(
+    .FOREIGN(1'b1)
+  ) u_rst_sync_ing_cfg (
     .clk      (cfg_clk),
+    .own_rst_n(cfg_rst_n),
     .rst_in_n (ing_rst_n),
     .test_mode(test_mode),
     .rst_out_n(ing_rst_cfg_n)
   );
 
-  // either reset restarts the channel, so each side's channel logic takes both
+  // Either reset restarts the channel, so each side's channel logic takes both. Another domain's
+  // reset arrives through a synchronizer on this domain's clock, asserted and released at its
+  // edges, so the channel clear that it sets changes only at those edges, also in the registers
+  // that it does not reset.
   assign core_channel_rst_n = core_rst_core_n && ing_rst_core_n;
   assign ing_channel_rst_n = ing_rst_ing_n && core_rst_ing_n;
   assign status_rst_n = cfg_rst_cfg_n && core_rst_cfg_n && ing_rst_cfg_n;
@@ -226,7 +253,8 @@ module rsmp
     .quiesce    (quiesce),
     .trj_ready  (trj_ready),
     .tvalid     (1'b0),
-    .idle_cycles('0)
+    .idle_cycles('0),
+    .catch_en   ()
   );
 
   rsmp_clkctl #(
@@ -240,7 +268,8 @@ module rsmp
     .quiesce    (),
     .trj_ready  (1'b0),
     .tvalid     (ing_tvalid),
-    .idle_cycles(ing_idle_cycles)
+    .idle_cycles(ing_idle_cycles),
+    .catch_en   (ing_catch_en)
   );
 
   // register file and its crossings
@@ -345,6 +374,8 @@ module rsmp
     .clk_free   (ing_fclk),
     .rst_n      (ing_channel_rst_n),
     .gate_open  (ing_gate_open),
+    .catch_en   (ing_catch_en),
+    .gate_hold  (ing_gate_hold),
     .ing_tdata  (ing_tdata),
     .ing_tvalid (ing_tvalid),
     .restart_req(restart_ing_req),

@@ -18,10 +18,21 @@ module rsmp_clkctl
 
   // ingest quiescence
   input  logic              tvalid,
-  input  logic [IDLE_W-1:0] idle_cycles
+  input  logic [IDLE_W-1:0] idle_cycles,
+
+  // ingest: the gate is closed, but a beat that meets it is still taken in
+  output logic              catch_en
 );
 
+  // Edges with the acknowledge high and the synchronized request still high after which the
+  // upstream has certainly seen the acknowledge with the request high. The synchronized request
+  // lags the pin by two edges; one more edge covers an upstream that sampled the pin just before
+  // the synchronizer's first stage did.
+  localparam int CONFIRM_CYCLES = 4;
+  localparam int CONFIRM_W = $clog2(CONFIRM_CYCLES + 1);
+
   logic              req_sync;
+  logic              rst_level_n;
   logic              stop_q;
   logic              gate_q;
   logic              ack_q;
@@ -40,15 +51,26 @@ module rsmp_clkctl
     .q    (req_sync)
   );
 
+  // The domain reset is asserted at any phase of clk, and these flops take it as data: it reaches
+  // them only through a synchronizer of their own, so that it changes at an edge of clk.
+  rsmp_sync u_rst_level_sync (
+    .clk  (clk),
+    .rst_n(1'b1),
+    .d    (rst_n),
+    .q    (rst_level_n)
+  );
+
   // these flops take the domain reset as a level, not as an asynchronous reset: held in reset
   // with the request low they return to run, with the request high they keep their stop
-  assign in_reset = !rst_n;
+  assign in_reset = !rst_level_n;
   assign follow_reset = in_reset && !req_sync;
 
-  // a stop asked for during a reset starts when the reset ends
+  // A stop asked for during a reset starts when the reset ends. A stop whose synchronized request
+  // falls before the acknowledge has risen is abandoned: the gate stays or opens again, and the
+  // acknowledge never rises, since the upstream may already have resumed.
   assign start = req_sync && !in_reset && !stop_q && !ack_q && gate_q;
-  assign close = stop_q && gate_q && quiet;
-  assign reopen = stop_q && ack_q && !req_sync;
+  assign close = stop_q && gate_q && quiet && req_sync;
+  assign reopen = stop_q && !req_sync;
 
   always_ff @(posedge clk) begin
     if (follow_reset) begin
@@ -68,8 +90,9 @@ module rsmp_clkctl
         gate_q <= 1'b1;
       end
 
-      // ack rises after the gate has closed and falls after it has opened
-      if (stop_q && !gate_q) begin
+      // ack rises after the gate has closed, only with the request high, and falls after the
+      // gate has opened
+      if (stop_q && !gate_q && req_sync) begin
         ack_q <= 1'b1;
       end else if (!stop_q && gate_q) begin
         ack_q <= 1'b0;
@@ -84,7 +107,8 @@ module rsmp_clkctl
   // quiescence
   generate
     if (INGEST) begin : g_ingest
-      logic [IDLE_W-1:0] idle_count_q;
+      logic [IDLE_W-1:0]    idle_count_q;
+      logic [CONFIRM_W-1:0] confirm_q;
 
       // consecutive idle ing_clk cycles since the stop started, saturating
       always_ff @(posedge clk) begin
@@ -96,8 +120,24 @@ module rsmp_clkctl
       end
 
       assign quiet = idle_count_q >= idle_cycles;
+
+      // A request that falls within the synchronizer's delay before the close is seen only after
+      // it: the upstream may then resume at the close. Until the request is seen high for
+      // CONFIRM_CYCLES edges after the acknowledge rose, a beat that meets the closed gate is
+      // taken in (the ingest unit pulses the gated clock for it); after that, no beat may come.
+      always_ff @(posedge clk) begin
+        if (!ack_q) begin
+          confirm_q <= '0;
+        end else if (req_sync && confirm_q != CONFIRM_W'(CONFIRM_CYCLES)) begin
+          confirm_q <= confirm_q + CONFIRM_W'(1);
+        end
+      end
+
+      assign catch_en = stop_q && !gate_q && (confirm_q != CONFIRM_W'(CONFIRM_CYCLES));
     end else begin : g_core
+      // a core stop loses nothing: trj_ready is low and the pipeline holds its contents
       assign quiet = !trj_ready;
+      assign catch_en = 1'b0;
     end
   endgenerate
 

@@ -5,7 +5,12 @@ module rsmp_ingest
   input  logic              clk,
   input  logic              clk_free,
   input  logic              rst_n,
+  // the stop controller's gate, and its window in which a beat that meets the closed gate is
+  // still taken in
   input  logic              gate_open,
+  input  logic              catch_en,
+  // pulses the gated clock at the next edge for the beat in the input register
+  output logic              gate_hold,
 
   input  logic [BEAT_W-1:0] ing_tdata,
   input  logic              ing_tvalid,
@@ -38,6 +43,7 @@ module rsmp_ingest
   logic              word_done;
   logic              ovf_q;
   logic              drop_q;
+  logic              pulse;
 
   // restart receiver: the clear acts at one edge at least before the acknowledge
   rsmp_sync u_restart_sync (
@@ -59,8 +65,11 @@ module rsmp_ingest
 
   assign restart_ack = ack_q;
 
-  // input register
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Input register, on the free-running branch: it takes every beat, also while the gate is
+  // closed. The gated logic behind it takes the beat at the next edge if the gated clock pulses
+  // there: with the gate open, or in the stop controller's catch window, which pulses it for
+  // this beat alone.
+  always_ff @(posedge clk_free or negedge rst_n) begin
     if (!rst_n) begin
       tvalid_q <= 1'b0;
     end else begin
@@ -68,9 +77,14 @@ module rsmp_ingest
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_free) begin
     tdata_q <= ing_tdata;
   end
+
+  assign gate_hold = tvalid_q && catch_en;
+
+  // the gated clock pulses at the next edge
+  assign pulse = gate_open || gate_hold;
 
   // pair packer: the even beat waits for its odd partner
   assign word_done = tvalid_q && have_even_q && !clear_q;
@@ -116,14 +130,14 @@ module rsmp_ingest
   end
 
   // counted at the free-running edge that ends the gated cycle
-  assign ev_fifo_ovf = ovf_q && gate_open;
+  assign ev_fifo_ovf = ovf_q && pulse;
 
-  // beats that meet a closed gate, seen on the free-running branch
+  // a beat in the input register that the gated clock will not take is lost
   always_ff @(posedge clk_free or negedge rst_n) begin
     if (!rst_n) begin
       drop_q <= 1'b0;
     end else begin
-      drop_q <= ing_tvalid && !gate_open;
+      drop_q <= tvalid_q && !pulse;
     end
   end
 
