@@ -39,6 +39,8 @@ OVERRUN_LIMIT = 4096
 LAG_MAX = 4072
 FIFO_WORDS = 8
 RESET_SWEEP = 8
+# IDLE_CYCLES of each withdrawn-stop epoch of the stops run, and its length in egress beats
+WITHDRAWN_SWEEPS = [(13, 1900), (16, 2600), (24, 4800)]
 DEFAULT_CONFIG = {"DOPPLER_OFFSET": 0, "DOPPLER_RATIO": 0, "RESUME_LAG": 64, "IDLE_CYCLES": 16}
 
 # 25 GHz carrier at 320 MS/s, in units of 2^-24
@@ -253,7 +255,12 @@ def run_stops():
                    segments=trajectory(2500, [(700, 1e-5, 0, 0), (500, 0, 0, 0)]))]
     short += [Epoch(samples=None, config={**config, "IDLE_CYCLES": 40}, ingest_delay=2, flags=EPOCH_KEEP_CONFIG,
                     segments=trajectory(2500, [(700, 1e-5, 0, 0), (500, 0, 0, 0)])) for _ in range(2)]
-    return [finish(main, 61)] + [finish(epoch, 62 + i) for i, epoch in enumerate(short)]
+    # withdrawn ingest stops, one epoch for each IDLE_CYCLES value; the upstream is paused for most
+    # of the sweep, so each epoch's input only needs to outlast it
+    swept = [Epoch(samples=None, config={**config, "IDLE_CYCLES": idle}, ingest_delay=2, flags=EPOCH_NO_OVERRUN,
+                   segments=trajectory(400, [(beats, 1e-5, 0, 0)])) for idle, beats in WITHDRAWN_SWEEPS]
+    epochs = [main] + short + swept
+    return [finish(epoch, 61 + i) for i, epoch in enumerate(epochs)]
 
 
 def run_resets():

@@ -77,6 +77,7 @@ module rsmp_tb;
   localparam int DROP_SESSIONS = 24;
   localparam int COMPARED_DROP_SESSIONS = 2;
   localparam int JUNK_BEATS = 20;
+  localparam int CATCH_WINDOW_EDGES = 6;
   localparam int IDLE_SLACK_CYCLES = 8;
   localparam int RESET_SEEN_CYCLES = 4;
   localparam int REG_HOLD_MAX = 2;
@@ -250,9 +251,24 @@ module rsmp_tb;
   always @(posedge clkstop_core_req) core_stop_open = 1'b1;
   always @(posedge clkstop_ing_req) ing_stop_open = 1'b1;
 
+  // The acknowledge rises only while the synchronized request is high, and the synchronizer sees a
+  // fall of the request at the second or third edge after it. Edges counted with the request low:
+  int core_edges_low = 0;
+  int ing_edges_low = 0;
+  string sweep_case = "";
+
+  // in the withdrawn-stop sweep the upstream follows the pins alone (see the ingest driver)
+  bit ing_follow_pins = 1'b0;
+
+  always @(posedge core_clk) core_edges_low = clkstop_core_req ? 0 : core_edges_low + 1;
+  always @(posedge ing_clk) ing_edges_low = clkstop_ing_req ? 0 : ing_edges_low + 1;
+
   always @(posedge clkstop_core_ack) begin
     core_ack_rises++;
     if (monitors_on && !clkstop_core_req && !core_stop_open) fail("clkstop_core_ack rose with no stop requested");
+    if (monitors_on && !clkstop_core_req && core_edges_low > SYNC_STAGES + 1) begin
+      fail($sformatf("clkstop_core_ack rose %0d core_clk edges after the request fell", core_edges_low));
+    end
   end
 
   always @(negedge clkstop_core_ack) begin
@@ -276,9 +292,13 @@ module rsmp_tb;
     real start_ns;
     ing_ack_rises++;
     if (monitors_on && !clkstop_ing_req && !ing_stop_open) fail("clkstop_ing_ack rose with no stop requested");
+    if (monitors_on && !clkstop_ing_req && ing_edges_low > SYNC_STAGES + 1) begin
+      fail($sformatf("clkstop_ing_ack rose %0d ing_clk edges after the request fell%s", ing_edges_low, sweep_case));
+    end
     start_ns = ing_request_ns > ing_last_beat_ns ? ing_request_ns : ing_last_beat_ns;
     quiet_ns = $realtime - ing_last_beat_ns;
-    if (monitors_on && idle_setting > 0) begin
+    // an upstream that follows the pins may resume before a stop whose fall came too late to be seen
+    if (monitors_on && idle_setting > 0 && (clkstop_ing_req || !ing_follow_pins)) begin
       if (quiet_ns < (idle_setting - 0.5) * ing_period_ns) begin
         fail($sformatf("ingest stop acknowledged %0.1f ns after the last beat, IDLE_CYCLES is %0d", quiet_ns,
                        idle_setting));
@@ -312,9 +332,19 @@ module rsmp_tb;
   int ing_reaction = -1;
   int ing_parity = -1;
   int ing_idle_run = 0;
+  bit ing_stream_beat = 1'b0;
 
-  wire stop_pause = core_stop_open | ing_stop_open | clkstop_core_req | clkstop_core_ack
-                    | clkstop_ing_req | clkstop_ing_ack;
+  // the contract pauses the upstream while a request or an acknowledge is high; outside the
+  // withdrawn-stop sweep the upstream also stays paused until the acknowledge of a stop has fallen
+  wire stop_pins = clkstop_core_req | clkstop_core_ack | clkstop_ing_req | clkstop_ing_ack;
+  wire stop_pause = core_stop_open | ing_stop_open | stop_pins;
+
+  // following the pins, a change that the upstream sees takes effect after its pause or resume
+  // reaction, counted in ing_clk cycles
+  bit ing_pins_seen = 1'b0;
+  int ing_pause_reaction = 0;
+  int ing_resume_reaction = 0;
+  int ing_pins_countdown = -1;
 
   function automatic int reaction_cycles();
     // one cycle goes to seeing the request, so the beat stream stops within the contract's 12
@@ -330,9 +360,20 @@ module rsmp_tb;
     bit want_pause;
     bit streaming;
     bit send;
-    want_pause = ing_pause_request || (!ing_ignore_stops && stop_pause);
+    want_pause = ing_pause_request || (!ing_ignore_stops && (ing_follow_pins ? stop_pins : stop_pause));
     pause_history = {pause_history[30:0], want_pause};
-    if (ing_reaction >= 0) begin
+    if (ing_follow_pins) begin
+      if (want_pause != ing_pins_seen) begin
+        ing_pins_seen = want_pause;
+        ing_pins_countdown = want_pause ? ing_pause_reaction : ing_resume_reaction;
+      end
+      if (ing_pins_countdown == 0 && ing_paused != ing_pins_seen) begin
+        ing_paused = ing_pins_seen;
+        ing_credit = 0.0;
+        ing_send_now = !ing_paused;
+      end
+      if (ing_pins_countdown > 0) ing_pins_countdown--;
+    end else if (ing_reaction >= 0) begin
       if (pause_history[ing_reaction] != ing_paused) begin
         ing_paused = pause_history[ing_reaction];
         ing_credit = 0.0;
@@ -363,6 +404,7 @@ module rsmp_tb;
         send = ($urandom_range(0, 3) != 0) || ing_credit >= 4.0 * core_period_ns;
       end
     end
+    ing_stream_beat <= send && !ing_junk;
     if (ing_junk) begin
       // beats outside the epoch's input, sent only while the ingest gate is closed
       ing_tvalid <= 1'b1;
@@ -636,30 +678,13 @@ module rsmp_tb;
     if (clkstop_ing_ack !== level) fail($sformatf("time-out: clkstop_ing_ack never went %0d (%s)", level, what));
   endtask
 
-  task automatic wait_core_ack_rise_since(input int rises, input string what);
-    int waited;
-    waited = 0;
-    while (core_ack_rises == rises && waited < STOP_TIMEOUT_CYCLES) begin
-      @(negedge core_clk);
-      waited++;
-    end
-    if (core_ack_rises == rises) fail($sformatf("time-out: the core stop did not complete (%s)", what));
-  endtask
-
-  task automatic wait_ing_ack_rise_since(input int rises, input string what);
-    int waited;
-    waited = 0;
-    while (ing_ack_rises == rises && waited < STOP_TIMEOUT_CYCLES) begin
-      @(negedge ing_clk);
-      waited++;
-    end
-    if (ing_ack_rises == rises) fail($sformatf("time-out: the ingest stop did not complete (%s)", what));
-  endtask
-
   int core_stops = 0;
   int ing_stops = 0;
 
-  // a request that falls early still completes the stop before the acknowledge falls
+  // A request that falls before its acknowledge abandons the stop, or, when the synchronizer sees
+  // the fall only after the gate has closed, the stop completes and ends at once. The acknowledge
+  // can rise up to SYNC_STAGES + 1 edges after the fall, and the monitors fail a later one.
+  // Only completed stops are counted.
   task automatic stop_core(input real hold_ns, input bit early_fall);
     int rises;
     #(random_ns(0.0, core_period_ns));
@@ -669,14 +694,15 @@ module rsmp_tb;
       // long enough for the request synchronizer to see it, short of the quiesce
       #(random_ns(1.5 * core_period_ns, 3.0 * core_period_ns));
       clkstop_core_req = 1'b0;
-      wait_core_ack_rise_since(rises, "request fell early");
+      repeat (SYNC_STAGES + 2) @(posedge core_clk);
+      if (core_ack_rises == rises && !clkstop_core_ack) core_stop_open = 1'b0;
     end else begin
       wait_core_ack(1'b1, "stop");
       #(hold_ns);
       clkstop_core_req = 1'b0;
     end
     wait_core_ack(1'b0, "resume");
-    core_stops++;
+    if (core_ack_rises != rises) core_stops++;
   endtask
 
   task automatic stop_ing(input real hold_ns, input bit early_fall);
@@ -687,14 +713,15 @@ module rsmp_tb;
     if (early_fall) begin
       #(random_ns(2.0 * ing_period_ns, 6.0 * ing_period_ns));
       clkstop_ing_req = 1'b0;
-      wait_ing_ack_rise_since(rises, "request fell early");
+      repeat (SYNC_STAGES + 2) @(posedge ing_clk);
+      if (ing_ack_rises == rises && !clkstop_ing_ack) ing_stop_open = 1'b0;
     end else begin
       wait_ing_ack(1'b1, "stop");
       #(hold_ns);
       clkstop_ing_req = 1'b0;
     end
     wait_ing_ack(1'b0, "resume");
-    ing_stops++;
+    if (ing_ack_rises != rises) ing_stops++;
   endtask
 
   // resets
@@ -1040,6 +1067,103 @@ module rsmp_tb;
     if (status[ING_DROP]) fail("ING_DROP after back-to-back ingest stops");
   endtask
 
+  // withdrawn ingest stops: each request rises just after a beat and falls in one ing_clk cycle of
+  // the idle count, up to the cycle before the gate would close, the last two inside the request
+  // synchronizer's delay. The upstream pauses at once, resumes after each reaction once request and
+  // acknowledge are both low, and pauses after the same reaction if the acknowledge rises.
+  localparam int WITHDRAW_REACTIONS = UPSTREAM_REACTION + 1;
+  localparam int RESUMED_BEATS = 2;
+
+  int withdrawn_stops = 0;
+  int withdrawn_completed = 0;
+
+  task automatic wait_stream_beat(input string what);
+    int waited;
+    waited = 0;
+    do begin
+      @(posedge ing_clk);
+      waited++;
+    end while (!(ing_tvalid && ing_stream_beat) && waited < STOP_TIMEOUT_CYCLES);
+    if (!(ing_tvalid && ing_stream_beat)) begin
+      fail($sformatf("bench: no ingest beat %s, %0d of %0d beats sent", what, ing_sent, ing_beats));
+    end
+  endtask
+
+  // ing_clk edges from a request raised just after a beat to the edge that raises the acknowledge
+  task automatic held_stop_edges(output int edges);
+    wait_stream_beat("before the held stop");
+    #(random_ns(0.05 * ing_period_ns, 0.45 * ing_period_ns));
+    clkstop_ing_req = 1'b1;
+    edges = 0;
+    do begin
+      @(posedge ing_clk);
+      edges++;
+      @(negedge ing_clk);
+    end while (!clkstop_ing_ack && edges < STOP_TIMEOUT_CYCLES);
+    if (!clkstop_ing_ack) fail("time-out: the held ingest stop was not acknowledged");
+    clkstop_ing_req = 1'b0;
+    wait_ing_ack(1'b0, "held stop");
+    ing_stops++;
+  endtask
+
+  // the request falls in the first or the second half of the cycle after the edge numbered held
+  task automatic withdrawn_stop(input int held, input bit late_half, input int reaction, input int ack_edges);
+    int rises;
+    int sent;
+    ing_pause_reaction = 0;
+    ing_resume_reaction = reaction;
+    sweep_case = $sformatf(" (IDLE_CYCLES %0d, request fell in the %s half of cycle %0d after it rose, reaction %0d)",
+                           idle_setting, late_half ? "second" : "first", held, reaction);
+    wait_stream_beat("before a withdrawn stop");
+    #(random_ns(0.05 * ing_period_ns, 0.45 * ing_period_ns));
+    rises = ing_ack_rises;
+    clkstop_ing_req = 1'b1;
+    repeat (held) @(posedge ing_clk);
+    if (late_half) #(random_ns(0.55 * ing_period_ns, 0.95 * ing_period_ns));
+    else #(random_ns(0.05 * ing_period_ns, 0.45 * ing_period_ns));
+    clkstop_ing_req = 1'b0;
+    // a pause on the acknowledge keeps within the contract's 12 cycles
+    ing_pause_reaction = reaction < UPSTREAM_REACTION ? reaction : UPSTREAM_REACTION - 1;
+    // a stop that the block still completes has been acknowledged by then
+    repeat (ack_edges + 2 - held) @(posedge ing_clk);
+    if (clkstop_ing_ack || ing_ack_rises != rises) begin
+      withdrawn_completed++;
+      wait_ing_ack(1'b0, {"withdrawn stop", sweep_case});
+    end
+    ing_stop_open = 1'b0;
+    sent = ing_sent;
+    while (ing_sent < sent + RESUMED_BEATS) wait_stream_beat({"after a withdrawn stop", sweep_case});
+    withdrawn_stops++;
+    sweep_case = "";
+  endtask
+
+  task automatic withdrawn_stop_sweep(input int epoch);
+    int ack_edges;
+    ing_pins_seen = ing_paused;
+    ing_pins_countdown = -1;
+    ing_pause_reaction = 0;
+    ing_resume_reaction = 0;
+    ing_follow_pins = 1'b1;
+    held_stop_edges(ack_edges);
+    $display("epoch %0d, IDLE_CYCLES %0d: a held ingest stop is acknowledged %0d ing_clk edges after its request",
+             epoch, idle_setting, ack_edges);
+    // the upstream sees a fall in the first half of a cycle at that cycle's falling edge, and one
+    // in the second half a cycle later; both halves inside the synchronizer's delay before the close
+    for (int held = 1; held <= ack_edges - 2; held++) begin
+      for (int reaction = 0; reaction < WITHDRAW_REACTIONS; reaction++) begin
+        if (held > ack_edges - 2 - SYNC_STAGES) begin
+          withdrawn_stop(held, 1'b0, reaction, ack_edges);
+          withdrawn_stop(held, 1'b1, reaction, ack_edges);
+        end else begin
+          withdrawn_stop(held, 1'((held + reaction) % 2), reaction, ack_edges);
+        end
+      end
+    end
+    ing_follow_pins = 1'b0;
+    ing_countdown = -1;
+    $display("epoch %0d: %0d of %0d beats sent after the sweep", epoch, ing_sent, ing_beats);
+  endtask
+
   task automatic test_stops();
     logic [31:0] status;
     start_epoch(0, 1'b0);
@@ -1134,6 +1258,16 @@ module rsmp_tb;
     finish_epoch(3);
     reg_read(REG_STATUS, status);
     if (status[ING_DROP] || status[FIFO_OVF]) fail($sformatf("ING_DROP or FIFO_OVF after the stops, STATUS %h", status));
+
+    // withdrawn ingest stops, one epoch for each IDLE_CYCLES value
+    for (int epoch = 4; epoch < int'(plan[0]); epoch++) begin
+      restart_channel();
+      start_epoch(epoch, 1'b0);
+      withdrawn_stop_sweep(epoch);
+      finish_epoch(epoch);
+      check_clean_status(epoch, "after withdrawn ingest stops");
+    end
+    $display("stops: %0d withdrawn ingest stops, %0d of them acknowledged", withdrawn_stops, withdrawn_completed);
   endtask
 
   task automatic first_access_after_cfg_reset();
@@ -1242,6 +1376,12 @@ module rsmp_tb;
       finish_epoch(epoch);
       expect_status(SEG_UNDERFLOW, 1'b1, "the segment list ended");
     end
+
+    // an ingest reset alone clears the sticky bits too: the last list's end set SEG_UNDERFLOW
+    pause_ingest();
+    stop_drivers();
+    pulse_resets(1'b0, 1'b1, 1'b0, reset_min_ns);
+    expect_sticky_clear("after an ingest reset with SEG_UNDERFLOW set");
   endtask
 
   task automatic register_file_checks();
@@ -1558,7 +1698,8 @@ module rsmp_tb;
     for (int session = 0; session < COMPARED_DROP_SESSIONS; session++) begin
       clkstop_ing_req = 1'b1;
       wait_ing_ack(1'b1, "stop before compared drops");
-      @(posedge ing_clk);
+      // beats at the closed gate are still taken up to 4 cycles after the acknowledge rose
+      repeat (CATCH_WINDOW_EDGES) @(posedge ing_clk);
       ing_junk = 1'b1;
       repeat (JUNK_BEATS) @(posedge ing_clk);
       ing_junk = 1'b0;
