@@ -2,7 +2,7 @@ SHELL := bash
 CONFIG := signoff/rsmp.toml
 PYTEST := python3 -m pytest -q -p no:cacheprovider
 
-.PHONY: all ci model cases function bench coverage early check-floorplan xcheck signoff record
+.PHONY: all ci model cases function bench coverage early check-floorplan xcheck reset-edges signoff record
 
 all: ci
 
@@ -25,6 +25,7 @@ bench:
 function:
 	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff-function
 
+# sign-off's coverage check over every bench run, at its bar of 90% of lines and of branches
 coverage:
 	signoff run $(CONFIG) --only coverage --out build/signoff-coverage
 
@@ -41,8 +42,14 @@ check-floorplan: place
 xcheck:
 	bash scripts/xcheck.sh
 
-# landing checks: model, bench and mutants, four-state check, and the flow through placement
-ci: model function xcheck early check-floorplan scan-flush
+# every bench run with a checker bound into rsmp: another domain's reset and the channel clear
+# change only at edges of the clock that uses them
+reset-edges:
+	bash tb/reset_edges.sh
+
+# landing checks: model, coverage, bench and mutants, four-state and reset-edge checks, and the flow
+# through placement
+ci: model coverage function xcheck reset-edges early check-floorplan scan-flush
 
 # The whole design from a clean checkout to GDS, then sign-off and the project's own layout checks.
 # Every check runs before the verdict. The clock-tree check reads sign-off's extraction of each corner.

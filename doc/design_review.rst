@@ -85,7 +85,8 @@ First review
    * - L4
      - A domain reset during a stop dropped the acknowledge with the request high.
      - serious
-     - The controller follows the synchronized request through a reset; a started stop completes.
+     - The controller follows the synchronized request through a reset; with the request high a
+       started stop completes.
      - bench run stops (reset during a stop; request falling before the acknowledge)
      - passed: bench runs stops
    * - L5

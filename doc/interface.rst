@@ -49,7 +49,8 @@ invalid sample carries zero data.
 
 The trajectory port transfers a beat in each ``core_clk`` cycle in which ``trj_valid`` and
 ``trj_ready`` are both high. ``trj_data`` must be stable while ``trj_valid`` waits for
-``trj_ready``. A segment is three beats (see the specification, *Trajectory segments*).
+``trj_ready``. ``trj_valid`` may fall again without a transfer. A segment is three beats (see the
+specification, *Trajectory segments*).
 
 Register port
 -------------
@@ -87,7 +88,8 @@ Bit  Name            Kind      Set when
 0    UNDERRUN        sticky    the pointer held for an underrun after warm-up
 1    OVERRUN         sticky    a FIFO pop was refused because it would overwrite a needed sample
 2    FIFO_OVF        sticky    a beat pair found the FIFO full and was lost
-3    ING_DROP        sticky    a beat arrived while the ingest clock gate was closed
+3    ING_DROP        sticky    a beat met the closed ingest clock gate later than 4 ``ing_clk``
+                               cycles after ``clkstop_ing_ack`` rose, and was lost
 4    SEG_UNDERFLOW   sticky    a segment ended with the segment queue empty
 8    WARMUP_DONE     live      a valid egress sample has left since the restart
 9    RESTART_BUSY    live      a restart command is in progress
@@ -98,28 +100,36 @@ Bit  Name            Kind      Set when
 Writing 1 to a sticky bit clears it. An event that arrives in the same ``cfg_clk`` cycle as the
 write that clears its bit wins: the bit stays set. The sticky bits are reset by ``cfg_rst_n``, and
 held at 0 while RESTART_BUSY is high and while a core or ing reset, seen on ``cfg_clk`` through a
-synchronizer, is asserted; events in that window are not recorded. The live bits follow their
-source. IDLE_CYCLES takes values 13 to 255 under the chip contract; the register stores any 8-bit
-value.
+two-flop synchronizer, is asserted; events in that window are not recorded. The live bits follow
+their source. IDLE_CYCLES takes values 13 to 255 under the chip contract; the register stores any
+8-bit value. RESUME_LAG takes values up to 4,073; a larger one can hold the pointer until the next
+restart.
 
 Where requests meet
 -------------------
 
-================================================  ==============================================
-Case                                              Outcome
-================================================  ==============================================
-write to a field while its copy is in flight      the field is marked pending again and a second
-                                                  copy follows with the newest value
-two writes to one field before a copy starts      one copy, with the second value
-event and W1C of the same sticky bit together     the bit stays set
-CTRL.RESTART while RESTART_BUSY is high           ignored; the running restart completes
-CTRL.RESTART while core_clk is stopped            RESTART_BUSY stays high until the clock runs
-CTRL.RESTART while ing_clk is stopped             RESTART_BUSY stays high until the clock runs
-write to IDLE_CYCLES during an ing reset          the copy follows once the ing reset ends
-stop request during a domain reset                the stop completes after the reset ends
-stop request falls before its acknowledge rises   the stop completes (gate closes, ack rises),
-                                                  then the gate opens and ack falls
-core reset during a core stop                     the core is reset; ack follows the request
-ing and core reset together                       one restart of the channel
-segment beats while trj_ready is low              not transferred; the beat waits
-================================================  ==============================================
+A stop request is seen through a two-flop synchronizer, at the second or third edge of its
+domain's free-running clock after the port changes.
+
+====================================================  ===============================================
+Case                                                  Outcome
+====================================================  ===============================================
+write to a field while its copy is in flight          the field is marked pending again and a second
+                                                      copy follows with the newest value
+two writes to one field before a copy starts          one copy, with the second value
+event and W1C of the same sticky bit together         the bit stays set
+CTRL.RESTART while RESTART_BUSY is high               ignored; the running restart completes
+CTRL.RESTART while core_clk is stopped                RESTART_BUSY stays high until the clock runs
+CTRL.RESTART while ing_clk is stopped                 RESTART_BUSY stays high until the clock runs
+write to IDLE_CYCLES during an ing reset              the copy follows once the ing reset ends
+stop request during a domain reset                    the stop starts when the reset ends
+stop request falls, seen before the gate closes       the stop is abandoned: the gate stays open
+                                                      and ack does not rise
+stop request falls, seen after the close, before ack  the gate opens again and ack does not rise
+stop request falls before ack rises, seen after it    the stop ends as any stop: the gate opens, then
+                                                      ack falls; an ingest beat that met the closed
+                                                      gate meanwhile is kept (see ING_DROP)
+core reset during a core stop                         the core is reset; ack follows the request
+ing and core reset together                           one restart of the channel
+segment beats while trj_ready is low                  not transferred; the beat waits
+====================================================  ===============================================

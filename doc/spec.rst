@@ -75,9 +75,10 @@ with N the egress beats issued since the restart, and reads input position 4N - 
 delay line keeps the real offset W - P inside the history by adding or omitting beats; D then
 changes by the same number of samples, so the pointer stays continuous across a re-centring.
 
-The segment queue holds four segments. ``trj_ready`` is high when the queue can take a whole
-segment and the core is not quiescing for a clock stop, in reset, restarting or reloading its
-configuration.
+The segment queue holds four segments. The segment that the pointer runs is not one of them, also
+while the pointer waits for that segment's first samples. ``trj_ready`` is high when the queue can
+take a whole segment and the core is not quiescing for a clock stop, in reset, restarting or
+reloading its configuration.
 
 Read pointer
 ------------
@@ -275,17 +276,26 @@ through a request/acknowledge handshake, and STATUS.RESTART_BUSY is high until b
 The upstream must stay paused from the write of CTRL.RESTART until RESTART_BUSY reads 0, and send
 the segment list after that.
 
-Each reset is asserted asynchronously and released through a two-flop synchronizer on its
-domain's free-running clock. Each side of the FIFO is reset by its own domain's reset or by the
-other domain's, synchronized on its own free-running branch. A cfg reset touches only the
-register file, its status, and the cfg side of the configuration and status crossings.
+Each reset port is asserted asynchronously in its own domain and released through a two-flop
+synchronizer on that domain's free-running clock. Another domain sees it through a two-flop
+synchronizer on its own free-running clock, asserted and released at the second or third edge of
+that clock after the port changes: the core sees ``ing_rst_n``, the ingest side ``core_rst_n``, and
+the cfg domain both. Each side of the FIFO is cleared by its own domain's reset or by the other
+domain's, and the sticky status bits are held at 0 during a core or ing reset. The clear and the
+hold that another domain's reset sets therefore change only at edges of the domain that uses them.
+Each stop controller reads its own domain's synchronized reset through a further two-flop
+synchronizer, so that the level it sees also changes only at clock edges. With ``test_mode`` high
+the reset synchronizers are bypassed, and each domain takes its own reset and the others' straight
+from the ports. A cfg reset touches only the register file, its status, and the cfg side of the
+configuration and status crossings.
 
 Every reset must be held low for at least **8 cfg_clk cycles (320 ns)**. That covers two-flop
 synchronizers in every domain and the handshakes that a reset must clear, with every clock
-running. A reset applied while a clock is stopped takes effect on that domain's gated logic at
-once and on its synchronized logic when the free-running branch sees it (the free branch never
-stops). No port accepts a transfer while the logic behind it is in reset: ``trj_ready`` and
-``reg_ack`` are low, ingest beats are dropped, and ``egr_tvalid`` is low.
+running. A reset applied while its domain's clock is stopped is asserted there at once, and the
+other domains see it at edges of their free-running clocks, which never stop. No port accepts a
+transfer while the logic behind it is in reset: ``trj_ready`` and ``reg_ack`` are low, ingest
+beats are dropped, and ``egr_tvalid`` is low. After ``core_rst_n`` or ``ing_rst_n`` rises, beats
+at the first two ``ing_clk`` edges are still dropped (none with ``test_mode`` high).
 
 Clock stop
 ----------
@@ -301,16 +311,30 @@ falls.
 * **ing**: after the synchronized request, the controller waits until ``ing_tvalid`` has been low
   for IDLE_CYCLES consecutive ``ing_clk`` cycles, counted on the free-running branch from the
   synchronized request, and then closes the gate. The input register has then drained into the FIFO.
-  A beat that arrives while the gate is closed is lost and sets sticky ING_DROP.
+  From the close of the gate until the synchronized request has been seen high for 4 ``ing_clk``
+  cycles after the acknowledge rose, a beat that meets the closed gate is taken into a one-beat
+  register on the free-running branch and passed on with one pulse of the gated clock. It is not
+  lost and sets no ING_DROP. A beat that meets the closed gate after that window is lost and sets
+  sticky ING_DROP.
+
+A request may be withdrawn before its acknowledge rises. If the synchronized request falls before
+the gate has closed, the stop is abandoned: the gate stays open and the acknowledge does not rise.
+If it falls after the gate closed but before the acknowledge rose, the gate opens again and the
+acknowledge does not rise. The acknowledge rises only while the synchronized request is high. A
+request that falls within the synchronizer's delay before the gate closes can be seen only after the
+acknowledge has risen, so the gate can close and the acknowledge rise while the upstream has already
+resumed. The ingest window above keeps the beats of that time. The stop then ends as any stop: the
+request is low, the gate opens and the acknowledge falls. A core stop loses no beat in any of these
+cases, since ``trj_ready`` is low and the pipeline is frozen. A stop request shorter than two cycles
+of its domain's clock may be missed, and then no stop follows.
 
 Through a domain reset the controller follows the synchronized request: the acknowledge never
-falls while the request is high, nor rises while it is low, and a stop once started runs to
-completion. For that reason the stop controller's registers have no asynchronous reset: they run on
-the free-running branch and read the domain's synchronized reset as a level. In reset with the
-request low, the controller returns to run (gate open, acknowledge low); with the request high it
-keeps or completes its stop. A stop whose request fell before its acknowledge rose is abandoned by
-a reset, which is allowed because the acknowledge has not risen. At power-up the chip holds both
-stop requests low during the first reset.
+falls while the request is high, nor rises while it is low. For that reason the stop controller's
+registers have no asynchronous reset: they run on the free-running branch and read the domain's
+reset as a level (see Restart and resets). In reset with the request low, the controller returns
+to run (gate open, acknowledge low). With the request high it keeps or completes a stop already
+started, and a stop requested during the reset starts when the reset ends. At power-up the chip
+holds both stop requests low during the first reset.
 
 Chip contract:
 

@@ -24,8 +24,9 @@ Not signed off. The recorded sign-off run is of run full-r12, variant e8 (`signo
 placement of trial e8 (the flow's defaults of commit 93292c9, with the crossbar padded up to the
 tree, `RSMP_XBAR_PAD = 1`), routed by the flow's own stages without antenna rounds, and no ECO.
 It ended SIGNOFF OPEN: every failing item of e8 has a row in `signoff/pending`
-(`runs/full-r12/signoff_e8.txt`). The RTL of every flow figure is commit 3c74e4e, which is also
-the RTL of this commit. Records: `runs/full-r12.rst` (e8 routed), `runs/place-e8.rst`,
+(`runs/full-r12/signoff_e8.txt`), and so has each miss of the project's clock-tree check on e8
+(`make check-clock-tree`), under a key of its own (`clock-tree/...`). The RTL of every flow
+figure is commit 3c74e4e, which is also the RTL of this commit. Records: `runs/full-r12.rst` (e8 routed), `runs/place-e8.rst`,
 `runs/full-r9.rst` (r13 to r24), `runs/place-e6.rst`, `runs/full-r11.rst`, `runs/full-r10.rst`,
 `runs/place-e1.rst`, `runs/clock-c1.rst`, `runs/place-b1.rst` to `place-b3.rst`,
 `runs/full-r8.rst`, `runs/full-r7.rst`, `runs/runs.rst`. The bench, coverage and mutant figures
@@ -102,28 +103,34 @@ change needs a reason from a report, a review or a failing test, named in its co
 |---|---|---|---|
 | throughput 4 samples per core cycle | 4.0000 | bench workload run, `make bench` | met |
 | bench, 12 runs from the specification | 12 of 12 pass | `make bench` | met |
-| coverage 90% of lines and branches | 100% of 607 lines, 100% of 208 branches | `make coverage` | met |
+| coverage 90% of lines and branches | 100% of 607 lines, 100% of 208 branches | `make coverage` (in CI) | met |
 | mutants: 26 of 30, 14 of 20 in control | 29 of 30, 14 of 20 | `signoff --only mutants` | met |
-| core_clk 12.5 ns at ss_100C_1v60 | -0.168 ns at ss, 4 endpoints (u_traj/beat_data_q[33] to u_traj/queue_single[3]); r24 -0.279 ns; r21 -1.484 ns | full-r12 (e8), sign-off | open |
+| core_clk 12.5 ns at ss_100C_1v60 | -0.168 ns at ss, 4 endpoints (u_traj/beat_data_q[33] to u_traj/queue_single[3]); r24 -0.279 ns; r21 -1.484 ns | full-r12 (e8), sign-off | open (estimate) |
 | ing_clk 10 ns, cfg_clk 40 ns at ss | ing met; the reset ports' 2 ns bound met; cfg met; output setup met (worst +3.092 ns, scan_out[6]) | full-r12 (e8), sign-off | met |
-| hold at every corner | ss +0.260 ns, tt +0.095 ns, ff +0.0315 ns in both modes; r24 +0.0038 ns at ff | full-r12 (e8), sign-off | met |
+| hold at every corner | ss +0.260 ns, tt +0.095 ns, ff +0.0315 ns in both modes; r24 +0.0038 ns at ff | full-r12 (e8), sign-off | met (estimate) |
 | recovery and removal in func and shift | func recovery +0.097 ns at ss; func removal +0.396 ns at ss, +0.109 ns at ff; shift removal +0.341 ns at ss, +0.146 ns at ff | full-r12 (e8), sign-off | met |
-| core_clk insertion 3.5 ns, skew 0.6 ns at every corner | 5.825 / 0.668 ns at ss, 3.216 / 0.319 ns at tt, 2.135 / 0.203 ns at ff; r24 6.067 / 0.531 ns at ss; three attempts (runs full-r7, full-r9, clock-c1) missed the insertion cap at ss, limited by the trunk (about 3.1 ns at ss to a far tap) | full-r12 (e8), `make check-clock-tree` on sign-off's extraction | open at ss (insertion; skew, 0.068 ns over) |
+| core_clk insertion 3.5 ns, skew 0.6 ns at every corner | 5.825 / 0.668 ns at ss, 3.216 / 0.319 ns at tt, 2.135 / 0.203 ns at ff; r24 6.067 / 0.531 ns at ss; three attempts (runs full-r7, full-r9, clock-c1) missed the insertion cap at ss, limited by the trunk (about 3.1 ns at ss to a far tap) | full-r12 (e8), `make check-clock-tree` on sign-off's extraction | open at ss (insertion; skew, 0.068 ns over); estimate |
 | ing_clk, cfg_clk insertion 3.0 ns, skew 0.5 ns | ing 5.351 / 0.457 ns at ss, 3.005 / 0.291 ns at tt, 1.994 / 0.189 ns at ff; cfg 1.532 / 0.044 ns at ss | full-r12 (e8), same | ing insertion open at ss and tt (by 5 ps), skew met; cfg met |
 | port skew (sign-off's clocks check) | 0.398 ns, worst of the three clocks (r24: 0.440 ns) | full-r12 (e8), sign-off | met |
-| gated and free branches balanced (finding B2) | core means 5.474 / 5.642 ns at ss (0.168 ns apart), ing 4.952 / 5.014 ns (0.062 ns); skew across both branches: core 0.668 ns, ing 0.457 ns at ss | full-r12 (e8), `make check-clock-tree` | open at ss: core skew over its 0.6 ns cap (r24: 0.531 ns) |
+| gated and free branches balanced (finding B2) | core means 5.474 / 5.642 ns at ss (0.168 ns apart), ing 4.952 / 5.014 ns (0.062 ns); skew across both branches: core 0.668 ns, ing 0.457 ns at ss | full-r12 (e8), `make check-clock-tree` | open at ss: core skew over its 0.6 ns cap (r24: 0.531 ns); core figures estimates |
 | scan: chains core 6, ing 1, cfg 1, stitched by placement | 8 chains, 8,378 registers; the flush test passes all 8 on the placed netlist and on e8's final netlist, and fails on each of its five broken netlists | `make scan-flush` (CI: placed); full-r12 (e8) final netlist | met |
 | read address to egress at most 14 core cycles, fixed | 12 from the SRAM's sampling edge (13 from the address register) | RTL assertion, every bench run | met |
 | starting utilization 46% | 46.09%; final 22.62% of the free area | full-r12 (e8), `make check-utilization` | met |
 | global route without overflow | 13 overflows on e8's first route, all at the south SRAM row's pin edge, left to the detailed router, which ended at 0 violations (r18: 14) | full-r12 (e8); full-r9 (r18) | open |
-| placed core_clk within 5% of the period at ss (-0.625 ns or better) | +0.50 ns (trial e8, the flow's defaults but for the crossbar padding); e7 -0.06 ns, e6 -0.05 ns; e2 -0.70 ns without the placement repair; ing_clk +1.71 ns, cfg_clk met (e8) | place-e8, place-e6, `scripts/place_timing.tcl` | met in trials e6, e7 and e8; no routed run has it yet |
+| placed core_clk within 5% of the period at ss (-0.625 ns or better) | +0.50 ns (trial e8, the flow's defaults but for the crossbar padding); e7 -0.06 ns, e6 -0.05 ns; e2 -0.70 ns without the placement repair; ing_clk +1.71 ns, cfg_clk met (e8) | place-e8, place-e6, `scripts/place_timing.tcl` | met in trials e6, e7 and e8; no routed run has it yet; estimate |
 | detailed route without violations; drc, lvs | router 0 violations at its 22nd pass; sign-off's routing, drc and lvs clean; 0 of 111,524 nets split | full-r12 (e8), sign-off | met |
 | antenna rules | 211 nets over: the flow's route ran without antenna rounds, and no ECO has run on e8; r24: 2; r23: 0 | full-r12 (e8), sign-off | open |
-| slew and capacitance limits | 242 pins over at ss, none at tt or ff (r24: 445, 30, 18); worst 0.647 ns at ss (u_history/u_bank1/_32_/B1); 7 SRAM inputs over 0.5 ns (worst bank 5's din0[15], 0.531 ns); no capacitance violation (r24: bank 7's dout1[4]) | full-r12 (e8), sign-off | slew open at ss; capacitance met |
+| slew and capacitance limits | 242 pins over at ss, none at tt or ff (r24: 445, 30, 18); worst 0.647 ns at ss (u_history/u_bank1/_32_/B1); 7 SRAM inputs over 0.5 ns (worst bank 5's din0[15], 0.531 ns); no capacitance violation (r24: bank 7's dout1[4]) | full-r12 (e8), sign-off | slew open at ss; capacitance met; SRAM pins' figures estimates |
 | gate-level simulation, logic checks | gatesim (24 items: synthesized and final netlists), structure, equiv, rtl and crossings pass | full-r12 (e8), sign-off | met |
 | static IR drop 3% per rail (plan), 5% (sign-off) | 0.82% (14.8 mV, VSS; VDD 14.6 mV) at 216.8 mW, fed at both ends of each met5 strap | full-r12 (e8), sign-off | met |
-| SRAM input transition 0.040 ns (finding B1) | 150 SRAM input pins over 0.040 ns at ss, 7 of them over 0.5 ns (worst 0.531 ns); listed under [[timing.macro_pin]] with the slew measured in r21 (`signoff/sram_pins.toml`, not renewed) | full-r12 (e8), sign-off | open: the drivers beside the pins are not in the flow |
+| SRAM input transition 0.040 ns (finding B1) | 150 SRAM input pins over 0.040 ns at ss, 7 of them over 0.5 ns (worst 0.531 ns); listed under [[timing.macro_pin]] with the slew measured in r21 (`signoff/sram_pins.toml`, not renewed) | full-r12 (e8), sign-off | open: the drivers beside the pins are not in the flow; estimate |
 | about 40,000 placed cells | 90,308 synthesized; 116,957 placed after routing (sign-off's count), at COEF_W 10 | full-r12 (e8) | off the plan's size; COEF_W is at its lowest accepted value |
+
+Estimates: the SRAM's only Liberty view is typical (TT, 1.8 V, 25 C), and it is read at every
+corner, with a 10% derate in timing. Figures that include an SRAM's arcs or pins are therefore
+estimates, here and wherever this README gives them: core_clk setup, hold, the core_clk tree
+(16 SRAM clock pins among its sinks) and slew at SRAM pins. The ing_clk and cfg_clk figures,
+output setup, and recovery and removal include no SRAM arc.
 
 ## Use
 
@@ -135,18 +142,22 @@ The test command, which `.ci/run` calls:
 
     make ci
 
-It runs the model's unit tests, the bench and mutants through `signoff run --only
+It runs the model's unit tests, sign-off's coverage check (`make coverage`, which fails below 90%
+of lines or of branches), the bench and mutants through `signoff run --only
 lock,design,bench,mutants`, the four-state check in Icarus, the flow through placement (with scan
 insertion and stitching), `signoff run --early` on the placed database, the floorplan check and
 the scan chain-flush test on the placed netlist. It passed in 46 minutes (2,781 s, beside a route and an ECO) on commit 93292c9, which has the
 placement setup repair and the crossbar gather hold on by default, in a clean clone with an empty
-HOME. Later commits change only records, the README and `signoff/pending`.
+HOME. Later commits change only records, the README, `signoff/pending` and the coverage step of
+`make ci`. That step was not in the 46-minute run: `make coverage` alone took 36 s on this
+machine (100% of 607 lines and of 208 branches).
 
 | Target | What it does |
 |---|---|
 | `make model` | pytest on the reference model |
 | `make cases` | regenerates the bench vectors in `tests/cases/` from the model |
 | `make bench` | sign-off's design and bench checks |
+| `make coverage` | sign-off's coverage check over every bench run (part of `make ci`) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | ORFS stages, results in `build/flow/results/sky130hd/rsmp/$(FLOW_VARIANT)` |
 | `make place-reports` | unit cell counts, slow-corner timing, trial route, picture |
 | `make early` | `signoff run --early` on the placed database |
@@ -242,7 +253,8 @@ Closed:
 - The crossbar's select stage in the east zone, as the plan draws it (trial e8; the gather and
   select registers held at the zone's edge through global placement).
 
-Open (each failing sign-off item of e8 has a row in `signoff/pending`):
+Open (each failing sign-off item of e8, and each miss of the clock-tree check, has a row in
+`signoff/pending`):
 - core_clk setup -0.168 ns at ss, 4 endpoints, in the trajectory unit's segment queue (e8, the
   flow's own route with no ECO).
 - 211 antenna nets (e8): the flow's route ran without antenna rounds (in run full-r10 the flow's
