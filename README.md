@@ -26,7 +26,9 @@ tree, `RSMP_XBAR_PAD = 1`), routed by the flow's own stages without antenna roun
 It ended SIGNOFF OPEN: every failing item of e8 has a row in `signoff/pending`
 (`runs/full-r12/signoff_e8.txt`), and so has each miss of the project's clock-tree check on e8
 (`make check-clock-tree`), under a key of its own (`clock-tree/...`). The RTL of every flow
-figure is commit 3c74e4e, which is also the RTL of this commit. Records: `runs/full-r12.rst` (e8 routed), `runs/place-e8.rst`,
+figure is commit 3c74e4e. The RTL of this commit is a40f9fd (withdrawn stop requests are
+abandoned and the ingest gate keeps late beats; another domain's reset reaches a domain only
+through a synchronizer on its clock), and no sign-off run has judged its layout yet: see Open. Records: `runs/full-r12.rst` (e8 routed), `runs/place-e8.rst`,
 `runs/full-r9.rst` (r13 to r24), `runs/place-e6.rst`, `runs/full-r11.rst`, `runs/full-r10.rst`,
 `runs/place-e1.rst`, `runs/clock-c1.rst`, `runs/place-b1.rst` to `place-b3.rst`,
 `runs/full-r8.rst`, `runs/full-r7.rst`, `runs/runs.rst`. The bench, coverage and mutant figures
@@ -95,7 +97,9 @@ during the tree) made core_clk's insertion worse at the tree step (7.273 against
 and was not carried on (`runs/clock-c1.rst`). It is the third attempt at the plan's caps; the
 trunk alone takes about 3.1 ns at ss from the root gate to a far tap, against the plan's 2.2 ns.
 
-RTL freeze: declared at commit 3c74e4e. The first full sign-off run found no failure that needs
+RTL freeze: declared at commit 3c74e4e; RTL changed after it at a40f9fd, for two faults found by
+reasoning and shown by failing bench checks (the stops run's withdrawn-request sweep and `make
+reset-edges`). The first full sign-off run found no failure that needs
 an RTL change before the flow's own repair has run to the end (see Open). From here on, an RTL
 change needs a reason from a report, a review or a failing test, named in its commit message.
 
@@ -148,9 +152,8 @@ lock,design,bench,mutants`, the four-state check in Icarus, the flow through pla
 insertion and stitching), `signoff run --early` on the placed database, the floorplan check and
 the scan chain-flush test on the placed netlist. It passed in 46 minutes (2,781 s, beside a route and an ECO) on commit 93292c9, which has the
 placement setup repair and the crossbar gather hold on by default, in a clean clone with an empty
-HOME. Later commits change only records, the README, `signoff/pending` and the coverage step of
-`make ci`. That step was not in the 46-minute run: `make coverage` alone took 36 s on this
-machine (100% of 607 lines and of 208 branches).
+HOME. The `make ci` of commit 99c7329 (new RTL, coverage and `make reset-edges` in it) passed in
+a clean clone with an empty HOME in 83 minutes (5,008 s), beside a detailed route.
 
 | Target | What it does |
 |---|---|
@@ -252,6 +255,14 @@ Closed:
 - Placed timing within 5% of each period at ss: trials e6, e7 and e8 (placement setup repair).
 - The crossbar's select stage in the east zone, as the plan draws it (trial e8; the gather and
   select registers held at the zone's edge through global placement).
+
+Open: the layout of the RTL of a40f9fd. Variant f1 (the flow's defaults of this commit, 8 and
+7 threads) placed with core_clk +0.40 ns and ing_clk +0.78 ns at ss (`scripts/place_timing.tcl`),
+met setup after the tree, and had 22 overflows, 5.44 m of wire and -0.156 ns (17 endpoints) at
+global route. Its detailed route ended its 30 passes at 7 violations; the flow's antenna rounds
+then took the router's antenna count from 226 to 5 nets, and were still running when this
+commit was made. f1 has no sign-off run, so the sign-off figures above are e8's, of the RTL of
+3c74e4e. Placement picture: `runs/full-r13/placement_f1.png`.
 
 Open (each failing sign-off item of e8, and each miss of the clock-tree check, has a row in
 `signoff/pending`):
