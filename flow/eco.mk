@@ -15,6 +15,8 @@ ECO_LAYER_ADJUSTMENT ?=
 ECO_DETOUR_GUIDES ?=
 # antenna rounds after the ECO's route (flow/eco_timing.tcl)
 ECO_ANTENNA_ROUNDS ?= 3
+# fixes of one routed variant's last violations, cell by cell (eco/), run before the repairs
+ECO_SCRIPT ?=
 eco_from := $(flow_work)/results/sky130hd/rsmp/$(ECO_FROM)
 eco_work := $(flow_work)/eco/$(FLOW_VARIANT)
 eco_libs_slow := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(flow_kit)/$(sram).lib
@@ -34,7 +36,8 @@ eco_run = ODB=$(eco_from)/6_final.odb OUT=$(flow_results)/6_1_fill.odb OUT_DIR=$
   SPEF_SLOW=$(eco_work)/max.spef SPEF_FAST=$(eco_work)/min.spef \
   SLOW_LIBS="$(eco_libs_slow)" FAST_LIBS="$(eco_libs_fast)" SDC=flow/rsmp_flow.sdc \
   FLOW_DIR_RSMP=$(CURDIR)/flow NUM_CORES=$(ECO_THREADS) DRC_REPORT=$(ECO_DRC) ECO_REPAIRS=$(ECO_REPAIRS) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) \
-  ECO_DETOUR_LIMIT=$(ECO_DETOUR_LIMIT) ECO_LAYER_ADJUSTMENT=$(ECO_LAYER_ADJUSTMENT) ECO_DETOUR_GUIDES=$(ECO_DETOUR_GUIDES) openroad -no_splash -threads $(ECO_THREADS) -exit flow/eco_timing.tcl
+  ECO_DETOUR_LIMIT=$(ECO_DETOUR_LIMIT) ECO_LAYER_ADJUSTMENT=$(ECO_LAYER_ADJUSTMENT) ECO_DETOUR_GUIDES=$(ECO_DETOUR_GUIDES) \
+  ECO_SCRIPT=$(if $(ECO_SCRIPT),$(abspath $(ECO_SCRIPT))) openroad -no_splash -threads $(ECO_THREADS) -exit flow/eco_timing.tcl
 
 .PHONY: eco
 eco: kit

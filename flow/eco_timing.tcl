@@ -2,7 +2,7 @@
 # changed nets are routed again. Cells that were there before stay where they are.
 # env: ODB (routed, with fill), OUT, SPEF_SLOW, SPEF_FAST (max and min RC extractions of ODB),
 # SLOW_LIBS, FAST_LIBS, SDC (the flow SDC), FLOW_DIR_RSMP, NUM_CORES, DONT_USE (the platform's
-# DONT_USE_CELLS); DRC_REPORT optional
+# DONT_USE_CELLS); DRC_REPORT and ECO_SCRIPT optional
 set setup_margin 0.02
 set hold_margin 0.03
 # the router's passes end here, as in the flow (DETAILED_ROUTE_END_ITERATION)
@@ -146,6 +146,11 @@ if {$sizing_only} {
   set sizing_slew_margin_pct 10
   set sizing_rounds 3
   utl::info FLW 907 "ECO: [rsmp_eco_sizing::slew_drivers 0.5 $sizing_slew_margin_pct $sizing_rounds $::env(DONT_USE) $::env(OUT_DIR)/eco_slew_violators.rpt] drivers resized for slew"
+}
+# ECO_SCRIPT: the fixes of one routed variant's last violations, cell by cell (eco/), also on the
+# extraction alone and before the placement estimate, so that the repairs below see them.
+if {[info exists ::env(ECO_SCRIPT)] && $::env(ECO_SCRIPT) ne ""} {
+  source $::env(ECO_SCRIPT)
 }
 
 source $::env(FLOW_DIR_RSMP)/grt_setup.tcl

@@ -124,6 +124,84 @@ namespace eval rsmp_reset_branches {
     return [llength $syncs]
   }
 
+  # A foreign synchronizer (rtl/rsmp_rst_sync.sv, FOREIGN = 1) takes another domain's reset port at
+  # its first stage's data pin. That pin hangs on the port's held stem, so hold repair leaves it
+  # alone, and the flow's view times it from the port with no time outside, as shift mode does:
+  # variant f1 missed that hold by 0.548 ns at ss in shift mode (sign-off, u_rst_sync_core_ing).
+  # The data pin gets delay cells of its own, one a round, until its hold slack reaches the margin,
+  # as far as the ports' func bound (2 ns, set_max_delay in the SDC) leaves setup slack.
+  proc foreign_inputs {margin_ns cell max_cells prefix} {
+    set block [ord::get_db_block]
+    set dbu [expr {double([$block getDbUnitsPerMicron])}]
+    set total 0
+    foreach pin [get_pins -hierarchical u_rst_sync_*/stage1_q*/D] {
+      set name [get_full_name $pin]
+      regexp {^(u_rst_sync_[A-Za-z_]+)/} $name -> sync
+      set iterm [sta::sta_to_db_pin $pin]
+      # the own kind ties the data pin high; the foreign kind reaches a reset port back through
+      # single-input cells (the port buffer, earlier delay cells)
+      if {[reset_port $iterm] eq ""} {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] x y
+      set location [list [expr {$x / $dbu}] [expr {$y / $dbu}]]
+      set first [get_property $pin slack_min]
+      set added 0
+      while {$added < $max_cells && [get_property $pin slack_min] < $margin_ns} {
+        set net [$iterm getNet]
+        set was_held [$net isDoNotTouch]
+        if {$was_held} {
+          $net setDoNotTouch 0
+        }
+        insert_buffer -buffer_cell $cell -load_pins [list $pin] -location $location \
+          -buffer_name ${prefix}_${sync}_input_delay$added -net_name ${prefix}_${sync}_input_delay${added}_net
+        if {$was_held} {
+          $net setDoNotTouch 1
+        }
+        incr added
+        if {[get_property $pin slack_max] < 0.0} {
+          utl::warn FLW 891 [format "%s: the ports' bound missed by %.3f ns after %d delay cells" \
+            $sync [get_property $pin slack_max] $added]
+          break
+        }
+      }
+      utl::info FLW 890 [format "%s: %d delay cells at the first stage's data pin, hold slack %.3f -> %.3f ns" \
+        $sync $added $first [get_property $pin slack_min]]
+      hold_path $iterm
+      incr total $added
+    }
+    return $total
+  }
+
+  # the reset port that drives a pin back through single-input cells, or ""
+  proc reset_port {iterm} {
+    while {1} {
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        return ""
+      }
+      foreach bterm [$net getBTerms] {
+        if {[string match *_rst_n [$bterm getName]]} {
+          return [$bterm getName]
+        }
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        return ""
+      }
+      set inputs {}
+      foreach term [[$driver getInst] getITerms] {
+        if {[$term isInputSignal]} {
+          lappend inputs $term
+        }
+      }
+      if {[llength $inputs] != 1} {
+        return ""
+      }
+      set iterm [lindex $inputs 0]
+    }
+  }
+
   # every net from the clear pin back through single-input cells to the port
   proc hold_path {iterm} {
     while {1} {
