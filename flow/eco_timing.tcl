@@ -138,6 +138,7 @@ if {$repairs} {
   source $::env(FLOW_DIR_RSMP)/reset_branches.tcl
   set reset_removal_margin 0.15
   utl::info FLW 969 "ECO: [rsmp_reset_branches::trim_all $reset_removal_margin] reset branch delay cells trimmed"
+  utl::info FLW 878 "ECO: [rsmp_reset_branches::hold_all] reset synchronizer pins held from repair"
 }
 # The sizing-only mode's slew step swaps cells too, so it runs here on the extraction alone: run
 # after the placement estimate, the next repair stopped on EST-0104 (eco-plan on r23).
@@ -146,11 +147,6 @@ if {$sizing_only} {
   set sizing_slew_margin_pct 10
   set sizing_rounds 3
   utl::info FLW 907 "ECO: [rsmp_eco_sizing::slew_drivers 0.5 $sizing_slew_margin_pct $sizing_rounds $::env(DONT_USE) $::env(OUT_DIR)/eco_slew_violators.rpt] drivers resized for slew"
-}
-# ECO_SCRIPT: the fixes of one routed variant's last violations, cell by cell (eco/), also on the
-# extraction alone and before the placement estimate, so that the repairs below see them.
-if {[info exists ::env(ECO_SCRIPT)] && $::env(ECO_SCRIPT) ne ""} {
-  source $::env(ECO_SCRIPT)
 }
 
 source $::env(FLOW_DIR_RSMP)/grt_setup.tcl
@@ -166,6 +162,14 @@ if {[info exists ::env(ECO_LAYER_ADJUSTMENT)] && $::env(ECO_LAYER_ADJUSTMENT) ne
   utl::info FLW 919 "ECO: layer adjustment $::env(ECO_LAYER_ADJUSTMENT) on met1 to met4 for the incremental route"
 }
 global_route -start_incremental
+# ECO_SCRIPT: the fixes of one routed variant's last violations, cell by cell (eco/), on the
+# extraction alone and before the placement estimate, so that the repairs below see them. They
+# come after the incremental route has started, so that it routes every net they touch: run
+# before it (variant f2), the test_mode port's net lost its wire to the new port buffer and was
+# left open, since neither pin had moved.
+if {[info exists ::env(ECO_SCRIPT)] && $::env(ECO_SCRIPT) ne ""} {
+  source $::env(ECO_SCRIPT)
+}
 # The resizer estimates the nets that it changes from placement: the guides in the database miss
 # the diodes of the antenna round after detailed routing (RSZ-0074 on run full-r7's r8). The
 # extraction is read again over that estimate for every other net.

@@ -202,6 +202,22 @@ namespace eval rsmp_reset_branches {
     }
   }
 
+  # The holds end at the flow's first antenna repair (flow/grt_setup.tcl). An ECO's hold repair
+  # then put a 1.16 ns dlygate4sd3 into two reset branches of variant f2, and the ports' func bound
+  # missed by 0.864 ns: the ECO holds the branches again before it repairs. Returns the pins held.
+  proc hold_all {} {
+    set pins [get_pins -hierarchical u_rst_sync_*/stage*/RESET_B]
+    foreach pin [get_pins -hierarchical u_rst_sync_*/stage1_q*/D] {
+      if {[reset_port [sta::sta_to_db_pin $pin]] ne ""} {
+        lappend pins $pin
+      }
+    }
+    foreach pin $pins {
+      hold_path [sta::sta_to_db_pin $pin]
+    }
+    return [llength $pins]
+  }
+
   # every net from the clear pin back through single-input cells to the port
   proc hold_path {iterm} {
     while {1} {
