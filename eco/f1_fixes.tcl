@@ -1,8 +1,10 @@
 # The last violations of variant f1's sign-off (runs/full-r13.rst), fixed on its routed database.
-# Sourced by flow/eco_timing.tcl (ECO_SCRIPT) on the extraction, before the incremental global
-# route; the stage then repairs setup by sizing and hold, legalizes the new cells and routes again
-# every net that changed. Run: make eco ECO_FROM=f1 FLOW_VARIANT=f2 ECO_REPAIRS=2
-# ECO_SCRIPT=eco/f1_fixes.tcl. Each fix names the cells of f1 that it touches.
+# Sourced by flow/eco_timing.tcl (ECO_SCRIPT) on the extraction; the stage then repairs setup by
+# sizing and hold, legalizes the new cells and routes again every net that changed. Run: make eco
+# ECO_FROM=f1 FLOW_VARIANT=f2 ECO_REPAIRS=2 ECO_SCRIPT=eco/f1_fixes.tcl ECO_DETOUR_GUIDES=box.
+# Variant f2 ran it at commit 9be326f, where the stage sourced it before the incremental route
+# started; that left the test_mode port's net open (fix 5), which eco/f2_fixes.tcl mends.
+# Each fix names the cells of f1 that it touches.
 set fix_block [ord::get_db_block]
 set fix_dbu [expr {double([$fix_block getDbUnitsPerMicron])}]
 
