@@ -89,3 +89,20 @@ if {[$port_net getWire] ne "NULL"} {
 $buffer_input disconnect
 $buffer_input connect $port_net
 utl::info FLW 876 "ECO fix 4: test_mode's pin at eco_test_mode_port_buf64975 put back for the incremental route"
+
+# 5. ing_clk port skew and clock slew: f1_fixes.tcl moved u_ingest/tvalid_q's clock pin onto the
+# free branch's first level, 280 um away. In f2 that wire slowed the whole free branch, whose
+# ingest data registers then arrived up to 0.513 ns after the port registers' mean at ss
+# (19 of 105 over 0.5 ns), and tvalid_q's clock pin had 246 ps of slew at tt (limit 150 ps).
+# The pin moves to the third level that fed its old leaf (clknet_3_6_0_ing_fclk_tap0_net, a
+# clkbuf_16 with two loads, 5.02 ns at ss in f1): one level earlier than in f1, where it arrived
+# 0.523 ns after the mean.
+set register [fix_inst {u_ingest/tvalid_q$_DFF_PN0_}]
+set clock_pin [$register findITerm CLK]
+set third_level [$fix_block findNet clknet_3_6_0_ing_fclk_tap0_net]
+if {$third_level eq "NULL" || [[$clock_pin getNet] getName] ne "clknet_0_ing_fclk_tap0_net"} {
+  utl::error FLW 875 "ECO fix 5: tvalid_q's clock pin is not where f2 left it"
+}
+$clock_pin disconnect
+$clock_pin connect $third_level
+utl::info FLW 874 "ECO fix 5: u_ingest/tvalid_q clock pin moved to clknet_3_6_0_ing_fclk_tap0_net"
