@@ -3,7 +3,8 @@
 # sizing and hold, legalizes the new cells and routes again every net that changed. Run: make eco
 # ECO_FROM=f1 FLOW_VARIANT=f2 ECO_REPAIRS=2 ECO_SCRIPT=eco/f1_fixes.tcl ECO_DETOUR_GUIDES=box.
 # Variant f2 ran it at commit 9be326f, where the stage sourced it before the incremental route
-# started; that left the test_mode port's net open (fix 5), which eco/f2_fixes.tcl mends.
+# started. Fix 5's buffer went 12 um from the port, within one global-route cell, and the port's
+# net was left open (mended by eco/f3_fixes.tcl).
 # Each fix names the cells of f1 that it touches.
 set fix_block [ord::get_db_block]
 set fix_dbu [expr {double([$fix_block getDbUnitsPerMicron])}]

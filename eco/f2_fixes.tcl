@@ -79,8 +79,9 @@ insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins $loads -location $c
 utl::info FLW 879 "ECO fix 3: a buffer beside test_mode's [llength $loads] gates ($centre)"
 
 # 4. The test_mode port's net, open in f2 between the port and eco_test_mode_port_buf64975/A:
-# f2's stage ran its fix script before the incremental route started, so that route never saw
-# the net. Its pin is taken off and put back, so that this stage's incremental route takes it.
+# f2's stage ran its fix script before the incremental route started. Its pin is taken off and
+# put back, so that this stage's incremental route sees the net. In f3 it stayed open all the
+# same: the net lies within one global-route cell and got no guide (eco/f3_fixes.tcl).
 set port_net [$fix_block findNet test_mode]
 set buffer_input [$port_buffer findITerm A]
 if {[$port_net getWire] ne "NULL"} {

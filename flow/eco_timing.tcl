@@ -164,9 +164,9 @@ if {[info exists ::env(ECO_LAYER_ADJUSTMENT)] && $::env(ECO_LAYER_ADJUSTMENT) ne
 global_route -start_incremental
 # ECO_SCRIPT: the fixes of one routed variant's last violations, cell by cell (eco/), on the
 # extraction alone and before the placement estimate, so that the repairs below see them. They
-# come after the incremental route has started, so that it routes every net they touch: run
-# before it (variant f2), the test_mode port's net lost its wire to the new port buffer and was
-# left open, since neither pin had moved.
+# come after the incremental route has started, so that it sees every net they touch. A net that
+# lies within one global-route cell gets no guide from the incremental route and the detailed
+# router leaves it open: the test_mode port and a buffer 12 um from it (variants f2 and f3).
 if {[info exists ::env(ECO_SCRIPT)] && $::env(ECO_SCRIPT) ne ""} {
   source $::env(ECO_SCRIPT)
 }
