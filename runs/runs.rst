@@ -173,6 +173,50 @@ synthesized cell area without SRAMs.
      - 90,308
      - 599,743
 
+   * - full-r13 (f4)
+     - ECO on f3, the test_mode port buffer moved 40 um (``eco/f3_fixes.tcl``, commit d3a96ad)
+     - GDS and sign-off (recorded; ``full-r13.rst``): SIGNOFF OPEN
+     - -0.818 (sign-off, extracted)
+     - -11.82
+     - +0.0295 (sign-off, ff)
+     - not run (incremental)
+     - router 0; routing, drc, lvs clean; 0 antenna nets; 302 slew pins at ss
+     - 90,307
+     - 600,062
+
+   * - full-r13 (f3)
+     - ECO without repairs on f2 (``eco/f2_fixes.tcl``, commit 43f854c)
+     - GDS and sign-off (not recorded): FAIL on test_mode open
+     - -0.822 (sign-off, extracted)
+     - -11.93
+     - +0.0283 (sign-off, ff)
+     - not run (incremental)
+     - router 0; test_mode open; 0 antenna nets
+     - 90,307
+     - 600,062
+
+   * - full-r13 (f2)
+     - sizing-only ECO on f1 with ``eco/f1_fixes.tcl`` (commit 9be326f)
+     - GDS and sign-off (recorded, then replaced by f4): FAIL
+     - -0.819 (sign-off, extracted); -0.121 after the ECO's repairs (its own estimate)
+     - -11.85
+     - met at ff; func recovery -0.864
+     - not run (incremental)
+     - router 0; test_mode open; 1 antenna net
+     - 90,307
+     - 600,062
+
+   * - full-r13 (f1)
+     - RTL of a40f9fd, the flow's defaults of that commit, three antenna rounds after the route
+     - GDS and sign-off (recorded, then replaced by f4): SIGNOFF OPEN
+     - -0.809 (sign-off, extracted); -0.156 at global route
+     - -14.54
+     - met in func; shift hold -0.548 (ss)
+     - 22
+     - router 7 at pass 30; routing, drc, lvs clean; 6 antenna nets
+     - 90,307
+     - 600,062
+
    * - full-r12 (e8)
      - trial e8 routed by the flow's own stages without antenna rounds, 8 threads (flow of 135e2d0 with ``RSMP_XBAR_PAD=1`` up to the tree)
      - GDS and sign-off (recorded; ``full-r12.rst``)
@@ -393,5 +437,5 @@ synthesized cell area without SRAMs.
      - 90,308
      - 599,743
 
-Records: ``full-r10.rst`` (e2 routed), ``full-r9.rst`` (r13 to sign-off, r14 to r23), ``place-e1.rst``, ``place-b1.rst``, ``place-b2.rst``, ``place-b3.rst``, ``clock-c1.rst``, ``full-r8.rst`` (r10 to sign-off, ECO r12), ``full-r7.rst``, ``full-r5.rst``, ``full-r3.rst``, ``place-ci2.rst``, ``place-base.rst``, ``cts-stock.rst``, ``place-ci.rst``, ``crossings-trial.rst`` (checks
+Records: ``full-r13.rst`` (f1 to f4), ``full-r12.rst`` (e8), ``full-r10.rst`` (e2 routed), ``full-r9.rst`` (r13 to sign-off, r14 to r23), ``place-e1.rst``, ``place-b1.rst``, ``place-b2.rst``, ``place-b3.rst``, ``clock-c1.rst``, ``full-r8.rst`` (r10 to sign-off, ECO r12), ``full-r7.rst``, ``full-r5.rst``, ``full-r3.rst``, ``place-ci2.rst``, ``place-base.rst``, ``cts-stock.rst``, ``place-ci.rst``, ``crossings-trial.rst`` (checks
 on the place-ci netlist, no flow stage).

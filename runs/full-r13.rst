@@ -1,0 +1,265 @@
+Run full-r13: the RTL of a40f9fd to GDS (variant f1) and its ECO (variant f2)
+=============================================================================
+
+Variant f1 is the RTL of commit a40f9fd (withdrawn stop requests abandoned, the ingest catch
+window, foreign resets through synchronizers on the destination clock) built by the flow of the
+same commit with its defaults: ``make cts FLOW_VARIANT=f1``, then the ORFS stages ``do-5_1_grt
+do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds`` at 8 threads
+(``RSMP_XBAR_PAD = 0``, ``RSMP_XBAR_GATHER = 1``, ``RSMP_PLACE_REPAIR = 1``,
+``RSMP_DRT_ANTENNA_ROUNDS = 3``).
+
+Flow figures of f1
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figure
+   * - placement (``scripts/place_timing.tcl``, ss, placement parasitics)
+     - core_clk +0.404 ns, ing_clk +0.781 ns
+   * - clock tree
+     - setup met after the tree's repair; the ing_clk free branch's only tap ended 0.423 ns after
+       the latest gated tap (FLW-0948), so trunk matching could not pull it in
+   * - global route
+     - 22 overflows, 5.44 m of wire; -0.156 ns at ss after the global-route repair (17 endpoints,
+       worst u_traj/product_high_s2[24]); 16 antenna nets
+   * - detailed route, 30 passes (7,167 s)
+     - violations 67,722 (pass 0), 6,852 (3), 250 (10), 9 (21), 7 (30)
+   * - three antenna rounds (6,088 s)
+     - the check found 401, 45 and 8 violations before rounds 1, 2 and 3; each round ended at
+       7 to 9 router violations
+   * - total 5_2_route
+     - 13,281 s, 7.8 GB peak
+
+Sign-off of f1
+--------------
+
+``signoff run signoff/rsmp.toml -D variant=f1 --out build/signoff/f1 -j 6 --record`` (both
+modes, all corners): SIGNOFF OPEN, with every failing item under a row of ``signoff/pending``
+(``full-r13/signoff_f1.txt``). A first run without --record gave the same figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - f1
+     - e8 (run full-r12, the RTL before)
+   * - core_clk setup at ss
+     - -0.809 ns, 28 endpoints, -14.54 ns in all (u_traj/beat_data_q[33] to
+       u_traj/queue_single[0], about 35 nor2 and inverter stages)
+     - -0.168 ns, 4 endpoints
+   * - hold in shift mode
+     - -0.548 ns at ss, -0.358 ns at tt, -0.266 ns at ff: core_rst_n into the data pin of
+       u_rst_sync_core_ing's first stage, 2 endpoints
+     - met
+   * - removal in shift mode
+     - -0.022 ns at tt, -0.024 ns at ff: ing_rst_n through u_rst_sync_ing's bypass gate to
+       4 registers of u_cfg_cdc_ing
+     - met
+   * - hold in func mode
+     - met at every corner
+     - met
+   * - ing_clk port skew at ss
+     - 0.523 ns (limit 0.5 ns): u_ingest/tvalid_q, on the free-running branch
+     - met
+   * - antenna nets
+     - 6, worst net55338 on met3 (873.80 against 400.00)
+     - 211 (no antenna round)
+   * - slew pins over at ss, tt, ff
+     - 451, 24, 0: worst at the test_mode port's 22 gates (1.035 ns), 140 on two nets of
+       bank 6, 31 on two clock leaf nets of core_clk's tap 2
+     - 242, 0, 0
+   * - capacitance
+     - bank 1's dout1[15], 28.9 fF at ss (limit 27.56 fF)
+     - none
+   * - routing, drc, lvs, parasitics
+     - clean; 0 of 112,286 nets open
+     - clean
+   * - power; IR; wire
+     - 217.5 mW; 0.83% (14.9 mV, VSS); 4.22 m, 723,704 vias
+     - 216.8 mW; 0.82%; 4.16 m
+
+Worst paths: ``full-r13/worst_paths_f1.txt`` (``scripts/worst_paths.py``). The setup path is
+logic: its wires add little, and the stages of its chain are nor2_1 to nor2_4 cells at 0.15 to
+0.3 ns each at ss.
+
+The project's clock-tree check on sign-off's extraction (``full-r13/clock_tree_f1.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, corner
+     - insertion / skew (ns)
+     - cap (ns)
+   * - core_clk, ss
+     - 5.858 / 0.622 (gated 0.616, free 0.292)
+     - 3.5 / 0.6: both over
+   * - core_clk, tt; ff
+     - 3.258 / 0.310; 2.161 / 0.198
+     - met
+   * - ing_clk, ss
+     - 5.118 / 0.684 (gated mean 4.555, free mean 5.048)
+     - 3.0 / 0.5: both over
+   * - ing_clk, tt; ff
+     - 2.883 / 0.411; 1.918 / 0.278
+     - met
+   * - cfg_clk, ss
+     - 1.395 / 0.102
+     - met
+
+ing_clk's skew at ss is new against e8 (0.457 ns): the free-running branch now has 148 sinks
+(the ingest input register and the stop controller's catch window are on it) and lies 0.49 ns
+after the gated branch's mean. Pictures: ``full-r13/placement_f1.png``, ``full-r13/routed_f1.png``.
+
+ECO on f1: variant f2
+---------------------
+
+``make eco ECO_FROM=f1 FLOW_VARIANT=f2 ECO_REPAIRS=2 ECO_SCRIPT=eco/f1_fixes.tcl
+ECO_DETOUR_GUIDES=box ECO_THREADS=8 ECO_ANTENNA_ROUNDS=3`` (commit 9be326f), on the stage's own
+max and min extraction of f1. The sizing-only repairs, then the five fixes of
+``eco/f1_fixes.tcl``: delay cells at the foreign synchronizers' data pins (6 cells in 4
+synchronizers; u_rst_sync_core_ing from -0.673 to +0.205 ns hold in the flow's view), a second
+bypass delay cell behind u_rst_sync_ing, u_ingest/tvalid_q's clock pin on the free branch's first
+level, a buffer at bank 1's dout1[15] and one behind the test_mode port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step (the stage's own timer)
+     - Figure
+   * - before
+     - setup -0.807 ns, TNS -14.49 ns; hold -0.660 ns
+   * - slew sizing, 3 rounds
+     - 152 drivers resized
+   * - setup sizing; hold repair
+     - 13 cells upsized by repair_timing (RSZ-0051; 162 cells differ from f1 with the slew step's,
+       FLW-0917); 3 hold buffers
+   * - after the repairs (extraction, placement estimate of changed nets)
+     - setup -0.121 ns, TNS -0.617 ns; hold +0.030 ns; 192 slew pins
+   * - route of 418 changed nets (0 beyond 400 um)
+     - 0 violations, about 25 minutes
+   * - antenna rounds
+     - 15, 4, 1 nets before rounds 1 to 3 (113, 24 and 1 diodes); 1 left (net59277)
+
+The ECO took 70 minutes to the GDS. Sign-off, ``signoff run signoff/rsmp.toml -D variant=f2 --out
+build/signoff/f2 -j 8 --record`` with no sign-off row in ``signoff/pending``: SIGNOFF FAIL
+(``full-r13/signoff_f2.txt``, ``full-r13/worst_paths_f2.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - f1
+     - f2
+   * - core_clk setup at ss
+     - -0.809 ns, 28 endpoints
+     - -0.819 ns, 26 endpoints (u_traj/beat_data_q[33] to u_traj/queue_count[62]): the sizing
+       gained nothing once routed; the chain's cells are much as in f1, and the capture register's
+       clock is 0.49 ns earlier than the launch register's
+   * - hold and removal in shift mode
+     - 2 and 4 endpoints miss
+     - met at every corner
+   * - func recovery (the reset ports' 2 ns bound)
+     - met
+     - -0.864 ns at u_rst_sync_core_ing, -0.796 ns at u_rst_sync_ing: the stage's hold repair put
+       a dlygate4sd3 (1.16 ns at ss) into each of those reset branches, which the flow had held
+       only until its first antenna repair
+   * - ing_clk port skew at ss
+     - 0.523 ns, u_ingest/tvalid_q
+     - 0.513 ns, 19 ingest data registers: tvalid_q's 280 um clock wire on the free branch's first
+       level slowed the whole branch; and tvalid_q's clock slew 246 ps at tt (limit 150 ps)
+   * - capacitance
+     - bank 1's dout1[15], 28.9 fF
+     - none
+   * - slew pins over at ss, tt
+     - 451, 24
+     - 324, 13 (worst u_xbar/_6481_/A2, 1.124 ns); test_mode's gates still 0.5 to 0.65 ns behind
+       the port buffer
+   * - antenna
+     - 6 nets
+     - 1 (net59277, 480.8 against 400)
+   * - routing, lvs, parasitics
+     - clean
+     - test_mode open between its port and the new port buffer: the fix script ran before the
+       incremental route started, and that route never saw the net
+
+Sign-off's record of f2 was replaced by f3's.
+
+ECO on f2: variant f3
+---------------------
+
+``make eco ECO_FROM=f2 FLOW_VARIANT=f3 ECO_REPAIRS=0 ECO_SCRIPT=eco/f2_fixes.tcl
+ECO_DETOUR_GUIDES=box ECO_THREADS=8`` (commit 43f854c; the fix script now runs after the
+incremental route has started). No repair; the fixes: the two hold buffers taken off the reset
+branches of u_rst_sync_core_ing and u_rst_sync_ing, a buf_4 halfway along net59277, a buf_8
+beside test_mode's 22 gates, test_mode's pin put back for the route, and tvalid_q's clock pin on
+the free branch's third level (clknet_3_6_0_ing_fclk_tap0_net). A first start, with the pin on the
+first level as in f2, was stopped in its route once f2's sign-off showed the port-skew miss; one
+before it, without the test_mode fix, was stopped once the open net showed.
+42 nets changed (32 of them the trunk's, routed again whole); the router ended at 0 violations and
+the antenna check found no net, so no antenna round ran. About 30 minutes to the GDS.
+
+Sign-off (``-D variant=f3 --out build/signoff/f3 -j 10 --record``, ``full-r13/signoff_f3.txt``):
+SIGNOFF FAIL, on one fault: test_mode still open between its port and
+eco_test_mode_port_buf64975/A (routing, lvs and parasitics). Every other item met or stood under
+its row: recovery met again, antenna 0 nets, port skew and clock slew met, no capacitance
+violation; setup -0.822 ns (26 endpoints), slew 302 pins at ss and 13 at tt.
+
+The net lies within one global-route cell (port pin at x = 0 to 1 um, buffer input at 12.65 um),
+and the incremental route gives such a net no guide: f3's database had none for it. A trial
+incremental route on f3's database with the buffer moved 40 um east gave it 4 guides.
+
+ECO on f3: variant f4
+---------------------
+
+``make eco ECO_FROM=f3 FLOW_VARIANT=f4 ECO_REPAIRS=0 ECO_SCRIPT=eco/f3_fixes.tcl
+ECO_DETOUR_GUIDES=box ECO_THREADS=5`` (commit d3a96ad): the port buffer moved 40 um east. 34 nets
+changed (32 trunk nets, test_mode, the buffer's output); the router ended at 0 violations, the
+antenna check found no net. 18 minutes to the GDS after the extraction. test_mode has a wire in
+f4's database.
+
+Sign-off of f4 (recorded)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/rsmp.toml -D variant=f4 --out build/signoff/f4 -j 10 --record`` (both
+modes, all corners): SIGNOFF OPEN, 27 groups passed, slack and electrical open under their rows
+(``full-r13/signoff_f4.txt``, ``full-r13/worst_paths_f4.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - f4
+   * - core_clk setup at ss (open)
+     - -0.818 ns, 26 endpoints, -11.82 ns in all (u_traj/beat_data_q[33] to
+       u_traj/queue_count[62])
+   * - slew pins over at ss, tt (open)
+     - 302, 13 (worst u_xbar/_6481_/A2, 1.124 ns at ss)
+   * - hold
+     - met; worst +0.0295 ns at ff (u_cfg_cdc_core/dst_shadow[19] to a scan input)
+   * - recovery and removal
+     - met; func recovery +0.290 ns at ss; shift removal +0.0225 ns at ss (ing_rst_n to
+       u_rst_sync_ing's second stage), +0.0435 ns at ff
+   * - output setup and hold
+     - met; +0.687 ns at ss (clkstop_ing_ack), +0.130 ns at ff (egr_tdata[94])
+   * - port skew at ss
+     - core_clk 0.304 ns, ing_clk 0.492 ns (limit 0.5 ns, u_ingest/tdata_q[95]), cfg_clk 0.021 ns
+   * - capacitance, antenna, routing, drc, lvs, parasitics
+     - clean; 0 antenna nets
+   * - power; IR; wire
+     - 217.6 mW; 0.83% (14.9 mV, VSS); 4.22 m, 724,373 vias
+   * - cells
+     - 90,307 synthesized, 118,337 placed (sign-off's counts)
+
+The project's own checks on f4 (``full-r13/clock_tree_f4.txt``): core_clk 5.847 / 0.620 ns at ss
+(insertion / skew), ing_clk 5.214 / 0.772 ns at ss, both over their caps; every clock within its
+caps at tt and ff. Utilization 46.10% at the start, 22.81% final (``make check-utilization``).
+The chain-flush test passes all eight chains (8,381 registers) on f4's final netlist and fails on
+each of its broken netlists. ``make handoff FLOW_VARIANT=f4`` wrote every hand-off view. IR maps:
+``full-r13/ir_VDD_f4.png``, ``full-r13/ir_VSS_f4.png``. Routed picture: ``full-r13/routed_f4.png``.
+
+What is left: the setup miss is a chain of about 35 nor2 and inverter stages, with a capture clock
+0.49 ns early; sizing after routing did not move it, and it needs either the queue's logic
+restructured or a clock or placement change for its registers. The slew pins sit mostly on two
+high-fanout SRAM-side nets and two clock leaf nets, which sizing alone cannot fix.
