@@ -36,8 +36,8 @@ f4 was built in four steps (`runs/full-r13.rst`):
 
 The scripts of these ECOs stay in `eco/`, each run at the commit named above; none is part of
 `make` or CI. The bench, coverage and mutant figures are from this commit's bench. A CI dry run of
-commit 9be326f passed in a clean clone with an empty HOME in 67 minutes (4,023 s); the commits
-after it change only ECO scripts, flow steps after placement, records and documents.
+commit 82c8c16 (this one's parent; this commit changes only this README) passed in a clean
+clone with an empty HOME in 54 minutes (3,253 s).
 
 | Item | e8 (RTL 3c74e4e, full-r12) | f1 | f4 |
 |---|---|---|---|
@@ -103,8 +103,9 @@ of lines or of branches), the bench and mutants through `signoff run --only
 lock,design,bench,mutants`, the four-state check in Icarus, the flow through placement (with scan
 insertion and stitching), `signoff run --early` on the placed database, the floorplan check and
 the scan chain-flush test on the placed netlist, and the reset-edge check (`make reset-edges`).
-The `make ci` of commit 9be326f passed in a clean clone with an empty HOME in 67 minutes
-(4,023 s), beside a sign-off run and an ECO.
+The `make ci` of commit 82c8c16 passed in a clean clone with an empty HOME in 54 minutes
+(3,253 s), on an otherwise idle machine; that of 9be326f in 67 minutes (4,023 s), beside a
+sign-off run and an ECO.
 
 | Target | What it does |
 |---|---|
