@@ -88,8 +88,9 @@ Bit  Name            Kind      Set when
 0    UNDERRUN        sticky    the pointer held for an underrun after warm-up
 1    OVERRUN         sticky    a FIFO pop was refused because it would overwrite a needed sample
 2    FIFO_OVF        sticky    a beat pair found the FIFO full and was lost
-3    ING_DROP        sticky    a beat met the closed ingest clock gate later than 4 ``ing_clk``
-                               cycles after ``clkstop_ing_ack`` rose, and was lost
+3    ING_DROP        sticky    a beat met the closed ingest clock gate at the fourth ``ing_clk``
+                               edge or later after the one at which ``clkstop_ing_ack`` rose,
+                               and was lost
 4    SEG_UNDERFLOW   sticky    a segment ended with the segment queue empty
 8    WARMUP_DONE     live      a valid egress sample has left since the restart
 9    RESTART_BUSY    live      a restart command is in progress

@@ -311,11 +311,10 @@ falls.
 * **ing**: after the synchronized request, the controller waits until ``ing_tvalid`` has been low
   for IDLE_CYCLES consecutive ``ing_clk`` cycles, counted on the free-running branch from the
   synchronized request, and then closes the gate. The input register has then drained into the FIFO.
-  From the close of the gate until the synchronized request has been seen high for 4 ``ing_clk``
-  cycles after the acknowledge rose, a beat that meets the closed gate is taken into a one-beat
-  register on the free-running branch and passed on with one pulse of the gated clock. It is not
-  lost and sets no ING_DROP. A beat that meets the closed gate after that window is lost and sets
-  sticky ING_DROP.
+  From the close of the gate through the third ``ing_clk`` edge after the one at which the
+  acknowledge rose, a beat that meets the closed gate is taken into a one-beat register on the
+  free-running branch and passed on with one pulse of the gated clock. It is not lost and sets no
+  ING_DROP. A beat that meets the closed gate at a later edge is lost and sets sticky ING_DROP.
 
 A request may be withdrawn before its acknowledge rises. If the synchronized request falls before
 the gate has closed, the stop is abandoned: the gate stays open and the acknowledge does not rise.

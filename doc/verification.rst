@@ -553,8 +553,8 @@ Where the specification is silent, the bench takes these readings:
   writes IDLE_CYCLES during the reset and checks that the next ingest stops wait that long.
 * A beat lost at a closed ingest gate takes no sample number: egress follows the model of the
   input without it. The bench sends such beats only while the gate is closed and the request
-  high, from the seventh ing_clk edge after the acknowledge is seen high, past the 4 cycles after
-  the acknowledge in which a beat that meets the closed gate is still taken.
+  high, from the seventh ing_clk edge after the acknowledge is seen high, past the window in which
+  a beat that meets the closed gate is still taken (specification, Clock stop).
 * Beyond the usable delay only the beats whose windows lie below input sample 4,096 are compared,
   since the FIFO then overflows and drops samples after that point.
 * The Doppler change of a running epoch is checked only at a segment boundary where the pointer
@@ -576,8 +576,8 @@ netlist covers shift mode (*Esterhazy-RSMP channel strip: scan*). The
 vectors are written for COEF_W = 10, the default parameter; the model's own tests cover COEF_W 10
 to 14.
 
-The end of the window in which a beat at the closed ingest gate is still taken, 4 cycles after the
-acknowledge, is not tested at its edge: the errors run sends its lost beats from the seventh edge
+The end of the window in which a beat at the closed ingest gate is still taken (specification,
+Clock stop) is not tested at its edge: the errors run sends its lost beats from the seventh edge
 on, and the withdrawn stops send beats at the closed gate only while the request is low, where
 the window stays open. The reset-edge checker runs beside sign-off, not in it, so neither the
 bench check nor the mutants check runs it.
