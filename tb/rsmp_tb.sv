@@ -1698,7 +1698,8 @@ module rsmp_tb;
     for (int session = 0; session < COMPARED_DROP_SESSIONS; session++) begin
       clkstop_ing_req = 1'b1;
       wait_ing_ack(1'b1, "stop before compared drops");
-      // beats at the closed gate are still taken up to 4 cycles after the acknowledge rose
+      // beats at the closed gate are still taken through the third ing_clk edge after the one
+      // at which the acknowledge rose (specification, Clock stop)
       repeat (CATCH_WINDOW_EDGES) @(posedge ing_clk);
       ing_junk = 1'b1;
       repeat (JUNK_BEATS) @(posedge ing_clk);
