@@ -5,60 +5,12 @@
 # routes again every net that changed. Run: make eco ECO_FROM=f4 FLOW_VARIANT=f5 ECO_REPAIRS=2
 # ECO_SCRIPT=eco/f4_fixes.tcl ECO_DETOUR_GUIDES=box.
 # Each fix names the cells of f4 that it touches. Delays quoted are f4's, at ss, without derates.
-set fix_block [ord::get_db_block]
-set fix_dbu [expr {double([$fix_block getDbUnitsPerMicron])}]
-# one clock delay cell in front of a tap: 0.19 ns at ss, as the flow's tap matching uses
-set fix_delay_cell sky130_fd_sc_hd__clkbuf_4
+# Variant f5 ran it at commit e154e95, with the procedures of eco/fix_procs.tcl written inline.
+source [file join [file dirname [info script]] fix_procs.tcl]
 # delay cells per ing_clk gated tap (fix 1), and core_clk's delay cells out and in (fix 2)
 set fix_ing_tap_cells {ing_gclk_tap0 1 ing_gclk_tap1 3 ing_gclk_tap2 3 ing_gclk_tap3 2 ing_gclk_tap4 3 ing_gclk_tap5 2}
 set fix_core_removed {clkmatch_core_gclk_tap3_net_662538 clkmatch_core_fclk_tap7_net_762549}
 set fix_core_tap_cells {core_gclk_tap7 1}
-
-proc fix_inst {name} {
-  set inst [$::fix_block findInst $name]
-  if {$inst eq "NULL"} {
-    utl::error FLW 860 "ECO fix: instance $name not found"
-  }
-  return $inst
-}
-
-proc fix_location {inst} {
-  lassign [$inst getLocation] x y
-  return [list [expr {$x / $::fix_dbu}] [expr {$y / $::fix_dbu}]]
-}
-
-# Delay cells right before a tap buffer's input, as flow/trunk_match.tcl places them; the trunk
-# net is held from repair (dont_touch), so the hold is lifted for the insertion.
-proc fix_delay_tap {tap_name cells} {
-  set tap [fix_inst $tap_name]
-  for {set cell 0} {$cell < $cells} {incr cell} {
-    set net [[$tap findITerm A] getNet]
-    set held [$net isDoNotTouch]
-    if {$held} { $net setDoNotTouch 0 }
-    insert_buffer -buffer_cell $::fix_delay_cell -net [$net getName] -load_pins [get_pins "$tap_name/A"] \
-      -location [fix_location $tap] -buffer_name eco_match_${tap_name}_$cell -net_name eco_match_${tap_name}_${cell}_net
-    [[$tap findITerm A] getNet] setNonDefaultRule NULL
-    if {$held} { $net setDoNotTouch 1 }
-  }
-}
-
-# A buffer or clock delay cell taken out: its output's loads go back on its input net.
-proc fix_remove_buffer {name} {
-  set inst [fix_inst $name]
-  set in_net [[$inst findITerm A] getNet]
-  set out_net [[$inst findITerm X] getNet]
-  set held [$in_net isDoNotTouch]
-  if {$held} { $in_net setDoNotTouch 0 }
-  foreach iterm [$out_net getITerms] {
-    if {[$iterm getInst] ne $inst} {
-      $iterm disconnect
-      $iterm connect $in_net
-    }
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $out_net
-  if {$held} { $in_net setDoNotTouch 1 }
-}
 
 # 1. ing_clk skew, 0.772 ns at ss: the gated branch's taps arrive 4.44 to 4.71 ns, the free
 # branch's one tap 4.87 to 5.21 ns (finding B2). The flow's tap matching delays only taps that
@@ -137,55 +89,6 @@ foreach name {u_traj/_23163_ {u_traj/queue_count\[30\]$_DFFE_PP_} {u_traj/queue_
 $moved setPlacementStatus PLACED
 $moved setLocation [expr {int($xs / $points * $fix_dbu)}] [expr {int($ys / $points * $fix_dbu)}]
 utl::info FLW 863 "ECO fix 3: two launch registers to sedfxtp_1, 6 buffers out, 4 gates resized, 2 gates moved"
-
-proc fix_pin {name} {
-  set pin [get_pins -quiet $name]
-  if {[llength $pin] != 1} {
-    utl::error FLW 864 "ECO fix: pin $name not found in the timing graph"
-  }
-  return $pin
-}
-
-# the input pins on a net, each as {pin x y} in um
-proc fix_loads {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    lassign [fix_location $inst] x y
-    lappend loads [list [fix_pin "[$inst getName]/[[$iterm getMTerm] getName]"] $x $y]
-  }
-  return $loads
-}
-
-# Loads of a net split along y into groups of at most group_size, each group behind a buffer at
-# its centre; the driver then drives only the buffers.
-proc fix_split_net {net_name group_size cell} {
-  set net [$::fix_block findNet $net_name]
-  if {$net eq "NULL"} {
-    utl::error FLW 865 "ECO fix: net $net_name not found"
-  }
-  set loads [lsort -real -index 2 [fix_loads $net]]
-  set groups [expr {int(ceil([llength $loads] / double($group_size)))}]
-  set per_group [expr {int(ceil([llength $loads] / double($groups)))}]
-  set stem [string map {/ _ \\ {} [ {} ] {}} $net_name]
-  for {set group 0} {$group < $groups} {incr group} {
-    set members [lrange $loads [expr {$group * $per_group}] [expr {($group + 1) * $per_group - 1}]]
-    set xs 0.0
-    set ys 0.0
-    set pins {}
-    foreach member $members {
-      lassign $member pin x y
-      set xs [expr {$xs + $x}]
-      set ys [expr {$ys + $y}]
-      lappend pins $pin
-    }
-    insert_buffer -buffer_cell $cell -load_pins $pins \
-      -location [list [expr {$xs / [llength $members]}] [expr {$ys / [llength $members]}]] \
-      -buffer_name eco_split_${stem}_$group -net_name eco_split_${stem}_${group}_net
-  }
-  return $groups
-}
 
 # 4. Slew over the SDC's 0.5 ns at ss: 302 pins in f4 (e8: 242), worst 1.124 ns; 13 at tt.
 # a. Four high-fanout nets beside banks 5 and 6, each a buf_16 over 450 to 550 um: 75, 67, 45 and
