@@ -100,3 +100,55 @@ proc fix_split_net {net_name group_size cell} {
   }
   return $groups
 }
+
+# the cell and pin that drive a net, as {inst mterm_name}
+proc fix_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [list [$iterm getInst] [[$iterm getMTerm] getName]]
+    }
+  }
+  utl::error FLW 866 "ECO fix: net [$net getName] has no driving cell"
+}
+
+# The register behind a net, through any buffers between: a fix that takes a register's output
+# at another pin checks first that the pin carries what it expects.
+proc fix_source_register {net} {
+  while 1 {
+    lassign [fix_driver $net] inst pin
+    set master [[$inst getMaster] getName]
+    if {![regexp {__(buf|clkbuf)_[0-9]+$} $master]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+# A new gate: pins is a list of {pin net} pairs, the output's net included; placed at location
+# (um) for the ECO's legalization to move it to the nearest free sites.
+proc fix_new_gate {name master_name pins location} {
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    utl::error FLW 867 "ECO fix: cell $master_name not found"
+  }
+  set inst [odb::dbInst_create $::fix_block $master $name]
+  foreach {pin net} [concat {*}$pins] {
+    [$inst findITerm $pin] connect $net
+  }
+  lassign $location x y
+  $inst setLocation [expr {int($x * $::fix_dbu)}] [expr {int($y * $::fix_dbu)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# the centre of a list of instances, in um
+proc fix_centre {insts} {
+  set xs 0.0
+  set ys 0.0
+  foreach inst $insts {
+    lassign [fix_location $inst] x y
+    set xs [expr {$xs + $x}]
+    set ys [expr {$ys + $y}]
+  }
+  return [list [expr {$xs / [llength $insts]}] [expr {$ys / [llength $insts]}]]
+}
