@@ -10,6 +10,7 @@ include flow/flow.mk
 include flow/checks.mk
 include flow/handoff.mk
 include flow/eco.mk
+include flow/release.mk
 
 # model and its unit tests
 model:
@@ -51,10 +52,16 @@ reset-edges:
 # through placement
 ci: model coverage function xcheck reset-edges early check-floorplan scan-flush
 
-# The whole design from a clean checkout to GDS, then sign-off and the project's own layout checks.
-# Every check runs before the verdict. The clock-tree check reads sign-off's extraction of each corner.
+# The recorded layout from a clean checkout to GDS (flow/release.mk: f1 and its six ECOs), then
+# sign-off and the project's own layout checks on it.
+signoff: release
+	$(MAKE) --no-print-directory signoff-checks FLOW_VARIANT=$(RELEASE_VARIANT)
+
+# Sign-off and the project's own layout checks on FLOW_VARIANT's GDS. Every check runs before the
+# verdict. The clock-tree check reads sign-off's extraction of each corner.
 signoff_out := build/signoff/final
-signoff: finish
+.PHONY: signoff-checks
+signoff-checks:
 	status=0; \
 	signoff run $(CONFIG) -D variant=$(FLOW_VARIANT) --out $(signoff_out) || status=1; \
 	$(MAKE) --no-print-directory check-utilization || status=1; \

@@ -108,6 +108,9 @@ export RSMP_CTS_CLUSTER_SIZE ?= 0
 export RSMP_CTS_CLUSTER_UM ?= 0
 export RSMP_SRAM_CLOCK_LATE ?= 0
 export SKIP_CTS_REPAIR_TIMING = 1
+# delay cells at the foreign reset synchronizers' data pins after the tree (flow/post_cts.tcl);
+# 0 for the recorded layout's first stage, f1, built before the step existed (flow/release.mk)
+export RSMP_FOREIGN_INPUTS ?= 1
 export POST_CTS_TCL = $(flow)/post_cts.tcl
 export RSMP_FLOW_SDC = $(flow)/rsmp_flow.sdc
 export HOLD_SLACK_MARGIN = 0.05

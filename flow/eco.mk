@@ -17,6 +17,10 @@ ECO_DETOUR_GUIDES ?=
 ECO_ANTENNA_ROUNDS ?= 3
 # fixes of one routed variant's last violations, cell by cell (eco/), run before the repairs
 ECO_SCRIPT ?=
+# where the fix script runs: route (after the incremental route starts) or extraction (before it,
+# as for variant f2); and whether the reset synchronizers' pins are held from the repairs (0 for f2)
+ECO_SCRIPT_AT ?= route
+ECO_HOLD_RESET_PINS ?= 1
 eco_from := $(flow_work)/results/sky130hd/rsmp/$(ECO_FROM)
 eco_work := $(flow_work)/eco/$(FLOW_VARIANT)
 eco_libs_slow := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(flow_kit)/$(sram).lib
@@ -37,6 +41,7 @@ eco_run = ODB=$(eco_from)/6_final.odb OUT=$(flow_results)/6_1_fill.odb OUT_DIR=$
   SLOW_LIBS="$(eco_libs_slow)" FAST_LIBS="$(eco_libs_fast)" SDC=flow/rsmp_flow.sdc \
   FLOW_DIR_RSMP=$(CURDIR)/flow NUM_CORES=$(ECO_THREADS) DRC_REPORT=$(ECO_DRC) ECO_REPAIRS=$(ECO_REPAIRS) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) \
   ECO_DETOUR_LIMIT=$(ECO_DETOUR_LIMIT) ECO_LAYER_ADJUSTMENT=$(ECO_LAYER_ADJUSTMENT) ECO_DETOUR_GUIDES=$(ECO_DETOUR_GUIDES) \
+  ECO_SCRIPT_AT=$(ECO_SCRIPT_AT) ECO_HOLD_RESET_PINS=$(ECO_HOLD_RESET_PINS) \
   ECO_SCRIPT=$(if $(ECO_SCRIPT),$(abspath $(ECO_SCRIPT))) openroad -no_splash -threads $(ECO_THREADS) -exit flow/eco_timing.tcl
 
 .PHONY: eco

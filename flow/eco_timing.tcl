@@ -138,7 +138,10 @@ if {$repairs} {
   source $::env(FLOW_DIR_RSMP)/reset_branches.tcl
   set reset_removal_margin 0.15
   utl::info FLW 969 "ECO: [rsmp_reset_branches::trim_all $reset_removal_margin] reset branch delay cells trimmed"
-  utl::info FLW 878 "ECO: [rsmp_reset_branches::hold_all] reset synchronizer pins held from repair"
+  # ECO_HOLD_RESET_PINS = 0: as the stage stood when variant f2 was made (flow/release.mk)
+  if {![info exists ::env(ECO_HOLD_RESET_PINS)] || $::env(ECO_HOLD_RESET_PINS) ne "0"} {
+    utl::info FLW 878 "ECO: [rsmp_reset_branches::hold_all] reset synchronizer pins held from repair"
+  }
 }
 # The sizing-only mode's slew step swaps cells too, so it runs here on the extraction alone: run
 # after the placement estimate, the next repair stopped on EST-0104 (eco-plan on r23).
@@ -147,6 +150,12 @@ if {$sizing_only} {
   set sizing_slew_margin_pct 10
   set sizing_rounds 3
   utl::info FLW 907 "ECO: [rsmp_eco_sizing::slew_drivers 0.5 $sizing_slew_margin_pct $sizing_rounds $::env(DONT_USE) $::env(OUT_DIR)/eco_slew_violators.rpt] drivers resized for slew"
+}
+# ECO_SCRIPT_AT = extraction runs the fix script here, before the incremental route starts, as the
+# stage did when variant f2 was made (flow/release.mk); see the default place below for why it moved.
+set eco_script_early [expr {[info exists ::env(ECO_SCRIPT_AT)] && $::env(ECO_SCRIPT_AT) eq "extraction"}]
+if {$eco_script_early && [info exists ::env(ECO_SCRIPT)] && $::env(ECO_SCRIPT) ne ""} {
+  source $::env(ECO_SCRIPT)
 }
 
 source $::env(FLOW_DIR_RSMP)/grt_setup.tcl
@@ -167,7 +176,7 @@ global_route -start_incremental
 # come after the incremental route has started, so that it sees every net they touch. A net that
 # lies within one global-route cell gets no guide from the incremental route and the detailed
 # router leaves it open: the test_mode port and a buffer 12 um from it (variants f2 and f3).
-if {[info exists ::env(ECO_SCRIPT)] && $::env(ECO_SCRIPT) ne ""} {
+if {!$eco_script_early && [info exists ::env(ECO_SCRIPT)] && $::env(ECO_SCRIPT) ne ""} {
   source $::env(ECO_SCRIPT)
 }
 # The resizer estimates the nets that it changes from placement: the guides in the database miss

@@ -20,8 +20,11 @@ rsmp_clock_fixes::sram_delays core_clk 0.45 sky130_fd_sc_hd__clkbuf_4 6 cts
 # (flow/reset_branches.tcl), ahead of hold repair, which would put it on the shared stem
 source $::env(FLOW_DIR_RSMP)/reset_branches.tcl
 rsmp_reset_branches::delay 0.15 sky130_fd_sc_hd__clkdlybuf4s50_1 2 cts
-# the foreign synchronizers' data pins, on the port's held stem, get delay cells of their own too
-rsmp_reset_branches::foreign_inputs 0.15 sky130_fd_sc_hd__clkdlybuf4s50_1 2 cts
+# the foreign synchronizers' data pins, on the port's held stem, get delay cells of their own too;
+# RSMP_FOREIGN_INPUTS = 0 leaves them to the ECO, as the flow of a40f9fd did (variant f1)
+if {![info exists ::env(RSMP_FOREIGN_INPUTS)] || $::env(RSMP_FOREIGN_INPUTS) ne "0"} {
+  rsmp_reset_branches::foreign_inputs 0.15 sky130_fd_sc_hd__clkdlybuf4s50_1 2 cts
+}
 # shift mode's removal at the registers: one delay cell behind each bypass gate, on a net that func
 # does not time (flow/reset_branches.tcl); dlygate4sd3 gives 1.0 ns at ss and 0.36 ns at ff
 rsmp_reset_branches::bypass sky130_fd_sc_hd__dlygate4sd3_1 cts
