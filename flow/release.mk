@@ -3,7 +3,9 @@
 # (eco/) and the stage's settings of its own run. Each step runs again only when the content of its
 # inputs has changed (a stamp of sha1 sums under build/flow/stamps), not their dates, so a restored
 # build folder under a new checkout is reused. The instance names in the fix scripts are those of
-# f1's netlist and the ECOs before; a script stops with an error where a name is missing.
+# f1's netlist and the ECOs before; a script stops with an error where a name is missing. So the
+# chain holds only while f1's inputs stand as they are: a change to any of them rebuilds f1 from
+# the changed flow, and the fix scripts will then no longer find their cells.
 RELEASE_VARIANT := f7
 release_stamps := $(flow_work)/stamps
 release_results = $(flow_work)/results/sky130hd/rsmp/$(1)/6_final.odb
