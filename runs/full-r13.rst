@@ -1,5 +1,5 @@
-Run full-r13: the RTL of a40f9fd to GDS (variant f1) and its ECO (variant f2)
-=============================================================================
+Run full-r13: the RTL of a40f9fd to GDS (variant f1) and its ECOs (variants f2 to f7)
+======================================================================================
 
 Variant f1 is the RTL of commit a40f9fd (withdrawn stop requests abandoned, the ingest catch
 window, foreign resets through synchronizers on the destination clock) built by the flow of the
@@ -263,3 +263,242 @@ What is left: the setup miss is a chain of about 35 nor2 and inverter stages, wi
 0.49 ns early; sizing after routing did not move it, and it needs either the queue's logic
 restructured or a clock or placement change for its registers. The slew pins sit mostly on two
 high-fanout SRAM-side nets and two clock leaf nets, which sizing alone cannot fix.
+
+Correction to f4's figures above: the reset ports' 2 ns bound was not met in f4. Its sign-off
+timing (``sta.tsv``, func, ss) has core_rst_n to u_rst_sync_core_ing/stage1_q's data pin at
+-0.256 ns and ing_rst_n to u_rst_sync_ing_core/stage1_q's at -0.161 ns, two of the 26 endpoints
+counted; the +0.290 ns that the README gave for the bound was func recovery. The "capture clock
+0.49 ns early" on the queue paths is the 5% derate on the clock paths below their common point
+less the reconvergence credit, not a skew of the tree: without derates the launch and capture
+branches below clkbuf_2_0_0_core_gclk_tap0_net take 0.885 and 0.870 ns in f6. The setup miss was
+the data path.
+
+ECO on f4: variant f5
+---------------------
+
+``make eco ECO_FROM=f4 FLOW_VARIANT=f5 ECO_REPAIRS=2 ECO_SCRIPT=eco/f4_fixes.tcl
+ECO_DETOUR_GUIDES=box ECO_THREADS=8 ECO_ANTENNA_ROUNDS=3`` (commit e154e95), on the stage's own
+extraction of f4. The fixes (``eco/f4_fixes.tcl``): clkbuf_4 delay cells in front of the ing_clk
+gated taps (1, 3, 3, 2, 3 and 2 cells at taps 0 to 5), so that the gated branch meets its
+free-running twin; at core_clk two tap-matching cells taken out and one added before tap 7 of
+the gated branch; u_traj/beat_data_q[32] and [33] to sedfxtp_1 (the sedfxtp_4's falling
+clock-to-output is 1.45 ns at ss); six buffers on the borrow chain taken out and four of its
+gates resized or moved; bank nets u_history/u_bank6/net63108, net63113 and u_bank5/net63257,
+net61241 split into groups of at most 20 loads behind buf_8 cells (14 buffers); three crossbar
+buffers to buf_8 and five beat_data_q registers to sedfxtp_2. The sizing-only repairs resized 17
+drivers for slew and 21 cells for setup. 146 nets changed; the router ended at 0 violations, two
+antenna rounds left 0 nets. About 33 minutes from the extraction to the GDS.
+
+Sign-off of f5 (``-D variant=f5 --out build/signoff/f5 -j 10``, not recorded): SIGNOFF FAIL only
+on rows of ``signoff/pending`` that no longer matched. Setup at ss -0.257 ns, 14 endpoints: the
+two reset-port paths above (-0.257 and -0.161 ns) and 12 queue endpoints (-0.214 to -0.134 ns,
+all from u_traj/beat_data_q[32]); slew 134 pins over at ss (worst u_xbar/place54892/A,
+0.664 ns), none at tt; hold, recovery and removal met at every corner in both modes; every other
+group passed. Clock-tree check: core_clk 5.780 / 0.366 ns at ss (insertion / skew), ing_clk
+5.236 / 0.384 ns, both skews within their caps at every corner.
+
+ECO on f5: variant f6
+---------------------
+
+``make eco ECO_FROM=f5 FLOW_VARIANT=f6 ECO_REPAIRS=2 ECO_SCRIPT=eco/f5_fixes.tcl
+ECO_DETOUR_GUIDES=box ECO_THREADS=8 ECO_ANTENNA_ROUNDS=3`` (commit e064ca5). The fixes
+(``eco/f5_fixes.tcl``): the second input delay cell of u_rst_sync_core_ing and
+u_rst_sync_ing_core to clkdlybuf4s18 (their shift hold margins at ff were +0.42 and +0.41 ns); a
+buf_8 halfway between u_traj/_23164_ and the four queue_count registers of bit 30; rebuffer64824
+taken out and u_traj/_23160_ moved to the centre of its driver and loads; u_xbar/bank_q[14] to
+sdfxtp_4 and u_traj/beat_data_q[62] to sedfxtp_4. 92 nets changed, router 0 violations, no
+antenna net. About 16 minutes from the extraction to the GDS.
+
+Sign-off of f6 (``--out build/signoff/f6 -j 10``, not recorded): SIGNOFF FAIL on setup and on
+rows that no longer matched. The reset-port paths met (+0.187 and +0.255 ns). Setup at ss
+-0.254 ns, 12 queue endpoints, -2.445 ns in all: the buffer on bit 30 cost 0.279 ns of its own
+and gained less on the load, so those endpoints lost 0.04 ns against f5. Slew 122 pins over at ss
+(worst place58910/A, 0.644 ns), none at tt. Clock-tree check: core_clk 5.782 / 0.369 ns at ss,
+ing_clk 5.239 / 0.384 ns.
+
+ECO on f6: variant f7
+---------------------
+
+The queue paths are logic. beat_count_in is beat_data_q[63:32] - 1, and synthesis built its
+borrow as a ripple: borrow k = NOR(beat_data_q[32] .. [32+k-1]), a nor2 and an inverter for each
+bit, about 0.3 ns a bit at ss and 9.8 ns from the register to borrow 30 in f6. Sizing, buffers
+and moves had gained at most 0.6 ns on it.
+
+``make eco ECO_FROM=f6 FLOW_VARIANT=f7 ECO_REPAIRS=2 ECO_SCRIPT=eco/f6_fixes.tcl
+ECO_DETOUR_GUIDES=box ECO_THREADS=8 ECO_ANTENNA_ROUNDS=3`` (commit 397ede2). The fix
+(``eco/f6_fixes.tcl``): borrow 26's nor2_8 (u_traj/_23153_) now takes the inverted borrow 14 and
+an OR of beat_data_q[46] to [57] (three or4_2 and an or3_2, new) in place of the inverted borrow
+25 and bit 57. The function is unchanged; the script checks that each OR input carries the
+register it expects, and sign-off's equivalence check proves the final netlist against the
+synthesised one. An STA trial on f6's database with sign-off's extraction (new nets from the
+placement estimate) gave that path +3.5 ns and the worst core_clk setup at ss +0.167 ns, on
+another path. In the stage the sizing repairs resized 3 drivers for slew and 3 cells for setup;
+59 nets changed, the router ended at 0 violations, the antenna check found no net. About
+11 minutes from the extraction to the GDS.
+
+Sign-off of f7
+~~~~~~~~~~~~~~
+
+``signoff run signoff/rsmp.toml -D variant=f7 --out build/signoff/f7 -j 10`` (both modes, all
+three corners): SIGNOFF FAIL, with every group passed but slew at ss (under its rows of
+``signoff/pending``) and rows of ``signoff/pending`` written for f4 that no longer matched.
+``signoff/pending`` was then rewritten with f7's figures (the setup row, the tt slew rows and
+the clock-tree skew rows gone) and the run repeated with ``--record`` (``--out
+build/signoff/f7rec``). That run wrote f7's figures into ``runs/signoff.csv``
+(setup +0.167 ns, hold +0.0313 ns, 217.7 mW, 4.225 m of wire). Its report and its last line were
+in the build folder and were lost with it before they were copied, so its verdict is not given
+here. The figures below are those of the first run, which the recorded one repeats where
+``runs/signoff.csv`` has them. Worst paths: ``full-r13/worst_paths_f7.txt``; clock tree:
+``full-r13/clock_tree_f7.txt``; IR maps: ``full-r13/ir_VDD_f7.png``, ``full-r13/ir_VSS_f7.png``;
+routed picture: ``full-r13/routed_f7.png``.
+
+.. list-table:: The rows of the mends' layout against the layout before
+   :header-rows: 1
+
+   * - Item
+     - e8 (full-r12, RTL before)
+     - f4
+     - f5
+     - f6
+     - f7
+     - Specification
+   * - core_clk setup at ss
+     - -0.168 ns, 4 endpoints
+     - -0.818 ns, 26 endpoints
+     - -0.257 ns, 14 endpoints
+     - -0.254 ns, 12 endpoints
+     - +0.167 ns, met (u_traj/read_enable[3])
+     - met
+   * - reset ports' 2 ns bound at ss
+     - met
+     - -0.256 ns
+     - -0.257 ns
+     - +0.187 ns
+     - +0.187 ns
+     - met
+   * - ing_clk skew at ss (``make check-clock-tree``)
+     - 0.457 ns
+     - 0.772 ns
+     - 0.384 ns
+     - 0.384 ns
+     - 0.384 ns (0.210 at tt, 0.138 at ff)
+     - at most 0.5 ns
+   * - core_clk skew at ss
+     - 0.668 ns
+     - 0.620 ns
+     - 0.366 ns
+     - 0.369 ns
+     - 0.367 ns (0.248 at tt, 0.176 at ff)
+     - at most 0.6 ns
+   * - gated and free branch means at ss: core; ing
+     - not read
+     - 5.544 / 5.578; 4.562 / 5.085 ns
+     - not read
+     - 5.560 / 5.573; 5.128 / 5.086 ns
+     - 5.560 / 5.574; 5.127 / 5.086 ns
+     - balanced (finding B2)
+   * - slew pins over 0.5 ns: ss; tt; worst
+     - 242; 0; 0.647 ns
+     - 302; 13; 1.124 ns
+     - 134; 0; 0.664 ns
+     - 122; 0; 0.644 ns
+     - 115; 0; 0.644 ns
+     - none
+   * - core_clk insertion at ss
+     - 5.825 ns
+     - 5.847 ns
+     - 5.780 ns
+     - 5.782 ns
+     - 5.781 ns
+     - at most 3.5 ns
+   * - ing_clk insertion at ss
+     - 5.351 ns
+     - 5.214 ns
+     - 5.236 ns
+     - 5.239 ns
+     - 5.237 ns
+     - at most 3.0 ns
+   * - ing_clk port skew at ss (sign-off)
+     - met
+     - 0.492 ns
+     - 0.270 ns
+     - 0.270 ns
+     - 0.251 ns
+     - at most 0.5 ns
+   * - global-route overflow
+     - 13
+     - 22 (f1's route)
+     - 22 (f1's route)
+     - 22 (f1's route)
+     - 22 (f1's route)
+     - none
+   * - placed cells (sign-off's count)
+     - 116,957
+     - 118,337
+     - 118,393
+     - 118,394
+     - 118,398
+     - about 40,000
+   * - hold, recovery, removal
+     - met
+     - met
+     - met
+     - met
+     - met; hold +0.0313 ns at ff
+     - met
+   * - power; IR; wire
+     - 216.8 mW; 0.82%; 4.16 m
+     - 217.6 mW; 0.83%; 4.22 m
+     - 217.7 mW; 0.83%; 4.22 m
+     - 217.7 mW; 0.83%; 4.23 m
+     - 217.7 mW; 0.83% (14.87 mV); 4.22 m, 724,798 vias
+     - IR at most 5%
+
+The project's other checks on f7: utilization 46.10% at the start, 22.82% final (``make
+check-utilization``); the chain-flush test (``make scan-flush FLUSH_ODB=`` f7's ``6_final.odb``)
+passes all eight chains (8,381 registers) on f7's final netlist and fails on each of its five
+broken netlists (swap, cross, open, missing_chain, unstitched). ``make handoff FLOW_VARIANT=f7``
+wrote every hand-off view.
+
+Two rows stay worse than e8, and no ECO can move them. Global-route overflow is a figure of the
+first global route: every ECO here keeps f1's and routes only its changed nets incrementally, and
+f1's detailed router cleared the 22 overflows. The cell count is 1,441 above e8's, most of it the
+antenna diodes of f1's three antenna rounds after the detailed route (990 diodes) and f2's rounds
+(138); e8 ran no antenna round and left 211 antenna nets open. Both need a new full run of the
+flow, about six hours to the GDS.
+
+Rebuilding f7: ``make release``
+-------------------------------
+
+f1 to f7 were each made by hand, and the build folder that held them was lost after f7's sign-off.
+``flow/release.mk`` writes the chain down so that ``make signoff`` rebuilds f7 from a clean
+checkout: f1 by ``make finish FLOW_VARIANT=f1 RSMP_FOREIGN_INPUTS=0`` (the flow's files are those
+of a40f9fd but for the foreign-input step after the tree, which 9be326f added and this setting
+leaves out), then ``make eco`` for f2 to f7 with the settings given above. f2 ran before dea0587,
+so its step sets ``ECO_SCRIPT_AT=extraction`` (the fix script before the incremental route) and
+``ECO_HOLD_RESET_PINS=0`` (no ``rsmp_reset_branches::hold_all``), as the stage stood at 9be326f;
+the refactoring of the fix procedures into ``eco/fix_procs.tcl`` at e064ca5 is the other change
+since the ECOs ran. A step runs again when the sha1 of its inputs and settings changes, not
+their dates.
+
+The rebuild was started at 8 threads, as f1 was, with ``make release``, from an empty build folder, at
+commit a1aee57's files. Figures of the rebuilt f1 so far, against f1's record above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Rebuilt f1
+     - f1's record
+   * - synthesis (``1_2_yosys.v``)
+     - 90,307 cells; the fix scripts' synthesized names (u_traj/_23132_, _23153_) present
+     - 90,307 (sign-off's count)
+   * - tree (FLW-0948, FLW-0950)
+     - ing_fclk_tap0 0.423 ns after the latest gated tap; taps matched to 5.904 ns (core) and
+       4.885 ns (ing) at ss
+     - 0.423 ns
+   * - global route (``5_1_grt.log``)
+     - 22 overflows, 5,438,366 um
+     - 22 overflows, 5.44 m
+
+The detailed route, the ECOs and the sign-off of the rebuilt f7 had not run at this record.

@@ -173,6 +173,39 @@ synthesized cell area without SRAMs.
      - 90,308
      - 599,743
 
+   * - full-r13 (f7)
+     - ECO on f6: borrow 26 of the segment length decrement rebuilt from borrow 14 and an OR of twelve bits (``eco/f6_fixes.tcl``, commit 397ede2)
+     - GDS and sign-off: SIGNOFF FAIL on stale rows of f4 in ``signoff/pending``; recorded again with f7's rows, verdict not kept (``full-r13.rst``)
+     - +0.167 (sign-off, extracted)
+     - 0
+     - +0.0313 (sign-off, ff)
+     - not run (incremental)
+     - router 0; routing, drc, lvs, equiv clean; 0 antenna nets; 115 slew pins at ss
+     - 90,307
+     - 600,062
+
+   * - full-r13 (f6)
+     - ECO on f5 (``eco/f5_fixes.tcl``, commit e064ca5)
+     - GDS and sign-off (not recorded): FAIL on setup
+     - -0.254 (sign-off, extracted)
+     - -2.445
+     - +0.0319 (sign-off, ff)
+     - not run (incremental)
+     - router 0; 0 antenna nets; 122 slew pins at ss
+     - 90,307
+     - 600,062
+
+   * - full-r13 (f5)
+     - ECO on f4: tap delay cells, bank net splits, borrow chain sizing (``eco/f4_fixes.tcl``, commit e154e95)
+     - GDS and sign-off (not recorded): FAIL on setup
+     - -0.257 (sign-off, extracted)
+     - -2.655
+     - +0.0259 (sign-off, ff)
+     - not run (incremental)
+     - router 0; 0 antenna nets; 134 slew pins at ss
+     - 90,307
+     - 600,062
+
    * - full-r13 (f4)
      - ECO on f3, the test_mode port buffer moved 40 um (``eco/f3_fixes.tcl``, commit d3a96ad)
      - GDS and sign-off (recorded; ``full-r13.rst``): SIGNOFF OPEN
@@ -437,5 +470,5 @@ synthesized cell area without SRAMs.
      - 90,308
      - 599,743
 
-Records: ``full-r13.rst`` (f1 to f4), ``full-r12.rst`` (e8), ``full-r10.rst`` (e2 routed), ``full-r9.rst`` (r13 to sign-off, r14 to r23), ``place-e1.rst``, ``place-b1.rst``, ``place-b2.rst``, ``place-b3.rst``, ``clock-c1.rst``, ``full-r8.rst`` (r10 to sign-off, ECO r12), ``full-r7.rst``, ``full-r5.rst``, ``full-r3.rst``, ``place-ci2.rst``, ``place-base.rst``, ``cts-stock.rst``, ``place-ci.rst``, ``crossings-trial.rst`` (checks
+Records: ``full-r13.rst`` (f1 to f7), ``full-r12.rst`` (e8), ``full-r10.rst`` (e2 routed), ``full-r9.rst`` (r13 to sign-off, r14 to r23), ``place-e1.rst``, ``place-b1.rst``, ``place-b2.rst``, ``place-b3.rst``, ``clock-c1.rst``, ``full-r8.rst`` (r10 to sign-off, ECO r12), ``full-r7.rst``, ``full-r5.rst``, ``full-r3.rst``, ``place-ci2.rst``, ``place-base.rst``, ``cts-stock.rst``, ``place-ci.rst``, ``crossings-trial.rst`` (checks
 on the place-ci netlist, no flow stage).

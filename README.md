@@ -9,46 +9,63 @@ egress stream. A request/acknowledge register port on `cfg_clk` (25 MHz) holds c
 status. `ing_clk` and `core_clk` can be stopped on request. The block is a flat 4:1 strip of about
 5.0 x 1.25 mm.
 
-![routed layout](runs/full-r13/routed_f4.png)
+![routed layout](runs/full-r13/routed_f7.png)
 
-Routed layout of run full-r13 (variant f4): the eight SRAMs in two rows, control and ingest to the
+Routed layout of run full-r13 (variant f7): the eight SRAMs in two rows, control and ingest to the
 west, the lanes and crossbar to the east, egress registers along the east edge, the bank data
 buses and the clock trunk in the centre channel. Placement picture:
 `runs/full-r13/placement_f1.png`; congestion map: `runs/full-r8/`; excerpts (worst paths, clock
-tree, sign-off summaries): `runs/full-r13/`; IR maps of the RTL before: `runs/full-r12/`.
+tree, sign-off summaries, IR maps): `runs/full-r13/`.
 
 ## Status
 
-Not signed off. The recorded sign-off run is of run full-r13, variant f4 (`signoff run
--D variant=f4 --record`, both modes, all three corners; figures in `runs/signoff.csv`), the RTL
-of commit a40f9fd. It ended SIGNOFF OPEN: every failing item has a row in `signoff/pending`
-(`runs/full-r13/signoff_f4.txt`), and so has each miss of the project's clock-tree check on f4
-(`make check-clock-tree`), under a key of its own (`clock-tree/...`).
-
-f4 was built in four steps (`runs/full-r13.rst`):
+Not signed off. The last finished layout is run full-r13, variant f7: the RTL of commit a40f9fd,
+laid out by f1 and six ECOs (`runs/full-r13.rst`). Its first full sign-off run (`signoff run
+-D variant=f7`, both modes, all three corners) ended SIGNOFF FAIL: every group passed but slew at
+ss in both modes, which has its rows in `signoff/pending`, and rows of `signoff/pending` written
+for f4 that no longer matched. `signoff/pending` now has f7's figures, and a second run with
+`--record` wrote f7's figures into `runs/signoff.csv`; that run's report and verdict were lost
+with the build folder and are not given here. Each miss of the project's clock-tree check on f7
+(`make check-clock-tree`) has a row of its own (`clock-tree/...`). Setup, hold, recovery and
+removal are met at every corner in both modes. The figures below are f7's, from those runs.
 
 | Variant | How | Sign-off |
 |---|---|---|
-| f1 | the flow's defaults of a40f9fd, `make` to GDS with three antenna rounds after the detailed route | recorded, then replaced: OPEN with 16 rows; setup -0.809 ns, shift hold -0.548 ns and removal -0.024 ns at the reset synchronizers, ing_clk port skew 0.523 ns, 451 slew pins at ss, 1 capacitance pin, 6 antenna nets |
-| f2 | sizing-only ECO on f1 with the fixes of `eco/f1_fixes.tcl` (commit 9be326f) | FAIL: hold, removal, capacitance met; the ECO's hold repair broke func recovery (-0.864 ns); test_mode left open; port skew 0.513 ns |
-| f3 | ECO without repairs on f2 with `eco/f2_fixes.tcl` (commit 43f854c) | FAIL on one fault: test_mode still open (its net lay within one global-route cell); all else met or under its row |
-| f4 | ECO without repairs on f3 with `eco/f3_fixes.tcl` (commit d3a96ad) | SIGNOFF OPEN |
+| f1 | the flow of a40f9fd with its defaults, to GDS with three antenna rounds after the detailed route | OPEN with 16 rows (setup -0.809 ns) |
+| f2 | sizing-only ECO on f1, `eco/f1_fixes.tcl`, run at commit 9be326f | FAIL |
+| f3 | ECO without repairs on f2, `eco/f2_fixes.tcl`, run at 43f854c | FAIL (test_mode open) |
+| f4 | ECO without repairs on f3, `eco/f3_fixes.tcl`, run at d3a96ad | OPEN, recorded at 82c8c16 (setup -0.818 ns) |
+| f5 | sizing-only ECO on f4, `eco/f4_fixes.tcl`, run at e154e95 | FAIL (setup -0.257 ns) |
+| f6 | sizing-only ECO on f5, `eco/f5_fixes.tcl`, run at e064ca5 | FAIL (setup -0.254 ns) |
+| f7 | sizing-only ECO on f6, `eco/f6_fixes.tcl`, run at 397ede2 | FAIL on stale rows of f4; recorded again with f7's rows, verdict not kept |
 
-The scripts of these ECOs stay in `eco/`, each run at the commit named above; none is part of
-`make` or CI. The bench, coverage and mutant figures are from this commit's bench. A CI dry run of
-commit 82c8c16 (this one's parent; this commit changes only this README) passed in a clean
-clone with an empty HOME in 54 minutes (3,253 s).
+Each variant was made by hand with `make eco` at the commit named. `make signoff` now rebuilds f7
+from a clean checkout (`flow/release.mk`, `make release`): f1 by `make finish` with the flow's
+settings of a40f9fd (`RSMP_FOREIGN_INPUTS=0`: no foreign-input delay cells after the tree), then
+the six ECOs in order with each one's settings (f2's fix script before the incremental route and
+no held reset pins, as the ECO stage stood at 9be326f), then sign-off and the project's checks on
+f7. Each step runs again only when its inputs' content changes. This chain has not yet been run
+to its end. Its first run, started from an empty build folder at this commit's flow, gave f1's
+synthesis (90,307 cells), tree (the free-running ing_clk tap 0.423 ns after the latest gated
+one) and global route (22 overflows, 5,438,366 um) as f1's record has them; the detailed route,
+the ECOs and the sign-off of the rebuilt f7 had not run when this README was written.
 
-| Item | e8 (RTL 3c74e4e, full-r12) | f1 | f4 |
-|---|---|---|---|
-| core_clk setup at ss | -0.168 ns, 4 endpoints | -0.809 ns, 28 endpoints | -0.818 ns, 26 endpoints (-11.82 ns in all) |
-| hold, recovery, removal | met | shift hold -0.548 ns (ss); shift removal -0.024 ns (ff) | met at every corner in both modes (hold +0.0295 ns at ff; shift removal +0.0225 ns at ss; func recovery +0.290 ns at ss) |
-| ing_clk port skew at ss | met | 0.523 ns (limit 0.5 ns) | 0.492 ns (u_ingest/tdata_q[95]) |
-| antenna nets | 211 (no antenna round) | 6 | 0 |
-| slew pins over at ss, tt | 242, 0 | 451, 24 | 302, 13 |
-| capacitance | none | bank 1's dout1[15], 28.9 fF | none |
-| routing, drc, lvs | clean | clean | clean |
-| power; IR; wire | 216.8 mW; 0.82%; 4.16 m | 217.5 mW; 0.83%; 4.22 m | 217.6 mW; 0.83%; 4.22 m |
+Against the layout of the RTL before (run full-r12, e8) and the last recorded one (f4), from
+f7's sign-off and `make check-clock-tree` on its extraction:
+
+| Item | e8 | f4 | f7 | Specification |
+|---|---|---|---|---|
+| core_clk setup at ss | -0.168 ns, 4 endpoints | -0.818 ns, 26 endpoints | +0.167 ns, met | met |
+| reset ports' 2 ns bound at ss | met | -0.256 ns | +0.187 ns | met |
+| ing_clk skew at ss | 0.457 ns | 0.772 ns | 0.384 ns (0.210 at tt, 0.138 at ff) | at most 0.5 ns |
+| slew pins over 0.5 ns | 242 at ss, none at tt; worst 0.647 ns | 302 at ss, 13 at tt; worst 1.124 ns | 115 at ss, none at tt or ff; worst 0.644 ns | none |
+| core_clk insertion at ss | 5.825 ns | 5.847 ns | 5.781 ns | at most 3.5 ns |
+| global-route overflow | 13 | 22 (f1's route) | 22 (f1's route; the ECOs route incrementally) | none |
+| placed cells at COEF_W 10 | 116,957 | 118,337 | 118,398 | about 40,000 |
+
+f7 is as good as e8 or better on the first five rows and worse on the last two, which only a new full run
+can change (`runs/full-r13.rst`, ECO on f6). The bench, coverage and mutant figures are from this
+commit's bench.
 
 RTL freeze: declared at commit 3c74e4e; RTL changed after it at a40f9fd, for two faults found by
 reasoning and shown by failing bench checks (the stops run's withdrawn-request sweep and `make
@@ -58,29 +75,29 @@ test, named in its commit message.
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
 | throughput 4 samples per core cycle | 4.0000 | bench workload run, `make bench` | met |
-| bench, 12 runs from the specification | 12 of 12 pass | `make bench`; sign-off of f4 | met |
-| coverage 90% of lines and branches | 100% of 613 lines, 100% of 213 branches | `make coverage` (in CI); sign-off of f4 | met |
-| mutants: 85% of all, 70% in control (sign-off's bars) | 30 of 30, 15 of 20 | sign-off of f4 | met |
-| core_clk 12.5 ns at ss_100C_1v60 | -0.818 ns at ss, 26 endpoints (u_traj/beat_data_q[33] to u_traj/queue_count[62]); f1 -0.809 ns; e8 -0.168 ns (RTL before) | full-r13 (f4), sign-off | open (estimate) |
-| ing_clk 10 ns, cfg_clk 40 ns at ss | ing met; the reset ports' 2 ns bound met (+0.290 ns); cfg met; output setup met (worst +0.687 ns, clkstop_ing_ack) | full-r13 (f4), sign-off | met |
-| hold at every corner | ss +0.309 ns, tt +0.117 ns, ff +0.0295 ns, in both modes | full-r13 (f4), sign-off | met (estimate) |
-| recovery and removal in func and shift | func recovery +0.290 ns at ss; func removal +0.266 ns at ss, +0.064 ns at ff; shift removal +0.0225 ns at ss, +0.0435 ns at ff | full-r13 (f4), sign-off | met |
-| core_clk insertion 3.5 ns, skew 0.6 ns at every corner | 5.847 / 0.620 ns at ss, 3.245 / 0.304 ns at tt, 2.154 / 0.195 ns at ff; three attempts (runs full-r7, full-r9, clock-c1) missed the insertion cap at ss, limited by the trunk (about 3.1 ns at ss to a far tap) | full-r13 (f4), `make check-clock-tree` on sign-off's extraction | open at ss (insertion; skew 0.020 ns over); estimate |
-| ing_clk, cfg_clk insertion 3.0 ns, skew 0.5 ns | ing 5.214 / 0.772 ns at ss, 2.935 / 0.458 ns at tt, 1.949 / 0.307 ns at ff; cfg 1.397 / 0.102 ns at ss | full-r13 (f4), same | ing insertion and skew open at ss; met at tt and ff; cfg met |
-| port skew (sign-off's clocks check) | core 0.304 ns, ing 0.492 ns (limit 0.5 ns), cfg 0.021 ns at ss | full-r13 (f4), sign-off | met (ing by 8 ps) |
-| gated and free branches balanced (finding B2) | core means 5.544 / 5.578 ns at ss; ing 4.562 / 5.085 ns (0.523 ns apart: the free branch's one tap ended 0.423 ns after the latest gated tap at the tree step) | full-r13 (f4), `make check-clock-tree` | open at ss: both clocks' skew over their caps |
-| scan: chains core 6, ing 1, cfg 1, stitched by placement | 8 chains, 8,381 registers; the flush test passes all 8 on the placed netlist and on f4's final netlist, and fails on each of its five broken netlists | `make scan-flush` (CI: placed); full-r13 (f4) final netlist | met |
+| bench, 12 runs from the specification | 12 of 12 pass | `make bench`; sign-off of f7 | met |
+| coverage 90% of lines and branches | 100% of 613 lines, 100% of 213 branches | `make coverage` (in CI); sign-off of f7 | met |
+| mutants: 85% of all, 70% in control (sign-off's bars) | 30 of 30, 15 of 20 | sign-off of f7 | met |
+| core_clk 12.5 ns at ss_100C_1v60 | +0.167 ns at ss (u_traj/position[27] to u_traj/read_enable[3]); +0.984 ns at tt, +1.314 ns at ff | full-r13 (f7), sign-off | met (estimate) |
+| ing_clk 10 ns, cfg_clk 40 ns at ss | ing met; the reset ports' 2 ns bound met (+0.187 ns, core_rst_n to u_rst_sync_core_ing's first stage); cfg met; output setup met (worst +0.687 ns, clkstop_ing_ack) | full-r13 (f7), sign-off | met |
+| hold at every corner | ss +0.266 ns, tt +0.102 ns, ff +0.0313 ns in func; shift +0.307 ns at ss, +0.0313 ns at ff | full-r13 (f7), sign-off | met (estimate) |
+| recovery and removal in func and shift | func recovery +0.322 ns at ss; func removal +0.266 ns at ss, +0.0455 ns at ff; shift removal +0.307 ns at ss, +0.135 ns at ff | full-r13 (f7), sign-off | met |
+| core_clk insertion 3.5 ns, skew 0.6 ns at every corner | 5.781 / 0.367 ns at ss, 3.246 / 0.248 ns at tt, 2.157 / 0.176 ns at ff; three attempts (runs full-r7, full-r9, clock-c1) missed the insertion cap at ss, limited by the trunk (about 3.1 ns at ss to a far tap) | full-r13 (f7), `make check-clock-tree` on sign-off's extraction | insertion open at ss; skew met; estimate |
+| ing_clk, cfg_clk insertion 3.0 ns, skew 0.5 ns | ing 5.237 / 0.384 ns at ss, 2.938 / 0.210 ns at tt, 1.950 / 0.138 ns at ff; cfg 1.397 / 0.102 ns at ss | full-r13 (f7), same | ing insertion open at ss; skew met; cfg met |
+| port skew (sign-off's clocks check) | core 0.191 ns, ing 0.251 ns (limit 0.5 ns), cfg 0.021 ns at ss | full-r13 (f7), sign-off | met |
+| gated and free branches balanced (finding B2) | branch means at ss: core 5.560 / 5.574 ns, ing 5.127 / 5.086 ns (gated / free) | full-r13 (f7), `make check-clock-tree` | met |
+| scan: chains core 6, ing 1, cfg 1, stitched by placement | 8 chains, 8,381 registers; the flush test passes all 8 on the placed netlist and on f7's final netlist, and fails on each of its five broken netlists | `make scan-flush` (CI: placed); full-r13 (f7) final netlist | met |
 | read address to egress at most 14 core cycles, fixed | 12 from the SRAM's sampling edge (13 from the address register) | RTL assertion, every bench run | met |
-| starting utilization 46% | 46.10%; final 22.81% of the free area | full-r13 (f4), `make check-utilization` | met |
-| global route without overflow | 22 overflows on f1's route, left to the detailed router (e8: 13) | full-r13 (f1) | open |
+| starting utilization 46% | 46.10%; final 22.82% of the free area | full-r13 (f7), `make check-utilization` | met |
+| global route without overflow | 22 overflows on f1's route, left to the detailed router (e8: 13); the ECOs route incrementally and keep it | full-r13 (f1) | open |
 | placed core_clk within 5% of the period at ss (-0.625 ns or better) | +0.404 ns (f1); ing_clk +0.781 ns | full-r13 (f1), `scripts/place_timing.tcl` | met; estimate |
-| detailed route without violations; drc, lvs | f1's router ended its 30 passes at 7 violations; the ECOs' routes ended at 0; sign-off's routing, drc, lvs and parasitics clean on f4 | full-r13 (f4), sign-off | met |
-| antenna rules | 0 nets (f1: 6) | full-r13 (f4), sign-off | met |
-| slew and capacitance limits | 302 pins over at ss, 13 at tt, none at ff; worst 1.124 ns at ss (u_xbar/_6481_/A2); no capacitance violation | full-r13 (f4), sign-off | slew open at ss and tt; capacitance met |
-| gate-level simulation, logic checks | gatesim (24 items: synthesized and final netlists), structure, equiv, rtl and crossings pass | full-r13 (f4), sign-off | met |
-| static IR drop 3% per rail (plan), 5% (sign-off) | 0.83% (14.9 mV, VSS; VDD 14.6 mV) at 217.6 mW | full-r13 (f4), sign-off | met |
-| SRAM input transition 0.040 ns (finding B1) | 144 SRAM input pins over 0.040 ns at ss, 1 of them over 0.5 ns (bank 5's addr0[6], 0.524 ns); listed under [[timing.macro_pin]] with the slew measured in r21 (`signoff/sram_pins.toml`, not renewed) | full-r13 (f4), sign-off's report | open: the drivers beside the pins are not in the flow; estimate |
-| about 40,000 placed cells | 90,307 synthesized; 118,337 placed after routing (sign-off's count), at COEF_W 10 | full-r13 (f4) | off the plan's size; COEF_W is at its lowest accepted value |
+| detailed route without violations; drc, lvs | f1's router ended its 30 passes at 7 violations; the ECOs' routes ended at 0; sign-off's routing, drc, lvs and parasitics clean on f7 | full-r13 (f7), sign-off | met |
+| antenna rules | 0 nets (f1: 6) | full-r13 (f7), sign-off | met |
+| slew and capacitance limits | 115 pins over 0.5 ns at ss, none at tt or ff; worst 0.644 ns at ss (place58910/A); no capacitance violation | full-r13 (f7), sign-off | slew open at ss; capacitance met |
+| gate-level simulation, logic checks | gatesim (24 items: synthesized and final netlists), structure, equiv (final netlist against the synthesized one, the borrow ECO included), rtl and crossings pass | full-r13 (f7), sign-off | met |
+| static IR drop 3% per rail (plan), 5% (sign-off) | 0.83% (14.87 mV, VSS) at 217.7 mW | full-r13 (f7), sign-off | met |
+| SRAM input transition 0.040 ns (finding B1) | 144 SRAM input pins over 0.040 ns at ss, listed under [[timing.macro_pin]] with the slew measured in r21 (`signoff/sram_pins.toml`, not renewed); 10 SRAM input pins over 0.5 ns (bank 5's addr0[6] at 0.523 ns, nine din0 pins up to 0.555 ns), counted in the slew row | full-r13 (f7), sign-off's report | open: the drivers beside the pins are not in the flow; estimate |
+| about 40,000 placed cells | 90,307 synthesized; 118,398 placed after routing (sign-off's count), at COEF_W 10 | full-r13 (f7) | off the plan's size; COEF_W is at its lowest accepted value |
 
 Estimates: the SRAM's only Liberty view is typical (TT, 1.8 V, 25 C), and it is read at every
 corner, with a 10% derate in timing. Figures that include an SRAM's arcs or pins are therefore
@@ -103,9 +120,9 @@ of lines or of branches), the bench and mutants through `signoff run --only
 lock,design,bench,mutants`, the four-state check in Icarus, the flow through placement (with scan
 insertion and stitching), `signoff run --early` on the placed database, the floorplan check and
 the scan chain-flush test on the placed netlist, and the reset-edge check (`make reset-edges`).
-The `make ci` of commit 82c8c16 passed in a clean clone with an empty HOME in 54 minutes
-(3,253 s), on an otherwise idle machine; that of 9be326f in 67 minutes (4,023 s), beside a
-sign-off run and an ECO.
+`.ci/run` at commit a1aee57 passed in a clean clone with an empty HOME in 55 minutes (3,275 s),
+beside two flow runs of 8 and 6 threads; that of 82c8c16 in 54 minutes (3,253 s) on an otherwise
+idle machine.
 
 | Target | What it does |
 |---|---|
@@ -122,8 +139,9 @@ sign-off run and an ECO.
 | `make check-utilization`, `make check-clock-tree`, `make ir-sources` | the project's own utilization, clock insertion and skew (per branch, ss/tt/ff), and IR feed-point checks on `CHECK_ODB`; `make check-cases` runs each on a bad input, and the output-register step with the old row order (it must stop on FLW-0940) |
 | `make net-detours` | routed nets of `CHECK_ODB` that reach far beyond their pins (`scripts/net_detours.tcl`; a report, it fails only on a database without routes) |
 | `make ir-map IR_DIR=...` | IR drop maps (PNG) of both supply nets from a sign-off run's `ir/` folder |
-| `make signoff` | builds to GDS, then the full sign-off run (`signoff run signoff/rsmp.toml -D variant=$(FLOW_VARIANT)`), the utilization and clock-tree checks, the chain-flush test on the final netlist and the hand-off views |
-| `make eco ECO_FROM=V FLOW_VARIANT=W` | ECO on variant V's routed database (`flow/eco_timing.tcl`): slew, capacitance, setup and hold repair on extracted parasitics, old cells locked, changed nets routed again, then antenna rounds; the final report and GDS of W follow. `ECO_DRC` names a router report whose markers get room; `ECO_REPAIRS=0` leaves the repairs out (marker spots, tap nets and antenna rounds only); `ECO_ANTENNA_ROUNDS` sets the antenna rounds (default 3, 0 for none); `ECO_REPAIRS=2` repairs by sizing and hold buffers only; the stage stops before the detailed route when more than `ECO_DETOUR_LIMIT` (10) changed nets have guides 400 um beyond their pins, or with `ECO_DETOUR_GUIDES=box` gives such nets boxes round their pins as guides; `ECO_LAYER_ADJUSTMENT` sets the incremental route's layer adjustments; it writes `net_detours.txt` after it. `ECO_SCRIPT` names a fix script in `eco/` that the stage runs once its incremental route has started (the fixes of one routed variant's last misses, cell by cell); `make eco-plan` with the same arguments runs the repairs only and reports slack, slew and capacitance, without routing or writing a database |
+| `make release` | the recorded layout, f7, from a clean checkout: f1 by `make finish`, then the six ECOs of `eco/` in order, each step again only when its inputs' content changed (`flow/release.mk`) |
+| `make signoff` | `make release`, then `make signoff-checks FLOW_VARIANT=f7`: the full sign-off run (`signoff run signoff/rsmp.toml -D variant=$(FLOW_VARIANT)`), the utilization and clock-tree checks, the chain-flush test on the final netlist and the hand-off views |
+| `make eco ECO_FROM=V FLOW_VARIANT=W` | ECO on variant V's routed database (`flow/eco_timing.tcl`): slew, capacitance, setup and hold repair on extracted parasitics, old cells locked, changed nets routed again, then antenna rounds; the final report and GDS of W follow. `ECO_DRC` names a router report whose markers get room; `ECO_REPAIRS=0` leaves the repairs out (marker spots, tap nets and antenna rounds only); `ECO_ANTENNA_ROUNDS` sets the antenna rounds (default 3, 0 for none); `ECO_REPAIRS=2` repairs by sizing and hold buffers only; the stage stops before the detailed route when more than `ECO_DETOUR_LIMIT` (10) changed nets have guides 400 um beyond their pins, or with `ECO_DETOUR_GUIDES=box` gives such nets boxes round their pins as guides; `ECO_LAYER_ADJUSTMENT` sets the incremental route's layer adjustments; it writes `net_detours.txt` after it. `ECO_SCRIPT` names a fix script in `eco/` that the stage runs once its incremental route has started (the fixes of one routed variant's last misses, cell by cell); `ECO_SCRIPT_AT=extraction` runs it before that route starts and `ECO_HOLD_RESET_PINS=0` leaves the reset synchronizers' pins free for the repairs, as the stage stood when f2 was made; `make eco-plan` with the same arguments runs the repairs only and reports slack, slew and capacitance, without routing or writing a database |
 | `make handoff` | hand-off views in `build/handoff/`: GDS, abstract LEF, pin order, final netlist, SPEF at max and min RC, resolved SDC for func and shift, and timing abstracts at ss_100C_1v60 and ff_n40C_1v95 |
 
 ## Layout of the repository
@@ -198,7 +216,7 @@ Closed:
 - The cause of the repair ECOs' divergence (r19, r22): their new nets were routed round the SRAM
   rows by the incremental global route (`runs/full-r9.rst`); a routed-detour report
   (`make net-detours`, seen to fail on an unrouted database) and a guide check in the ECO stage.
-- Run full-r12 (e8, the RTL before) to GDS and sign-off (recorded, then replaced by f4): router 0 violations, routing, drc and lvs
+- Run full-r12 (e8, the RTL before) to GDS and sign-off (recorded, then replaced by later runs): router 0 violations, routing, drc and lvs
   clean, output setup and hold met at every corner, no capacitance violation, no slew pin over at
   tt or ff, IR 0.82%.
 - Run full-r9 (r24, the sizing-only ECO on r23 with boxed guides) to GDS and sign-off (recorded at commit b3a65d5):
@@ -208,45 +226,44 @@ Closed:
 - The crossbar's select stage in the east zone, as the plan draws it (trial e8; the gather and
   select registers held at the zone's edge through global placement).
 
-- The RTL of a40f9fd laid out (run full-r13): f1 by the flow's defaults, then three ECOs with
-  their fix scripts in `eco/`; f4 recorded at SIGNOFF OPEN. Hold, recovery and removal met in
-  both modes at every corner, with delay cells at the foreign reset synchronizers' data pins
-  (`rsmp_reset_branches::foreign_inputs`, now also in the flow after the tree); antenna, routing,
-  drc, lvs, parasitics, capacitance and port skew clean; the ECO stage holds the reset branches
-  before its repairs.
+- The RTL of a40f9fd laid out (run full-r13): f1 by the flow's defaults, then six ECOs with
+  their fix scripts in `eco/`; f7's sign-off has setup, hold, recovery and removal met at every
+  corner in both modes. Delay cells at the foreign reset synchronizers' data pins
+  (`rsmp_reset_branches::foreign_inputs`, also in the flow after the tree); ing_clk's gated taps
+  delayed to meet the free-running branch, so both clocks' skew is within its cap at every
+  corner; four bank nets split; borrow 26 of the segment length decrement rebuilt from borrow 14
+  and an OR of twelve bits, proved by sign-off's equivalence check. Antenna, routing, drc, lvs,
+  parasitics, capacitance and port skew clean.
 
-Open (each failing sign-off item of f4, and each miss of the clock-tree check, has a row in
+Open (each failing sign-off item of f7, and each miss of the clock-tree check, has a row in
 `signoff/pending`):
-- core_clk setup -0.818 ns at ss, 26 endpoints (f4), in the trajectory unit's segment queue: a
-  chain of about 35 nor2 and inverter stages from u_traj/beat_data_q[33] to queue_count and
-  queue_single, whose capture clock arrives 0.49 ns before its launch clock. f2's sizing ECO,
-  -0.121 ns on its own estimate, gained nothing once routed (f1 -0.809 ns). It needs the queue's
-  logic restructured, or a clock or placement change for these registers; e8, of the RTL before,
-  had -0.168 ns on the same chain.
-- Slew: 302 pins over 0.5 ns at ss and 13 at tt (f4), 142 of them on two high-fanout nets of
-  banks 5 and 6 and 31 on two clock leaf nets of core_clk's tap 2. The ECOs sized drivers only.
-- Clock insertion over the plan's caps at ss (core 5.847 ns, ing 5.214 ns), core_clk skew 0.620 ns
-  and ing_clk skew 0.772 ns at ss (f4). Three attempts have missed the insertion caps at ss
-  (design review, finding B3). ing_clk's free-running branch, with 148 sinks since a40f9fd, has
-  one tap that ended 0.423 ns after the latest gated tap at f1's tree step; its sinks' mean lies
-  0.523 ns after the gated branch's at ss, and the ing port skew passes by 8 ps (0.492 ns).
+- Slew: 115 pins over 0.5 ns at ss (f7), none at tt or ff; worst 0.644 ns. 31 are on two clock
+  leaf nets of core_clk's tap 2, 10 on SRAM inputs, 13 on u_xbar/bank_q[132], 12 on net58969, the rest
+  on nets with 1 to 7 pins over.
+- Clock insertion over the plan's caps at ss: core 5.781 ns, ing 5.237 ns (f7). Three attempts
+  have missed them at ss (design review, finding B3): the trunk to a far tap takes about 3.1 ns.
 - Global route leaves overflows on its first route (f1: 22; e8: 13); the detailed router cleared
-  them.
-- SRAM input transitions (finding B1): 144 SRAM input pins over the macro's 0.040 ns at ss, one
-  over 0.5 ns (f4), listed under [[timing.macro_pin]] with r21's measured slew. The step that gives
-  each input a buf_16 and puts its register beside the pin (`flow/sram_registers.tcl`) is off in
-  the flow; a placement trial gave 0.06 to 0.08 ns at ss, still over 0.040 ns, and overflowed at
-  global route (340).
+  them. The ECOs keep f1's route, so only a new full run can change the figure.
+- Cell count off the plan's 40,000 (see the table), and 1,441 above e8's: mostly the antenna
+  diodes of the rounds after f1's and f2's detailed routes, which e8 did not run.
+- `make signoff` rebuilds f7 through `flow/release.mk` (see Status), but that chain has not been
+  run to its end, so it is not yet shown to give f7's database again; the fix scripts name f1's to
+  f6's cells and stop on a missing name.
+- SRAM input transitions (finding B1): 144 SRAM input pins over the macro's 0.040 ns at ss, ten
+  over 0.5 ns (f7), listed under [[timing.macro_pin]] with r21's measured slew. The step that
+  gives each input a buf_16 and puts its register beside the pin (`flow/sram_registers.tcl`) is
+  off in the flow; a placement trial gave 0.06 to 0.08 ns at ss, still over 0.040 ns, and
+  overflowed at global route (340).
 - Zones: in trial e8 the lanes lie 91 to 94% in the east zone and the trajectory unit 97% in the
   west zone (`scripts/zone_fraction.tcl`); the ingest FIFO only 8.5% in the west zone, and a
-  placement region for it failed twice. Not measured on f1.
+  placement region for it failed twice. Not measured on f1 to f7.
 - The crossbar padding (`RSMP_XBAR_PAD`) is off by default (DPL-0033 on the base floorplan); f1
   was built without it.
-- `make` rebuilds the flow of this commit, not f4: that is f1's flow with the foreign-input delay
-  cells after the tree, which no full run has had yet, and the three ECOs run by hand from `eco/`
-  (commands in `runs/full-r13.rst`).
-- Hand-off views: `make handoff FLOW_VARIANT=f4` wrote all of them from f4's database (GDS, an
+- Hand-off views: `make handoff FLOW_VARIANT=f7` wrote all of them from f7's database (GDS, an
   abstract LEF, pin order, netlist, SPEF at max and min RC, resolved SDC for func and shift,
   Liberty at ss_100C_1v60 and ff_n40C_1v95, each corner from an OpenROAD run of its own, without
-  the ports' driving cells). f4 is not signed off, so they are not the hand-off yet.
-- Cell count off the plan's 40,000 (see the table).
+  the ports' driving cells). f7 is not signed off, so they are not the hand-off yet.
+- A weakness found by reasoning: `rsmp_reset_branches::foreign_inputs` adds up to two
+  clkdlybuf4s50 in front of a foreign reset synchronizer's data pin for shift hold, without
+  checking the reset ports' 2 ns bound. In f2 to f5 that bound missed by up to 0.257 ns; f6's ECO
+  mended it by hand (a clkdlybuf4s18 as the second cell).
