@@ -467,6 +467,21 @@ antenna diodes of f1's three antenna rounds after the detailed route (990 diodes
 (138); e8 ran no antenna round and left 211 antenna nets open. Both need a new full run of the
 flow, about six hours to the GDS.
 
+Where f1's overflows lie, read on the rebuilt f1 (below), whose first global route gives the same
+22: met3 11 (horizontal), met2 6 and met4 5 (vertical) (``5_1_grt.log``, final congestion
+report). The congestion report of the route's tenth iteration lists 10 global-route cells, all in
+the row y = 489.9 to 496.8 um just above the south banks' top edge (490.7 um). Each carries one
+or two nets from a bank's dout1 pin (met4, y = 489.64 to 490.7 um) to its first buffer, which
+repair placed 10 to 150 um away along the row (u_history/u_bank2/u_sram/dout1[10] to wire61971
+at x = 2,604 um, 150 um east of the pin). Cells do not crowd that row: standard cells fill 4.6%
+of the rows in the strip from 490.7 to 504.5 um above the south banks after global placement,
+13.5% in the next strip up, 7.7% below the north banks (``scripts/region_density.tcl`` on the
+rebuilt f1's ``3_3_place_gp.odb``). So a placement blockage along the pin edge does not address
+it: one start of a trial with 40% partial blockages there kept the strip at 1.2% through global
+placement, and its detailed placement then failed the rows check (DPL-0004 on the tap cells
+under the blockage). The overflows come from the dout1 nets' own wires
+along the pin row.
+
 Rebuilding f7: ``make release``
 -------------------------------
 

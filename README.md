@@ -243,7 +243,10 @@ Open (each failing sign-off item of f7, and each miss of the clock-tree check, h
 - Clock insertion over the plan's caps at ss: core 5.781 ns, ing 5.237 ns (f7). Three attempts
   have missed them at ss (design review, finding B3): the trunk to a far tap takes about 3.1 ns.
 - Global route leaves overflows on its first route (f1: 22; e8: 13); the detailed router cleared
-  them. The ECOs keep f1's route, so only a new full run can change the figure.
+  them. All lie in the row of global-route cells above the south banks' top edge, on the dout1
+  nets' wires from pin to first buffer; the cells around are sparse (4.6% in f1), so a placement
+  blockage there does not address them. The ECOs keep f1's route, so only a new full run can
+  change the figure.
 - Cell count off the plan's 40,000 (see the table), and 1,441 above e8's: mostly the antenna
   diodes of the rounds after f1's and f2's detailed routes, which e8 did not run.
 - `make signoff` rebuilds f7 through `flow/release.mk` (see Status), but that chain has not been
