@@ -493,7 +493,8 @@ leaves out), then ``make eco`` for f2 to f7 with the settings given above. f2 ra
 so its step sets ``ECO_SCRIPT_AT=extraction`` (the fix script before the incremental route) and
 ``ECO_HOLD_RESET_PINS=0`` (no ``rsmp_reset_branches::hold_all``), as the stage stood at 9be326f;
 the refactoring of the fix procedures into ``eco/fix_procs.tcl`` at e064ca5 is the other change
-since the ECOs ran. A step runs again when the sha1 of its inputs and settings changes, not
+since the ECOs ran: the seven procedures moved there are the same text as in ``eco/f4_fixes.tcl``
+at e154e95, and every later change to ``eco/`` added procedures or changed comments only. A step runs again when the sha1 of its inputs and settings changes, not
 their dates.
 
 The rebuild was started at 8 threads, as f1 was, with ``make release``, from an empty build folder, at

@@ -162,6 +162,17 @@ synthesized cell area without SRAMs.
      - 90,308
      - 599,743
 
+   * - clock-c2
+     - the rebuilt f1's placement; trunk matching to the latest tap of either branch (``clock-c2/trunk_match_both.patch``), foreign-input step on
+     - global route; ing_clk branch means 5.247 / 5.261 ns at the tree step (f1: 4.785 / 5.261), 16 overflows (``clock-c2.rst``)
+     - -0.004 after repair at global route (flow estimate)
+     - -0.0
+     - +0.053 after repair at global route (flow estimate)
+     - 16
+     - not run
+     - 90,307
+     - 600,062
+
    * - clock-c1
      - r18's placement; clusters of 30 registers within 150 um below each tap, SRAM clock pins off the taps during the tree (``RSMP_CTS_CLUSTER_SIZE``, ``RSMP_CTS_CLUSTER_UM``, ``RSMP_SRAM_CLOCK_LATE``)
      - clock tree; core_clk insertion 7.273 ns at ss (r18 at the same step: 6.328 ns), not carried on (``clock-c1.rst``)
@@ -470,5 +481,5 @@ synthesized cell area without SRAMs.
      - 90,308
      - 599,743
 
-Records: ``full-r13.rst`` (f1 to f7), ``full-r12.rst`` (e8), ``full-r10.rst`` (e2 routed), ``full-r9.rst`` (r13 to sign-off, r14 to r23), ``place-e1.rst``, ``place-b1.rst``, ``place-b2.rst``, ``place-b3.rst``, ``clock-c1.rst``, ``full-r8.rst`` (r10 to sign-off, ECO r12), ``full-r7.rst``, ``full-r5.rst``, ``full-r3.rst``, ``place-ci2.rst``, ``place-base.rst``, ``cts-stock.rst``, ``place-ci.rst``, ``crossings-trial.rst`` (checks
+Records: ``full-r13.rst`` (f1 to f7), ``clock-c2.rst``, ``full-r12.rst`` (e8), ``full-r10.rst`` (e2 routed), ``full-r9.rst`` (r13 to sign-off, r14 to r23), ``place-e1.rst``, ``place-b1.rst``, ``place-b2.rst``, ``place-b3.rst``, ``clock-c1.rst``, ``full-r8.rst`` (r10 to sign-off, ECO r12), ``full-r7.rst``, ``full-r5.rst``, ``full-r3.rst``, ``place-ci2.rst``, ``place-base.rst``, ``cts-stock.rst``, ``place-ci.rst``, ``crossings-trial.rst`` (checks
 on the place-ci netlist, no flow stage).
