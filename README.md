@@ -27,7 +27,8 @@ for f4 that no longer matched. `signoff/pending` now has f7's figures, and a sec
 `--record` wrote f7's figures into `runs/signoff.csv`; that run's report and verdict were lost
 with the build folder and are not given here. Each miss of the project's clock-tree check on f7
 (`make check-clock-tree`) has a row of its own (`clock-tree/...`). Setup, hold, recovery and
-removal are met at every corner in both modes. The figures below are f7's, from those runs.
+removal are met at every corner in both modes. The layout figures below are f7's, from those
+runs; f7 was made at commit 397ede2.
 
 | Variant | How | Sign-off |
 |---|---|---|
@@ -252,6 +253,10 @@ Open (each failing sign-off item of f7, and each miss of the clock-tree check, h
 - `make signoff` rebuilds f7 through `flow/release.mk` (see Status), but that chain has not been
   run to its end, so it is not yet shown to give f7's database again; the fix scripts name f1's to
   f6's cells and stop on a missing name.
+- The balance of ing_clk's gated and free-running branches (finding B2) is an ECO fix in f7
+  (`eco/f4_fixes.tcl`): the flow's tap matching still targets the latest gated tap, and the free
+  tap has been the late one since a40f9fd. Trial c2 (`runs/clock-c2.rst`) matched both branches
+  at the tree step with the target over every tap; that change is not in the flow yet.
 - SRAM input transitions (finding B1): 144 SRAM input pins over the macro's 0.040 ns at ss, ten
   over 0.5 ns (f7), listed under [[timing.macro_pin]] with r21's measured slew. The step that
   gives each input a buf_16 and puts its register beside the pin (`flow/sram_registers.tcl`) is
