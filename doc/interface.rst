@@ -122,6 +122,8 @@ event and W1C of the same sticky bit together         the bit stays set
 CTRL.RESTART while RESTART_BUSY is high               ignored; the running restart completes
 CTRL.RESTART while core_clk is stopped                RESTART_BUSY stays high until the clock runs
 CTRL.RESTART while ing_clk is stopped                 RESTART_BUSY stays high until the clock runs
+CTRL.RESTART after beat 0, or beats 0 and 1, of a     the beats are dropped; the first beat after
+segment                                               the restart is beat 0 of a segment
 write to IDLE_CYCLES during an ing reset              the copy follows once the ing reset ends
 stop request during a domain reset                    the stop starts when the reset ends
 stop request falls, seen before the gate closes       the stop is abandoned: the gate stays open

@@ -264,8 +264,10 @@ Restart and resets
 ------------------
 
 A restart clears the pair packer, both sides of the FIFO, W, FILL, the segment queue, the
-pointer state and the valid flags of every beat in flight, and numbering starts again from 0. It
-is started by any of:
+pointer state and the valid flags of every beat in flight, and numbering starts again from 0.
+Beats of a segment that the trajectory port took before the restart are dropped with the queue,
+also when they are fewer than three: the first beat taken after the restart is beat 0 of a segment.
+A restart is started by any of:
 
 * ``core_rst_n`` low;
 * ``ing_rst_n`` low;

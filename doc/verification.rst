@@ -184,8 +184,8 @@ The figures are from the sign-off bench check of ``make function`` (``signoff ru
 signoff/rsmp.toml --only lock,design,bench,mutants --out build/signoff-function``, with ``-j 4``),
 Verilator 5.046 on the RTL at core_clk 12.5 ns, seed 1 (cycles are core_clk cycles, CPU seconds are
 the simulator's own figure and vary with the machine's load by about a third). All twelve runs took
-2.77 s of CPU time together; the second stops and resets runs, with +seed=2, took 0.73 s and
-0.16 s.
+2.22 s of CPU time together; the second stops and resets runs, with +seed=2, took 0.55 s and
+0.10 s.
 
 .. list-table::
    :header-rows: 1
@@ -204,7 +204,7 @@ the simulator's own figure and vary with the machine's load by about a third). A
        fully valid beat to the last.
      - throughput
      - 8,222
-     - 0.20
+     - 0.14
      - pass, 4.0000
    * - segments
      - Delay steps of both signs, D' of ±1/1,000 and ±40 ppm, segments of 1 to 3 beats, a
@@ -214,7 +214,7 @@ the simulator's own figure and vary with the machine's load by about a third). A
        the windows that straddle the skip), a Doppler change written twice between segments.
      - O1, O2, R1, R2
      - 6,351
-     - 0.12
+     - 0.10
      - pass
    * - warmup
      - D = 3 with a step back past input sample 0; D = 4,000; D = 1,000 with the ingest starting
@@ -222,7 +222,7 @@ the simulator's own figure and vary with the machine's load by about a third). A
        before warm-up.
      - O3
      - 4,487
-     - 0.06
+     - 0.09
      - pass
    * - maxdelay
      - D = 4,060 for 3,200 beats with no OVERRUN or FIFO_OVF; D = 4,300, beyond the usable delay,
@@ -235,14 +235,14 @@ the simulator's own figure and vary with the machine's load by about a third). A
        8 words that the full FIFO kept reach the history unchanged, and the lost word is not in it.
      - O5
      - 10,671
-     - 0.20
+     - 0.21
      - pass
    * - late
      - Four segments sent only after the queue ran empty, the first of them the first after the
        restart. SEG_UNDERFLOW set for each late one and cleared by W1C, not set for the first.
      - L5
      - 2,834
-     - 0.05
+     - 0.04
      - pass
    * - stops, stops +seed=2
      - 13 core stops and 14 ingest stops at random phases and lengths while the other clocks run,
@@ -258,7 +258,7 @@ the simulator's own figure and vary with the machine's load by about a third). A
        are acknowledged. Egress equal to the model throughout, no ING_DROP.
      - L1, L4, R6, acceptance test
      - 39,351
-     - 0.60
+     - 0.53
      - pass
    * - resets, resets +seed=2
      - Mid-traffic: core reset alone (segment and register access in the first cycle after it,
@@ -271,7 +271,7 @@ the simulator's own figure and vary with the machine's load by about a third). A
        cycles of a Doppler copy, and the ingest reset comes after the last of them.
      - L2, L3, R5
      - 8,334
-     - 0.16
+     - 0.14
      - pass
    * - regs
      - Reset values, field widths, unlisted addresses, CTRL reads 0; Doppler changes between
@@ -279,15 +279,17 @@ the simulator's own figure and vary with the machine's load by about a third). A
        (CFG_BUSY must fall while stopped); writes during a core reset, then the next epoch.
      - L3
      - 14,490
-     - 0.23
+     - 0.14
      - pass
    * - restart
-     - CTRL.RESTART with the upstream paused after an odd beat count; sticky bits cleared;
-       CTRL.RESTART while core_clk is stopped (RESTART_BUSY stays high) and a second one while
-       busy (ignored: RESTART_BUSY stays low afterwards).
+     - CTRL.RESTART with the upstream paused after an odd beat count and after beat 0 of another
+       segment; sticky bits cleared; CTRL.RESTART after beats 0 and 1 of another segment, while
+       core_clk is stopped (RESTART_BUSY stays high), and a second one while busy (ignored:
+       RESTART_BUSY stays low afterwards). Each following epoch is compared with the model from
+       its own beat 0.
      - R4
      - 2,776
-     - 0.06
+     - 0.03
      - pass
    * - errors
      - Starved ingest and a 6 µs ingest stop: UNDERRUN, and the pointer resumes only with
@@ -300,7 +302,7 @@ the simulator's own figure and vary with the machine's load by about a third). A
        equal the model without them.
      - O4, R3
      - 10,259
-     - 0.20
+     - 0.15
      - pass
 
 Open misses
@@ -421,6 +423,13 @@ synchronized on the receiving clock. The faults and the messages that they gave 
        16 and the previous value of 13 would both fail.
      - The ingest side never asks for its reload after a reset (acknowledged 200 ns after the last
        beat).
+   * - restart
+     - Before the first restart the upstream sends beat 0 of a segment and stops; before the second,
+       beats 0 and 1. Epochs 1 and 2 must equal the model from their own beat 0.
+     - The trajectory port's beat counter not cleared by CTRL.RESTART (its clear arm in
+       rsmp_traj left out): "egress mismatch, epoch 1 beat 175" and 11 more errors. With the first
+       part segment left out of the bench, the second alone gives "time-out: 0 of 700 egress beats
+       of epoch 2 arrived". The bench without part segments passes this fault.
    * - restart
      - CTRL.RESTART while ing_clk is stopped: RESTART_BUSY reads 1 three times over 30 cfg_clk
        cycles, and falls once the clock runs.

@@ -67,6 +67,8 @@ module rsmp_tb;
   localparam int REG_TIMEOUT_CYCLES = 400;
   localparam int STOP_TIMEOUT_CYCLES = 2000;
   localparam int BEAT_TIMEOUT_CYCLES = 5000;
+  // core cycles for the few beats of a part segment; trj_ready is high with the queue empty
+  localparam int PARTIAL_SEGMENT_TIMEOUT = 200;
   localparam real WATCHDOG_NS = 1.0e6;
   localparam int MAX_ERRORS = 12;
   localparam int UPSTREAM_REACTION = 12;
@@ -436,6 +438,9 @@ module rsmp_tb;
   int trj_waiting = -1;
   int trj_released = -1;
   int trj_accepted = 0;
+  // beats that the driver sends before it stops, -1 for no limit; a limit can end a segment part-way
+  int trj_beat_limit = -1;
+  int trj_beats_sent = 0;
 
   function automatic logic [31:0] control_word(int segment, int word);
     return controls[4 * (trj_first + segment) + word];
@@ -448,6 +453,7 @@ module rsmp_tb;
       trj_fire = 1'b0;
     end else begin
       if (trj_fire) begin
+        trj_beats_sent++;
         trj_beat++;
         if (trj_beat == 3) begin
           trj_beat = 0;
@@ -456,7 +462,9 @@ module rsmp_tb;
         end
         trj_gap = ($urandom_range(0, 2) == 0) ? $urandom_range(1, 3) : 0;
       end
-      if (trj_segment < trj_count && trj_beat == 0 && control_word(trj_segment, 0) != 0
+      if (trj_beat_limit >= 0 && trj_beats_sent >= trj_beat_limit) begin
+        next_valid = 1'b0;
+      end else if (trj_segment < trj_count && trj_beat == 0 && control_word(trj_segment, 0) != 0
           && trj_released != trj_segment) begin
         trj_waiting = trj_segment;
       end else if (trj_segment < trj_count && trj_gap == 0) begin
@@ -798,7 +806,25 @@ module rsmp_tb;
     trj_waiting = -1;
     trj_released = -1;
     trj_accepted = 0;
+    trj_beat_limit = -1;
+    trj_beats_sent = 0;
     trj_enable = 1'b1;
+  endtask
+
+  // The upstream sends the first beats of one of the epoch's segments and stops part-way through it.
+  // The restart that follows must drop those beats, so that the next beat is beat 0 of a segment.
+  task automatic send_partial_segment(input int epoch, input int segment, input int beats);
+    int waited;
+    start_segments(epoch);
+    trj_segment = segment;
+    trj_beat_limit = beats;
+    waited = 0;
+    while (trj_beats_sent < beats && waited < PARTIAL_SEGMENT_TIMEOUT) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (trj_beats_sent != beats) fail($sformatf("bench: %0d of %0d beats of a part segment were taken", trj_beats_sent, beats));
+    stop_drivers();
   endtask
 
   // the channel has restarted: write the epoch's settings unless it keeps them, then send segments
@@ -1580,6 +1606,8 @@ module rsmp_tb;
     ing_parity = -1;
     if (ing_sent % 2 != 1) fail("bench: the ingest did not pause after an odd beat count");
     stop_drivers();
+    // beat 0 of another segment, then the restart: epoch 1 must start from its own beat 0
+    send_partial_segment(2, 0, 1);
     reg_write(REG_CTRL, 32'h1);
     wait_status_clear(RESTART_BUSY, "RESTART_BUSY");
     reg_read(REG_STATUS, status);
@@ -1587,9 +1615,11 @@ module rsmp_tb;
     start_epoch(1, 1'b0);
     wait_beats(epoch_word(1, CUT_BEAT), "restart while stopped");
 
-    // CTRL.RESTART while core_clk is stopped, and again while RESTART_BUSY is high
+    // CTRL.RESTART while core_clk is stopped, and again while RESTART_BUSY is high, after beats 0
+    // and 1 of another segment: epoch 2 must start from its own beat 0
     pause_ingest();
     stop_drivers();
+    send_partial_segment(0, 0, 2);
     clkstop_core_req = 1'b1;
     wait_core_ack(1'b1, "stop for a restart");
     reg_write(REG_CTRL, 32'h1);

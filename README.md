@@ -166,7 +166,9 @@ Closed:
   colliding requests; design review table.
 - Reference model (33 unit tests) and bench (12 runs) written from the specification; coverage
   100% of lines and branches; mutants at both bars (the bench's SRAM model stops on a word read at
-  the edge that writes it, finding O5).
+  the edge that writes it, finding O5). The restart run sends part of a segment before each of its
+  first two restarts, so a beat counter of the trajectory port that a restart leaves uncleared
+  fails it.
 - RTL of every unit at full size, COEF_W 10. RTL freeze at commit 3c74e4e.
 - Constraints for func and shift, and the flow's own SDC (func with scan_en free).
 - Scan: mux-D twins for every register but the synchronizer stages, eight chains by domain stitched
